@@ -1,0 +1,298 @@
+Hutt-BD specification
+=====================
+
+Hutt-BD is the exhaustive PDCCH blind decoder of an LTE network-analyzer receiver. It is built in IHP SG13G2 for a core clock of 133 MHz (7.5 ns). The equalizer writes each subframe's control region, as CCE-ordered 6-bit LLRs, into a soft buffer of two banks. A scheduler hands every candidate (start CCE, aggregation level, payload size) of a full bank to one of four identical decoder engines. Each engine undoes the rate matching, runs a tail-biting Viterbi decode, takes the CRC residue as the candidate RNTI and scores the decode by re-encoding it against the soft input. A validator keeps every candidate whose score clears the threshold of its size and level and whose position lies in the search space of its RNTI, and reports it on a 64-bit AXI4-Stream.
+
+The design has two levels. The engine ``hutt_engine`` is a hardened partition, placed four times. The top ``hutt_bd`` holds the soft buffer, the scheduler, the validator, the report queue, the register block and two stages of the analyzer's capture bus. Ports, registers and report words are given in the interface document (Hutt-BD interface). The reference model in ``model/`` computes every result word and report bit-exactly from this document.
+
+Throughput
+----------
+
+A 20 MHz carrier has 88 CCEs. At levels 1, 2, 4 and 8 that gives 88 + 44 + 22 + 11 = 165 positions, and eight payload sizes give 1,320 decodes in each 1 ms subframe. A subframe lasts 133,000 ``clk_core`` cycles, so each engine has 403 cycles for a candidate on average.
+
+Let A be the payload length, D = A + 16 the number of trellis steps, W the wrap-window length below and E = 72 L the number of LLRs of a candidate at level L. An engine keeps two candidates in its candidate buffer, so the dematch of one candidate overlaps the decode of the other. With 64 ACS units the engine takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - At D = 77, W = 32
+   * - Dematch, one combined value written a cycle
+     - 3D, or the fetch time where that is longer
+     - 231
+   * - Add-compare-select over D + 2W trellis steps
+     - D + 2W + 4
+     - 145
+   * - Traceback over D + W steps, with CRC, re-encoding and the metric behind it
+     - D + W + 24
+     - 133
+   * - One candidate in steady state
+     - max(3D, 2D + 3W + 28)
+     - 278
+
+The workload's largest size (D = 77) is the worst case. Four engines then need 330 x 278 = 91,740 cycles, 69% of a subframe. Over the eight workload sizes (below) the mean D is 52.9, so the workload needs about 1,320 / 4 x 230 = 75,900 cycles, 57% of a subframe. The dematch is limited by fetches only for short payloads at level 8 (135 beats at D = 31), and is still shorter than the decode there.
+
+With 32 ACS units a trellis step takes two cycles, the decode grows to 3D + 5W + 28, and the worst case becomes 330 x 419 = 138,270 cycles, more than a subframe. ``ACS_UNITS`` is therefore 64 unless the first synthesis shows otherwise, and a change of it must restate this table.
+
+Workload
+--------
+
+The workload of the testbench and the power analysis is a subframe of 88 CCEs with eight enabled sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size index
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Payload A
+     - 15
+     - 27
+     - 28
+     - 31
+     - 35
+     - 43
+     - 55
+     - 61
+   * - D = A + 16
+     - 31
+     - 43
+     - 44
+     - 47
+     - 51
+     - 59
+     - 71
+     - 77
+
+The size with A = 27 is the one of formats 0 and 1A (``format01a`` = 1). The workload passes the throughput test when its steady-state subframe takes at most 133,000 cycles from its first dispatch to its last report, with all 1,320 decodes done.
+
+Decoding
+--------
+
+The decode of one candidate is defined bit-exactly below. Indices start at 0. A candidate is given by its start CCE c, level L, payload length A, and the subframe's LLRs.
+
+Candidate LLRs
+~~~~~~~~~~~~~~
+
+The candidate's LLRs are l(k) for k = 0 to E - 1, where l(k) is LLR 72c + k of the subframe. LLR n of a subframe is LLR n mod 8 of beat n / 8 (rounded down). The candidate therefore reads beats 9c to 9c + 9L - 1.
+
+Rate dematching
+~~~~~~~~~~~~~~~
+
+The rate matching of the tail-biting code (3GPP TS 36.212, Multiplexing and channel coding, section 5.1.4.2) writes the three coded streams d0, d1 and d2 of D bits each through a sub-block interleaver of 32 columns into a circular buffer, and sends E bits from position 0, skipping the dummy positions and wrapping round. Let R = ceil(D / 32) and N_D = 32 R - D. Position p of the circular buffer, for p = 0 to 96 R - 1, belongs to stream s = p / (32 R) and, with k = p mod 32 R, to the interleaver input y = P(k / R) + 32 (k mod R), where P is the column permutation of that section (1, 17, 9, 25, 5, 21, 13, 29, 3, 19, 11, 27, 7, 23, 15, 31, 0, 16, 8, 24, 4, 20, 12, 28, 2, 18, 10, 26, 6, 22, 14, 30). Position p is a dummy when y < N_D, and otherwise carries bit i = y - N_D of stream s.
+
+The non-dummy positions, in order, are numbered j = 0 to 3D - 1. The bit sent as LLR k is position j = k mod 3D, so position j is sent as LLRs j, j + 3D, j + 6D and so on while below E. Its combined soft value is
+
+  v(s, i) = sat10( l(j) + l(j + 3D) + l(j + 6D) + ... )
+
+added in that order, where sat10 limits each partial sum to -512 to 511. A position that was never sent (j >= E) has v = 0. The largest sum possible is 7 x 32 = 224 (level 8 at D = 28), so the limit never acts on sent data.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+For trellis step i the three soft values are clipped to q_s = min(31, max(-31, v(s, i))). The branch metric of coded bits (b0, b1, b2) is
+
+  m(b0, b1, b2) = sum over s of (31 + q_s if b_s = 1, else 31 - q_s),
+
+from 0 to 186. A low metric is a good match.
+
+Trellis
+~~~~~~~
+
+The encoder is that of 3GPP TS 36.212, section 5.1.3.1: constraint length 7, generators 133, 171 and 165 (octal) for d0, d1 and d2. Bit c_k of the D-bit input gives d_s(k) = XOR over t = 0 to 6 of g_s(t) c_(k-t), indices mod D (tail-biting), where g_s(0) is the most significant of the seven bits of the octal generator. The state before input k is the 6-bit number S = c_(k-1) 2^5 + c_(k-2) 2^4 + ... + c_(k-6). Input b leads from S to S' = b 2^5 + S / 2.
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+The decoder runs T = D + 2W trellis steps. Step t (t = 0 to T - 1) uses the soft values of trellis step i(t) = (t - W) mod D, so the run covers the last W steps, all D steps, and the first W steps again. All 64 path metrics start at 0.
+
+At each step, state S' has the two predecessors S0 = 2 (S' mod 32) and S1 = S0 + 1, both with input b = S' / 32. The candidates are a_x = M(S_x) + m(coded bits of input b from S_x) for x = 0, 1. The decision is x = 1 when a_1 < a_0, and x = 0 otherwise (ties take the even predecessor). The new metric is the chosen candidate.
+
+Path metrics are 12 bits wide and wrap modulo 4096. Two metrics are compared by the sign (bit 11) of their difference modulo 4096, which is exact because the metrics of one step never spread by more than 6 x 186 = 1,116 and a candidate adds at most 186, so two candidates differ by less than 2,048.
+
+The decision of every state at every step is stored: 64 bits a step, the decisions of states 0 to 31 in one survivor memory and of states 32 to 63 in the other, at address t.
+
+Traceback
+~~~~~~~~~
+
+After step T - 1 the best state is the one with the lowest path metric, by the same modulo comparison, and the lowest-numbered among equals. The traceback starts from it at step T - 1 and walks back: at step t with state S', the decision x of S' at step t gives the previous state 2 (S' mod 32) + x, and the decoded bit of step t is S' / 32. The bits of steps t = W + D - 1 down to W are the decoded bits c_(D-1) down to c_0. The steps above W + D - 1 are walked without output, and the walk stops after step W.
+
+CRC residue
+~~~~~~~~~~~
+
+The decoded bits c_0 to c_(A-1) are the payload and c_A to c_(D-1) the CRC parity masked with the RNTI (3GPP TS 36.212, section 5.3.3.2, generator x^16 + x^12 + x^5 + 1). The residue is the remainder of the polynomial c_0 x^(D-1) + c_1 x^(D-2) + ... + c_(D-1) divided by the generator, as a 16-bit number with the coefficient of x^15 as its most significant bit. For a correct decode it equals the RNTI. The traceback delivers the bits last first, so the engine forms the residue as the sum of c_(D-1-n) (x^n mod g) over n.
+
+Re-encoding and metric
+~~~~~~~~~~~~~~~~~~~~~~
+
+The decoded bits are encoded again, tail-biting, to the coded bits d_s(i). For every stream s and step i, with the sign e = +1 when d_s(i) = 0 and -1 when it is 1:
+
+- the correlation is C = sum of e v(s, i),
+- the magnitude sum is S = sum of |v(s, i)|,
+- the mismatch count is the number of (s, i) with v(s, i) > 0 and d_s(i) = 1, or v(s, i) < 0 and d_s(i) = 0.
+
+The metric is 0 when S = 0 or C <= 0, and otherwise min(1023, floor(1024 C / S)). C never exceeds S, so the metric is the correlation as a fraction of the magnitude sum in units of 1/1024. An all-zero candidate scores 0. S is at most 384 x 512 and fits in 18 bits, and C in 19 bits with its sign.
+
+Result
+~~~~~~
+
+The engine returns the descriptor's start CCE, level and size index with the residue, the metric and the mismatch count in one result word (Hutt-BD interface, Result word). Bit 47 is 0.
+
+Wrap-window length
+~~~~~~~~~~~~~~~~~~
+
+W is 32 steps. The reference model decodes a noise-free candidate of every payload length from 12 to 112 bits at every level, at W = 24, 32, 48 and 64, and ``model/window_sweep.py`` prints the result. With W = 24 level 1 fails from D = 68 on, as the plan review found. The result table and its consequence are kept in the model's README.
+
+Validation and reports
+----------------------
+
+The validator takes each result and accepts it when both hold:
+
+- the metric is at least 1 and at least the threshold of its size and level,
+- the position lies in the search space of the residue as RNTI, or in the common search space.
+
+For the UE-specific search space (3GPP TS 36.213, Physical layer procedures, section 9.1.1), Y(-1) is the RNTI and Y(k) = 39827 Y(k-1) mod 65537, for k up to the subframe number. With N the bank's CCE count, Q = floor(N / L) and M = 6, 6, 2, 2 candidates at L = 1, 2, 4, 8, the position c lies in the space when (c / L - Y(k)) mod Q < M. The common search space holds levels 4 and 8 only, with Y = 0 and M = 4 and 2, so c lies in it when c / L < M. A position in both spaces is reported once, with ``common`` set.
+
+Every accepted result gives one report word. A real DCI can also be accepted at a lower level inside its own CCEs, because the first 72 L' LLRs of a send at level L are a send at level L' < L: a DCI sent at level 8 on CCEs 8 to 15 is also accepted at level 4 on CCE 8, and, when 3D divides 288, at level 4 on CCE 12 as well. These copies are reported. Their RNTI, size, level and start CCE let software merge them, and the reference model predicts them.
+
+The scheduler walks a bank in the order: enabled sizes by index, then levels 1, 2, 4, 8, then start CCEs 0, L, 2L and so on while c + L <= N. It sends each descriptor to a free engine with a credit, one descriptor a cycle. The bank is released to the ingress when the walk has ended and every dispatched result has been validated, which includes a walk with nothing to dispatch. The summary word of the bank follows its last report.
+
+Sizes and widths
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Reason
+   * - LLR
+     - 6 bits signed
+     - Equalizer output
+   * - Combined value v
+     - 10 bits signed
+     - 7 repetitions of 32 need 9 bits with sign, one more for margin
+   * - Clipped value q
+     - 6 bits signed, -31 to 31
+     - Symmetric, so 31 - q and 31 + q fit in 6 bits
+   * - Branch metric
+     - 8 bits
+     - 0 to 186
+   * - Path metric
+     - 12 bits modulo
+     - Spread below 1,116 + 186 < 2,048
+   * - Trellis step index
+     - 8 bits
+     - D + 2W <= 128 + 64 = 192 < 256
+   * - Magnitude sum S
+     - 18 bits
+     - 384 values of at most 512
+   * - Correlation C
+     - 19 bits signed
+     - |C| <= S
+   * - Metric
+     - 10 bits
+     - Fraction in 1/1024, saturated at 1023
+   * - Mismatch count
+     - 9 bits
+     - At most 3 x 128 = 384
+   * - Search-space Y
+     - 17 bits
+     - Residues modulo 65537
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Use
+   * - Soft buffer
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 8 at the top
+     - Two banks of four. Beat n of a bank is word n / 4 of SRAM n mod 4 of that bank.
+   * - Candidate buffer
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 1 an engine
+     - Word 128 slot + i holds v(0, i) in bits 9:0, v(1, i) in 19:10 and v(2, i) in 29:20 for candidate slot 0 or 1. Port A writes one field a cycle under the bit mask, port B reads.
+   * - Survivor memory
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 2 an engine
+     - Word t holds the decisions of step t, states 0 to 31 in the first and 32 to 63 in the second. Port A writes, port B reads for the traceback.
+
+The SRAMs give read data 5.3 to 5.5 ns after the clock at the slow corner, so every SRAM output is registered next to its pins with no logic in between. Their input hold times reach 1.0 to 1.4 ns at the slow corner. Their clock pins get sharp edges and are clocked ahead of the registers around them, and delay cells (``sg13g2_dlygate4sd3_1``) are budgeted on each switching input where hold is still short. ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST inputs are inactive. Every SRAM is reached through a wrapper (``hutt_sram_1p``, ``hutt_sram_2p``), which also holds the memory enables low in test mode.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Value
+   * - ``clk_core``
+     - clock
+     - 7.5 ns in ``func``, 40 ns in ``shift``
+   * - ``clk_fabric``
+     - clock
+     - 10 ns in ``func``, 40 ns in ``shift``, asynchronous to ``clk_core``
+   * - ``func``
+     - mode
+     - ``test_se`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - mode
+     - ``test_se`` = 1, ``test_mode`` = 1
+
+The uncertainty is 250 ps for setup and 50 ps for hold, with 5% on-chip variation on cells and nets, early and late. Setup is met at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners.
+
+The core reset is asserted and released through a two-stage synchronizer, so that ``llr_ready`` and ``rpt_tvalid`` change only on a clock edge and their paths from the reset are timed. The engines get their reset from a register of the top, one cycle after the top's logic. The fabric reset is used as it comes, because the system releases it synchronously, and is timed by recovery and removal. Its synchronized copy in the core domain invalidates the core settings copy.
+
+The crossings between the clocks are the settings request and acknowledge (two-stage synchronizers), the settings bus itself (held stable by the handshake, so qualified by the synchronized request), the Gray-coded status counters (a synchronizer on each bit), the core request for a fresh copy, and the fabric reset into the core. Each is bounded by a maximum delay of one core period, 7.5 ns.
+
+Clock gates (``hutt_clock_gate``, around ``sg13g2_slgcp_1``) stop the path-metric registers of an engine outside the add-compare-select and the settings copies at the top between updates. Their test enable is ``test_se``.
+
+Scan chains hold one clock domain each and at most 600 registers. Each engine has six chains on its own ``scan_in`` and ``scan_out`` pins, and the top has ten ``clk_core`` chains and two ``clk_fabric`` chains. No chain ends on the first stage of a synchronizer.
+
+Engine budgets
+--------------
+
+Every engine pin is driven by a register and captured by a register, in the engine and in the top, so one set of budgets holds in all four placements. A path from a top register to an engine register has 7.5 - 0.25 = 7.25 ns. It is split at the engine pin: 4.5 ns on the top's side and 2.75 ns inside the engine, and the same the other way. The engine is therefore constrained with input and output delays of 4.5 ns (minimum 0) against its own mean clock arrival, and the top with the engine's timing views. The engine pins face the top's strip, and each engine's port registers at the top are placed under its pins, so the top's side is a wire of about 100 um.
+
+Floorplan
+---------
+
+The engine is an upright rectangle, 1 wide to 1.3 high. At 48% utilization the estimate of 16,000 cells (280,000 um2) and three SRAMs (3 x 702.83 x 136.97 = 288,800 um2) gives a core of about 957 by 1,245 um and a die of about 992 by 1,280 um. All signal pins lie on the south edge, grouped about its middle, with ``clk_core`` at the centre. The two survivor memories lie above and below the add-compare-select array with their pin edges facing it, and the candidate buffer faces the branch-metric and dematch logic. Control, traceback, the dematch fetch logic and the port registers sit along the south edge next to the pins.
+
+The top is about 4,160 by 2,450 um, 1.7 to 1. The four engines stand in a row along the north edge, all in R0, with three channels of at most 50 um between them and no cells in the channels. A strip of about 4,100 by 1,100 um below them holds the top's logic and its eight SRAMs, and carries the data flow from west to east: the ingress at the west end, the two banks in the middle as face-to-face pairs with the fetch network, scheduler and validator between them, the register block and the clock roots at the south edge under the middle. The capture bus runs along the strip from its west pins to its east pins, with its first stage about a third of the way and its second about two thirds, so that no segment is longer than about 1,500 um. The reports leave through the middle channel to their pins on the north edge.
+
+The engine routes signals on Metal1 to Metal5. Its grid is on Metal5 and TopMetal1, and its supply pins are its TopMetal1 straps. The top routes signals up to TopMetal1 outside the engines and has TopMetal2 straps over everything, joined to each engine's TopMetal1. Metal5 straps cross both supply-pin bands of every SRAM (``VDD!`` in the lower 39 to 47 um of the pins, ``VDDARRAY!`` above).
+
+Power
+-----
+
+The static IR drop is at most 3% of the supply on each rail, shared as 1.5% in the engine and 1.5% in the top, because the drops of the levels add.
+
+Timing hazards
+--------------
+
+- The add-compare-select recursion is a single-cycle loop of add, compare and select through the shuffle between 64 path metrics. Modulo normalization keeps a subtraction out of the loop.
+- 64 decisions a cycle go into pins spread over 680 um of each survivor memory's edge. A decision register bank along those pins breaks the path.
+- SRAM read data has 2 ns or less before the next edge, and SRAM inputs need up to 1.4 ns of hold at the slow corner.
+- The capture bus travels up to about 1,400 um from the west pins to its first stage, and as far from its second stage to the east pins, with 4.25 ns for each. The reports climb about 1,300 um through the middle channel with 3.15 ns.
+- The fetch path from the soft buffer to the two outer engines is about 1,600 um long. It is registered at both ends and takes one more register stage in between.
+
+Late change
+-----------
+
+After closure, format 0 with transmit antenna selection is added as an engine and validator ECO. The engine sets result bit 47 when the descriptor's ``format01a`` is 1 and the first decoded payload bit c_0 is 0 (format 0). For such a result the validator tests both the residue r (antenna port 0) and r XOR 1 (the port-1 mask removed), each against the threshold and the search spaces. One report is sent when either passes. When only the port-1 test passes, the report carries r XOR 1 with ``port1`` = 1. When both pass, it carries r with ``both`` = 1, and software takes r XOR 1 as the other possible RNTI. A format-0 candidate in the common search space always passes both, because that space takes any RNTI.

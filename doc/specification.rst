@@ -5,6 +5,64 @@ Hutt-BD is the exhaustive PDCCH blind decoder of an LTE network-analyzer receive
 
 The design has two levels. The engine ``hutt_engine`` is a hardened partition, placed four times. The top ``hutt_bd`` holds the soft buffer, the scheduler, the validator, the report queue, the register block and two stages of the analyzer's capture bus. Ports, registers and report words are given in the interface document (Hutt-BD interface). The reference model in ``model/`` computes every result word and report bit-exactly from this document.
 
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - ``bd_ingress``
+     - top
+     - Takes the LLR stream into the fill bank, counts CCEs, and hands the full bank to the scheduler
+   * - ``bd_soft_buffer``
+     - top
+     - Two banks of four single-port SRAMs
+   * - ``bd_fetch``
+     - top
+     - Serves the engines' beat reads from the decode bank, with a round-robin arbiter for each SRAM
+   * - ``bd_scheduler``
+     - top
+     - Takes a full bank with a copy of the settings, walks its candidates and dispatches them, releases the bank
+   * - ``bd_validator``
+     - top
+     - Threshold and search-space tests, report words
+   * - ``bd_report``
+     - top
+     - Report queue and AXI4-Stream master
+   * - ``bd_regs``
+     - top
+     - AHB-Lite registers and the settings crossing
+   * - ``bd_capture_pipe``
+     - top
+     - Two register stages of the capture bus
+   * - ``eng_ctrl``
+     - engine
+     - Descriptor queue, dematch and decode slots, result words
+   * - ``eng_dematch``
+     - engine
+     - Fetches the candidate's beats and writes the combined values into the candidate buffer
+   * - ``eng_decoder``
+     - engine
+     - Sequences the decode of one candidate and holds the survivor memories
+   * - ``eng_bmu``
+     - engine
+     - Branch metrics, one trellis step a cycle
+   * - ``eng_acs``
+     - engine
+     - ``ACS_UNITS`` add-compare-select units with modulo path metrics
+   * - ``eng_traceback``
+     - engine
+     - Best end state and traceback, payload bits last first
+   * - ``eng_crc``
+     - engine
+     - CRC residue from the bits in that order
+   * - ``eng_reencode``
+     - engine
+     - Re-encoding, correlation, magnitude sum, mismatch count and the serial divide of the metric
+
 Throughput
 ----------
 
@@ -155,7 +213,7 @@ Validation and reports
 
 The validator takes each result and accepts it when both hold:
 
-- the metric is at least 1 and at least the threshold of its size and level,
+- the metric is greater than the threshold of its size and level, so a threshold of 1023 switches that level off and an all-zero candidate (metric 0) is never accepted,
 - the position lies in the search space of the residue as RNTI, or in the common search space.
 
 For the UE-specific search space (3GPP TS 36.213, Physical layer procedures, section 9.1.1), Y(-1) is the RNTI and Y(k) = 39827 Y(k-1) mod 65537, for k up to the subframe number. With N the bank's CCE count, Q = floor(N / L) and M = 6, 6, 2, 2 candidates at L = 1, 2, 4, 8, the position c lies in the space when (c / L - Y(k)) mod Q < M. The common search space holds levels 4 and 8 only, with Y = 0 and M = 4 and 2, so c lies in it when c / L < M. A position in both spaces is reported once, with ``common`` set.
@@ -163,6 +221,31 @@ For the UE-specific search space (3GPP TS 36.213, Physical layer procedures, sec
 Every accepted result gives one report word. A real DCI can also be accepted at a lower level inside its own CCEs, because the first 72 L' LLRs of a send at level L are a send at level L' < L: a DCI sent at level 8 on CCEs 8 to 15 is also accepted at level 4 on CCE 8, and, when 3D divides 288, at level 4 on CCE 12 as well. These copies are reported. Their RNTI, size, level and start CCE let software merge them, and the reference model predicts them.
 
 The scheduler walks a bank in the order: enabled sizes by index, then levels 1, 2, 4, 8, then start CCEs 0, L, 2L and so on while c + L <= N. It sends each descriptor to a free engine with a credit, one descriptor a cycle. The bank is released to the ingress when the walk has ended and every dispatched result has been validated, which includes a walk with nothing to dispatch. The summary word of the bank follows its last report.
+
+Settings in the core
+--------------------
+
+The core copy of the settings is a 393-bit word. Bit 0 is ``CONTROL.enable``. Size s (0 to 7) occupies the 49 bits from b = 1 + 49 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - b
+     - ``enable``
+   * - b + 7 to b + 1
+     - ``length``
+   * - b + 8
+     - ``format01a``
+   * - b + 18 to b + 9
+     - Threshold at level 1
+   * - b + 28 to b + 19
+     - Threshold at level 2
+   * - b + 38 to b + 29
+     - Threshold at level 4
+   * - b + 48 to b + 39
+     - Threshold at level 8
 
 Sizes and widths
 ----------------

@@ -1,0 +1,114 @@
+Hutt-BD design review
+=====================
+
+The plan was reviewed before any design work, from the statement of work and the plan alone, by passes that each worked concrete cases through it: normal operation, limits and mode changes, and budgets. A second review of the plan added six cases (S1 to S6). The table keeps each fault with its failing case, its severity, the fix, and the test or run that covers it. A test that can only run after routing or at sign-off names its planned run and stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An SI-RNTI DCI sent at level 8 on CCEs 8 to 15 is also a valid level-4 send on CCE 8 (and on CCE 12 when 3D divides 288), so it is reported more than once.
+     - high
+     - None in hardware, because every accepted candidate is reported. Reports carry RNTI, size, level and start CCE so that software merges the copies, and the model predicts them.
+     - Top testbench run with a level-8 common-space DCI at D = 48, exact report set from the model.
+   * - R2
+     - A raw correlation against one threshold per level accepts a boosted neighbouring PDCCH and random input at D = 77 on level 1.
+     - high
+     - The metric is the correlation as a fraction of the magnitude sum, with a threshold per size and level. A threshold of 1023 switches a level off.
+     - Top testbench run with a boosted neighbour and random input at D = 77 on level 1. Model threshold study.
+   * - R3
+     - 24-step wrap windows do not converge at level 1 for D of 68 or more.
+     - medium
+     - The window is set from the model's decode sweep over every length and level.
+     - Model window sweep. Testbench decode of the largest workload size at level 1.
+   * - R4
+     - A subframe with no candidates (5 beats, or every size disabled) never releases its bank, and the LLR stream stalls two subframes later.
+     - high
+     - The bank is released when the walk has ended and no result is outstanding, and its summary word is still sent. Settings are latched when the scheduler takes the bank.
+     - Top testbench runs with a 5-beat subframe, every size disabled, and the size table rewritten during a subframe.
+   * - R5
+     - A core reset alone leaves the core on reset settings while the registers keep the programmed ones.
+     - medium
+     - The core asks for a fresh copy whenever its copy is invalid, so after a core reset. The agreement time is bounded in the interface document.
+     - Top testbench run with the core reset alone in mid-traffic, then a subframe decoded with no register write.
+   * - R6
+     - A core reset at beat 300 of a 787-beat subframe makes the ingress frame CCEs from a wrong beat.
+     - medium
+     - After a core reset the ingress discards beats up to and including the next ``llr_last``.
+     - Top testbench run with the core reset at beat 300.
+   * - R7
+     - A write in the first cycle after the fabric reset is dropped by a reset synchronizer.
+     - medium
+     - The fabric reset is the AHB-Lite reset, released synchronously by the system, with no synchronizer in the register block. It is timed by recovery and removal.
+     - Top testbench write and read-back in the first cycle after ``ahb_hresetn`` rises. Sign-off recovery and removal items (after routing).
+   * - R8
+     - With the late change, a format 0 in the common space passes with both masks and is reported twice.
+     - medium
+     - One report for each candidate. The rule is restated by S1.
+     - ECO testbench run (after the late change).
+   * - R9
+     - The top's SRAMs have Metal4 supply pins and the top had no Metal5, so their supplies are open.
+     - high
+     - Metal5 straps over every SRAM at both levels, crossing both pin bands, joined to TopMetal1.
+     - Unconnected-supply check of the flow through global placement in CI. Sign-off macros and grid checks (after routing).
+   * - R10
+     - The engine's aspect was inverted (1,245 by 957 um).
+     - high
+     - The engine is upright, 1 wide to 1.3 high, and four engines stand in a row over a strip, giving a 1.7 to 1 subsystem.
+     - Floorplan check in CI (engine and subsystem aspect, channel widths). Die-area goal from RTL freeze.
+   * - R11
+     - Sharp data edges at the SRAM inputs raise their hold time at the slow corner to 1.045 ns, and 64 decision bits an engine miss hold by 0.76 ns.
+     - medium
+     - Sharp edges on the SRAM clock pins, the SRAMs clocked ahead of the registers around them, delay cells budgeted on the inputs, data drivers left normal.
+     - Hold at the slow and fast corners in sign-off timing at each level and in flat timing (after routing).
+   * - R12
+     - The cell ceilings of sign-off allow three times the estimates.
+     - medium
+     - None to the limits. The size is held by ``ACS_UNITS`` and by 48% utilization at RTL freeze.
+     - Cell count of each level at every synthesis, in the runs table.
+   * - R13
+     - The west channel had 188 signals on at most 208 tracks.
+     - medium
+     - With engines in a row over a strip, only the 67 report signals cross a channel.
+     - Global-route overflow of the top's first routed run, read over the middle channel (after routing).
+   * - R14
+     - The frozen engine reads no format flag and drives a constant ``res_data[47]``, which fails the structure check.
+     - medium
+     - The frozen engine's sign-off configuration allows both, with the late change as the reason. The ECO configuration drops them.
+     - Sign-off structure check at the engine level, frozen and ECO (after routing).
+   * - S1
+     - With the late change, a format 0 sent to 0x1234 with the port-1 mask (residue 0x1235) at CCE 0, level 4, passes the port-0 test in the common space, so the port-1 test is skipped and the report names 0x1235 on port 0.
+     - medium
+     - For a flagged format 0 both tests always run. One report is sent. When both pass it carries the residue with ``both`` set, and software takes the residue XOR 1 as the other RNTI. The model follows the same rule.
+     - ECO testbench run with format-0 DCIs in the common and a UE-specific space (after the late change).
+   * - S2
+     - With registers on both sides of the engine boundary, a plain valid and ready handshake transfers a result twice, and a "room left" ready loses fetch requests under SRAM contention.
+     - high
+     - Every channel with back-pressure uses credits: the receiver returns a one-cycle ``ready`` pulse for each entry it frees, and the sender never sends without a credit. Fetch responses need none, because the engine never asks for more than it can take.
+     - Engine testbench runs with fetch latency, credit stalls and result back-pressure. Top testbench back-pressure run.
+   * - S3
+     - A fabric reset alone returns the registers to reset values while the core goes on with the old table, or a mixture if the reset cuts a copy.
+     - medium
+     - The core copy becomes invalid on the synchronized fabric reset, the fabric side sends a full copy after every fabric reset, and no bank is handed to the scheduler until that copy has arrived.
+     - Top testbench run with the fabric reset alone in mid-traffic and in each cycle of a copy.
+   * - S4
+     - After a core reset alone the consumer sees the reports of two subframes closed by one summary word.
+     - medium
+     - After every core reset an aborted summary word is sent before any later report, and the consumer discards the reports that it closes.
+     - Top testbench run with the core reset alone after a subframe's first reports.
+   * - S5
+     - An asynchronous core reset can change ``llr_ready`` and ``rpt_tvalid`` inside the neighbours' setup window.
+     - medium
+     - The core reset is asserted and released through a synchronizer, so the ports change only on a clock edge and their paths are timed. The minimum reset length includes the synchronizer.
+     - Top testbench resets at the minimum length. Sign-off timing of the reset paths (after routing).
+   * - S6
+     - An all-zero candidate gives 0 / 0, which a plain serial divider returns as all ones, so a silent subframe gives 144 false reports.
+     - high
+     - The metric is 0 when the magnitude sum is 0, and a candidate is accepted only when its metric is greater than the threshold.
+     - Engine testbench all-zero candidates. Top testbench run with an all-zero subframe.

@@ -129,7 +129,58 @@ The workload of the testbench and the power analysis is a subframe of 88 CCEs wi
      - 71
      - 77
 
-The size with A = 27 is the one of formats 0 and 1A (``format01a`` = 1). The workload passes the throughput test when its steady-state subframe takes at most 133,000 cycles from its first dispatch to its last report, with all 1,320 decodes done.
+The size with A = 27 is the one of formats 0 and 1A (``format01a`` = 1). The thresholds of the workload come from the model's study of random input, real DCIs with 3 of every 72 signs wrong, and DCIs of other sizes at magnitude 31 (``model/threshold_study.py``). A level is switched off (1023) where no threshold separates them, which is level 1 for every workload size, level 2 of size 7 and level 4 of size 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size index
+     - Level 1
+     - Level 2
+     - Level 4
+     - Level 8
+   * - 0
+     - 1023
+     - 930
+     - 985
+     - 1008
+   * - 1
+     - 1023
+     - 930
+     - 978
+     - 1000
+   * - 2
+     - 1023
+     - 930
+     - 985
+     - 1004
+   * - 3
+     - 1023
+     - 930
+     - 1023
+     - 1008
+   * - 4
+     - 1023
+     - 930
+     - 978
+     - 1000
+   * - 5
+     - 1023
+     - 930
+     - 957
+     - 996
+   * - 6
+     - 1023
+     - 930
+     - 937
+     - 985
+   * - 7
+     - 1023
+     - 1023
+     - 930
+     - 993
+
+Level-1 candidates are still decoded, so the workload keeps its 1,320 decodes. The workload passes the throughput test when its steady-state subframe takes at most 133,000 cycles from its first dispatch to its last report, with all 1,320 decodes done.
 
 Decoding
 --------
@@ -206,7 +257,28 @@ The engine returns the descriptor's start CCE, level and size index with the res
 Wrap-window length
 ~~~~~~~~~~~~~~~~~~
 
-W is 32 steps. The reference model decodes a noise-free candidate of every payload length from 12 to 112 bits at every level, at W = 24, 32, 48 and 64, and ``model/window_sweep.py`` prints the result. With W = 24 level 1 fails from D = 68 on, as the plan review found. The result table and its consequence are kept in the model's README.
+W is 32 steps. The reference model decodes noise-free candidates (20 random payloads of every length from 12 to 112 bits) at every level with W = 24, 32, 48 and 64:
+
+.. list-table::
+   :header-rows: 1
+
+   * - W
+     - Level 1 fails from
+     - Levels 2, 4 and 8
+   * - 24
+     - D = 68
+     - Never fail
+   * - 32
+     - D = 69
+     - Never fail
+   * - 48
+     - D = 70
+     - Never fail
+   * - 64
+     - D = 71
+     - Never fail
+
+At level 1 the code rate D / 72 is then 0.94 or more, so a longer window moves the boundary by one step for every 16 steps of window and costs D + 3W of decode time. Among the workload sizes only level 1 at D = 71 and 77 fails, and it fails at every window. W = 32 is kept, and the workload switches level 1 off by its thresholds (below). The failure at a given length is statistical: at D = 68 with W = 24, 43% of the payloads fail.
 
 Validation and reports
 ----------------------

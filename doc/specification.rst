@@ -52,16 +52,22 @@ Units
      - Branch metrics, one trellis step a cycle
    * - ``eng_acs``
      - engine
-     - ``ACS_UNITS`` add-compare-select units with modulo path metrics
+     - ``ACS_UNITS`` add-compare-select units (``eng_acs_unit``) with modulo path metrics, and the decision register bank
+   * - ``eng_acs_unit``
+     - engine
+     - One add-compare-select unit
    * - ``eng_traceback``
      - engine
-     - Best end state and traceback, payload bits last first
+     - Traceback, payload bits last first
    * - ``eng_crc``
      - engine
      - CRC residue from the bits in that order
    * - ``eng_reencode``
      - engine
-     - Re-encoding, correlation, magnitude sum, mismatch count and the serial divide of the metric
+     - Re-encoding, correlation, magnitude sum and mismatch count
+   * - ``eng_divider``
+     - engine
+     - Serial divide of the metric, two quotient bits a cycle
 
 Throughput
 ----------
@@ -79,19 +85,19 @@ Let A be the payload length, D = A + 16 the number of trellis steps, W the wrap-
    * - Dematch, one combined value written a cycle
      - 3D, or the fetch time where that is longer
      - 231
-   * - Add-compare-select over D + 2W trellis steps
-     - D + 2W + 4
-     - 145
+   * - Add-compare-select over D + 2W trellis steps, and six more that find the best end state
+     - D + 2W + 10
+     - 151
    * - Traceback over D + W steps, with CRC, re-encoding and the metric behind it
-     - D + W + 24
-     - 133
+     - D + W + 18
+     - 127
    * - One candidate in steady state
      - max(3D, 2D + 3W + 28)
      - 278
 
 The workload's largest size (D = 77) is the worst case. Four engines then need 330 x 278 = 91,740 cycles, 69% of a subframe. Over the eight workload sizes (below) the mean D is 52.9, so the workload needs about 1,320 / 4 x 230 = 75,900 cycles, 57% of a subframe. The dematch is limited by fetches only for short payloads at level 8 (135 beats at D = 31), and is still shorter than the decode there.
 
-With 32 ACS units a trellis step takes two cycles, the decode grows to 3D + 5W + 28, and the worst case becomes 330 x 419 = 138,270 cycles, more than a subframe. ``ACS_UNITS`` is therefore 64 unless the first synthesis shows otherwise, and a change of it must restate this table.
+With 32 ACS units a trellis step takes two cycles, the decode grows to 3D + 5W + 34, and the worst case becomes 330 x 425 = 140,250 cycles, more than a subframe. ``ACS_UNITS`` is therefore 64 unless the first synthesis shows otherwise, and a change of it must restate this table.
 
 Workload
 --------
@@ -231,7 +237,7 @@ The decision of every state at every step is stored: 64 bits a step, the decisio
 Traceback
 ~~~~~~~~~
 
-After step T - 1 the best state is the one with the lowest path metric, by the same modulo comparison, and the lowest-numbered among equals. The traceback starts from it at step T - 1 and walks back: at step t with state S', the decision x of S' at step t gives the previous state 2 (S' mod 32) + x, and the decoded bit of step t is S' / 32. The bits of steps t = W + D - 1 down to W are the decoded bits c_(D-1) down to c_0. The steps above W + D - 1 are walked without output, and the walk stops after step W.
+After step T - 1 the best state is the one with the lowest path metric, by the same modulo comparison, and the lowest-numbered among equals. The engine finds it by running six more steps with all branch metrics 0. They act as a tree of modulo comparisons that ends with the best state's metric in state 0, so the walk from state 0 through those six steps arrives at the best end state. The traceback starts from it at step T - 1 and walks back: at step t with state S', the decision x of S' at step t gives the previous state 2 (S' mod 32) + x, and the decoded bit of step t is S' / 32. The bits of steps t = W + D - 1 down to W are the decoded bits c_(D-1) down to c_0. The steps above W + D - 1 are walked without output, and the walk stops after step W.
 
 CRC residue
 ~~~~~~~~~~~

@@ -1,0 +1,76 @@
+{
+  "top": "hutt_engine",
+  "files": [
+    "rtl/eng_acs.sv",
+    "rtl/eng_acs_unit.sv",
+    "rtl/eng_bmu.sv",
+    "rtl/eng_crc.sv",
+    "rtl/eng_ctrl.sv",
+    "rtl/eng_decoder.sv",
+    "rtl/eng_dematch.sv",
+    "rtl/eng_divider.sv",
+    "rtl/eng_fetch_walk.sv",
+    "rtl/eng_reencode.sv",
+    "rtl/eng_traceback.sv",
+    "rtl/hutt_clock_gate.sv",
+    "rtl/hutt_engine.sv",
+    "rtl/hutt_sram_2p.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "hutt_engine_tb",
+    "files": [
+      "tb/hutt_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/engine"
+    ],
+    "seconds": 20,
+    "plusargs": [
+      "+test=lengths",
+      "+test=edges",
+      "+test=noise",
+      "+test=stream",
+      "+test=workload",
+      "+test=fetch +seed=1",
+      "+test=fetch +seed=2",
+      "+test=results +seed=3",
+      "+test=results +seed=4",
+      "+test=reset +seed=5",
+      "+test=reset +seed=6"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/hutt_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/hutt_engine/setup.tcl",
+    "sdc": [
+      "flow/hutt_engine/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_candidate_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -175,7 +175,7 @@ After every core reset the ingress discards beats up to and including the next b
 Reports
 -------
 
-The report master follows AXI4-Stream. ``rpt_tdata`` and ``rpt_tlast`` are held while ``rpt_tvalid`` is high and ``rpt_tready`` low. Each subframe gives zero or more report words and then one summary word with ``rpt_tlast`` high, in the order in which subframes were received. The order of report words within a subframe is free, because the engines finish out of order. No report is dropped. A consumer that holds ``rpt_tready`` low fills the report queue, stops the engines, and finally stops the LLR stream.
+The report master follows AXI4-Stream. ``rpt_tdata`` and ``rpt_tlast`` are held while ``rpt_tvalid`` is high and ``rpt_tready`` low. Each subframe gives zero or more report words and then one summary word with ``rpt_tlast`` high, in the order in which subframes were received. The order of report words within a subframe is free, because the engines finish out of order. The report queue holds eight words behind the output register. No report is dropped. A consumer that holds ``rpt_tready`` low fills the report queue, stops the engines, and finally stops the LLR stream.
 
 Report word (``rpt_tlast`` = 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -325,7 +325,9 @@ A write to the size table or to ``CONTROL`` while an earlier update is still cro
      - 0
      - [9:0] threshold at level 4, [25:16] threshold at level 8
 
-A size whose ``length`` lies outside 12 to 112 is skipped as if disabled. ``format01a`` marks the size of formats 0 and 1A and has no effect before the late change. ``SUBFRAMES`` and ``REPORTS`` count in the core domain and are read through Gray-coded synchronizers, so a read returns a value that the counter held within the last four ``clk_fabric`` cycles. After a fabric reset alone they return the core's counts again within four cycles.
+A word access to an address that is not word aligned gets the ERROR response. A write to ``STATUS``, ``SUBFRAMES`` or ``REPORTS`` is answered OKAY and ignored, and an HTRANS of BUSY is treated as IDLE. ``STATUS.busy`` also reads 1 while the copy that follows a fabric reset crosses.
+
+A size whose ``length`` lies outside 12 to 112 is skipped as if disabled. ``format01a`` marks the size of formats 0 and 1A and has no effect before the late change. ``SUBFRAMES`` and ``REPORTS`` count in the core domain and are read through Gray-coded synchronizers, so a read returns a value that the counter held within the last four ``clk_fabric`` cycles. After a fabric reset alone they return the core's counts again within four cycles. A core reset clears the counts in one step, so a read within four ``clk_fabric`` cycles of it can return a mixture of the old and the cleared count.
 
 Settings crossing
 ~~~~~~~~~~~~~~~~~

@@ -47,6 +47,7 @@
       "+test=workload",
       "+test=fetch +seed=1",
       "+test=fetch +seed=2",
+      "+test=fetch +seed=3",
       "+test=results +seed=3",
       "+test=results +seed=4",
       "+test=reset +seed=5",

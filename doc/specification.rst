@@ -417,7 +417,7 @@ Clocks, resets and modes
 
 The uncertainty is 250 ps for setup and 50 ps for hold, with 5% on-chip variation on cells and nets, early and late. Setup is met at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners.
 
-The core reset is asserted and released through a two-stage synchronizer, so that ``llr_ready`` and ``rpt_tvalid`` change only on a clock edge and their paths from the reset are timed. The engines get their reset from a register of the top, one cycle after the top's logic. Inside the engine one more register drives the reset tree of its logic, because the pin's 4.5 ns budget leaves too little recovery time across a tree of about 2,000 registers, so the engine's logic leaves reset two cycles after the top's. The engine's pin registers take the pin's reset directly, so nothing sent in that cycle is lost. In test mode the engine takes its logic reset straight from its pin. The fabric reset is used as it comes, because the system releases it synchronously, and is timed by recovery and removal. Its synchronized copy in the core domain invalidates the core settings copy.
+The core reset is asserted and released through a two-stage synchronizer, so that ``llr_ready`` and ``rpt_tvalid`` change only on a clock edge and their paths from the reset are timed. The engines get their reset from a register of the top, one cycle after the top's logic. Inside the engine one more register drives the reset tree of its logic, because the pin's 4.5 ns budget leaves too little recovery time across a tree of about 2,000 registers, so the engine's logic leaves reset two cycles after the top's. The engine's pin registers take the pin's reset directly, so nothing sent in that cycle is lost. In test mode the top drives the engine pin from the core reset pin and the engine takes its logic reset straight from its pin, so that scan shifting never toggles a reset. The fabric reset is used as it comes, because the system releases it synchronously, and is timed by recovery and removal. Its synchronized copy in the core domain invalidates the core settings copy.
 
 The crossings between the clocks are the settings request and acknowledge (two-stage synchronizers), the settings bus itself (held stable by the handshake, so qualified by the synchronized request), the Gray-coded status counters (a synchronizer on each bit), the core request for a fresh copy, and the fabric reset into the core. Each is bounded by a maximum delay of one core period, 7.5 ns.
 

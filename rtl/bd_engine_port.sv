@@ -3,6 +3,7 @@
 module bd_engine_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   output logic        engine_rst_n,
   output logic        cand_valid,
@@ -30,14 +31,19 @@ module bd_engine_port (
   input  logic        result_pop
 );
 
+  logic        release_engine;
+
   // Release the engine one cycle after the top
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      engine_rst_n <= 1'b0;
+      release_engine <= 1'b0;
     end else begin
-      engine_rst_n <= 1'b1;
+      release_engine <= 1'b1;
     end
   end
+
+  // Bypass the release register in test mode so that scan shifting never resets the engine
+  assign engine_rst_n = test_mode ? rst_n : release_engine;
 
   // Drive and capture the handshake bits
   always_ff @(posedge clk or negedge rst_n) begin

@@ -17,9 +17,7 @@ module bd_fetch (
 );
 
   logic [9:0]   queue_entry [4][4];
-  logic [1:0]   queue_write_pointer [4];
-  logic [1:0]   queue_read_pointer [4];
-  logic [2:0]   queue_count [4];
+  logic [3:0]   queue_valid [4];
   logic [3:0]   head_valid;
   logic [9:0]   head_address [4];
 
@@ -39,38 +37,44 @@ module bd_fetch (
   logic [191:0] selected_data;
 
   // Queue the requests of each engine
+  // The queues shift towards entry 0, so the arbiters start from the head
+  // registers without a read multiplexer in front of them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int engine = 0; engine < 4; engine++) begin
-        queue_write_pointer[engine] <= 2'd0;
-        queue_read_pointer[engine] <= 2'd0;
-        queue_count[engine] <= 3'd0;
+        queue_valid[engine] <= 4'd0;
       end
     end else begin
       for (int engine = 0; engine < 4; engine++) begin
-        if (request_valid[engine]) begin
-          queue_write_pointer[engine] <= queue_write_pointer[engine] + 2'd1;
+        if (request_pop[engine] && !request_valid[engine]) begin
+          queue_valid[engine] <= {1'b0, queue_valid[engine][3:1]};
+        end else if (request_valid[engine] && !request_pop[engine]) begin
+          queue_valid[engine] <= {queue_valid[engine][2:0], 1'b1};
         end
-        if (request_pop[engine]) begin
-          queue_read_pointer[engine] <= queue_read_pointer[engine] + 2'd1;
-        end
-        queue_count[engine] <= queue_count[engine] + {2'd0, request_valid[engine]} - {2'd0, request_pop[engine]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < 4; engine++) begin
-      if (request_valid[engine]) begin
-        queue_entry[engine][queue_write_pointer[engine]] <= request_address[10 * engine +: 10];
+      for (int entry = 0; entry < 4; entry++) begin
+        if (request_pop[engine]) begin
+          if (request_valid[engine] && queue_valid[engine][entry] && (entry == 3 || !queue_valid[engine][(entry + 1) % 4])) begin
+            queue_entry[engine][entry] <= request_address[10 * engine +: 10];
+          end else if (entry < 3) begin
+            queue_entry[engine][entry] <= queue_entry[engine][(entry + 1) % 4];
+          end
+        end else if (request_valid[engine] && !queue_valid[engine][entry] && (entry == 0 || queue_valid[engine][(entry + 3) % 4])) begin
+          queue_entry[engine][entry] <= request_address[10 * engine +: 10];
+        end
       end
     end
   end
 
   always_comb begin
     for (int engine = 0; engine < 4; engine++) begin
-      head_valid[engine] = queue_count[engine] != 3'd0;
-      head_address[engine] = queue_entry[engine][queue_read_pointer[engine]];
+      head_valid[engine] = queue_valid[engine][0];
+      head_address[engine] = queue_entry[engine][0];
     end
   end
 

@@ -31,12 +31,15 @@ module bd_validator (
   logic [47:0]  selected_result;
 
   logic         power_busy;
-  logic         power_multiply;
+  logic [1:0]   power_phase;
   logic [4:0]   power_steps;
   logic [16:0]  power_y;
-  logic [31:0]  power_product;
-  logic [31:0]  power_sum;
-  logic [16:0]  power_difference;
+  logic [31:0]  power_y_wide;
+  logic [31:0]  power_sum [3];
+  logic [31:0]  power_terms [3];
+  logic [18:0]  power_fold_sum;
+  logic [18:0]  power_folded;
+  logic [17:0]  power_wrapped;
   logic [16:0]  power_reduced;
   logic [46:0]  power_result;
   logic         power_take;
@@ -130,30 +133,40 @@ module bd_validator (
     end
   end
 
-  // Raise the residue to Y(k), two cycles a step
-  // 65537 is 2^16 + 1, so the product reduces as its low half minus its
-  // high half, with 65537 added back when that is negative.
-  assign power_sum = ({15'd0, power_y} << 15) + ({15'd0, power_y} << 12) + ({15'd0, power_y} << 11) + ({15'd0, power_y} << 9) + ({15'd0, power_y} << 8) + ({15'd0, power_y} << 7) + ({15'd0, power_y} << 4) + ({15'd0, power_y} << 1) + {15'd0, power_y};
-  assign power_difference = {1'b0, power_product[15:0]} - {1'b0, power_product[31:16]};
-  assign power_reduced = power_difference[16] ? power_difference + 17'd65537 : power_difference;
+  // Multiply by 39827 as three sums of shifted copies
+  assign power_y_wide = {15'd0, power_y};
+  assign power_sum[0] = (power_y_wide << 15) + (power_y_wide << 12) + (power_y_wide << 11);
+  assign power_sum[1] = (power_y_wide << 9) + (power_y_wide << 8) + (power_y_wide << 7);
+  assign power_sum[2] = (power_y_wide << 4) + (power_y_wide << 1) + power_y_wide;
+
+  // Fold modulo 2^16 + 1 as the low halves minus the high halves
+  // 2^16 is -1 modulo 65537, so the sums need not be added first. The fold
+  // lies within 19 bits signed, and a second fold leaves -2 to 65536.
+  assign power_fold_sum = {3'd0, power_terms[0][15:0]} + {3'd0, power_terms[1][15:0]} + {3'd0, power_terms[2][15:0]} - {3'd0, power_terms[0][31:16]} - {3'd0, power_terms[1][31:16]} - {3'd0, power_terms[2][31:16]};
+  assign power_wrapped = {2'd0, power_folded[15:0]} - {{15{power_folded[18]}}, power_folded[18:16]};
+  assign power_reduced = power_wrapped[17] ? 17'(power_wrapped + 18'd65537) : power_wrapped[16:0];
+
+  // Raise the residue to Y(k), three cycles a step
   assign power_handoff = power_busy && power_steps == 5'd0 && (!remainder_busy || decide);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       power_busy <= 1'b0;
-      power_multiply <= 1'b0;
+      power_phase <= 2'd0;
       power_steps <= 5'd0;
     end else begin
       if (power_take) begin
         power_busy <= 1'b1;
-        power_multiply <= 1'b1;
+        power_phase <= 2'd0;
         power_steps <= {1'b0, decode_subframe} + 5'd1;
       end else if (power_handoff) begin
         power_busy <= 1'b0;
       end else if (power_busy && power_steps != 5'd0) begin
-        power_multiply <= ~power_multiply;
-        if (!power_multiply) begin
+        if (power_phase == 2'd2) begin
+          power_phase <= 2'd0;
           power_steps <= power_steps - 5'd1;
+        end else begin
+          power_phase <= power_phase + 2'd1;
         end
       end
     end
@@ -164,11 +177,19 @@ module bd_validator (
       power_y <= {1'b0, selected_result[27:12]};
       power_result <= selected_result[46:0];
     end else if (power_busy && power_steps != 5'd0) begin
-      if (power_multiply) begin
-        power_product <= power_sum;
-      end else begin
-        power_y <= power_reduced;
-      end
+      case (power_phase)
+        2'd0: begin
+          for (int part = 0; part < 3; part++) begin
+            power_terms[part] <= power_sum[part];
+          end
+        end
+        2'd1: begin
+          power_folded <= power_fold_sum;
+        end
+        default: begin
+          power_y <= power_reduced;
+        end
+      endcase
     end
   end
 

@@ -277,6 +277,7 @@ module hutt_bd (
   bd_engine_port u_engine_port_0 (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .engine_rst_n    (engine_rst_n[0]),
     .cand_valid      (cand_valid[0]),
     .cand_data       (cand_data[19:0]),
@@ -305,6 +306,7 @@ module hutt_bd (
   bd_engine_port u_engine_port_1 (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .engine_rst_n    (engine_rst_n[1]),
     .cand_valid      (cand_valid[1]),
     .cand_data       (cand_data[39:20]),
@@ -333,6 +335,7 @@ module hutt_bd (
   bd_engine_port u_engine_port_2 (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .engine_rst_n    (engine_rst_n[2]),
     .cand_valid      (cand_valid[2]),
     .cand_data       (cand_data[59:40]),
@@ -361,6 +364,7 @@ module hutt_bd (
   bd_engine_port u_engine_port_3 (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .engine_rst_n    (engine_rst_n[3]),
     .cand_valid      (cand_valid[3]),
     .cand_data       (cand_data[79:60]),

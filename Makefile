@@ -1,0 +1,142 @@
+# Hutt-BD implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD_ROOT ?= build
+RTL_DIR ?= rtl
+THREADS ?= 4
+export RTL_DIR THREADS
+export QT_QPA_PLATFORM := offscreen
+
+YOSYS := yosys
+OPENROAD := openroad -no_init -exit
+LIB := flow/lib/kit.tcl flow/lib/procs.tcl
+
+# Write the hash of a stage's inputs, touching the file only when the hash changes
+# $(1): input files, $(2): settings as text
+define stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Run one tool session with its log, and keep its run time
+# $(1): block, $(2): stage name, $(3): command, $(4): extra environment
+define session
+	@echo "$(1): $(2) started"
+	@start=$$(date +%s); \
+	if BLOCK=$(1) BUILD=$(BUILD_ROOT)/$(1) $(4) $(3) > $(BUILD_ROOT)/$(1)/logs/$(2).log 2>&1; then \
+	  echo "$(2) $$(( $$(date +%s) - start )) s" > $(BUILD_ROOT)/$(1)/reports/$(2).time; \
+	  echo "$(1): $(2) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -20 $(BUILD_ROOT)/$(1)/logs/$(2).log; echo "$(1): $(2) failed"; exit 1; \
+	fi
+	@if grep -E "WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(BUILD_ROOT)/$(1)/logs/$(2).log; then \
+	  echo "$(1): $(2) has a constraint that matches nothing"; exit 1; \
+	fi
+endef
+
+# Stages of one block
+# $(1): block, $(2): extra inputs of its floorplan
+define block_stages
+$(1)_DIR := $(BUILD_ROOT)/$(1)
+$(1)_RTL := $$(shell echo 'source flow/$(1)/setup.tcl; puts $$$$rtl_files' | RTL_DIR=$(RTL_DIR) tclsh)
+$(1)_SETUP := flow/$(1)/setup.tcl $(LIB)
+
+$$($(1)_DIR)/1_synth.hash: FORCE
+	$$(call stamp,$$($(1)_RTL) $$($(1)_SETUP) flow/lib/synth.tcl $(2),$(RTL_DIR))
+
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.hash
+	$$(call session,$(1),1_synth,$(YOSYS) -c flow/lib/synth.tcl)
+	@echo "$(1): logic cells $$$$(cat $$($(1)_DIR)/reports/1_synth_logic.txt), all cells $$$$(cat $$($(1)_DIR)/reports/1_synth_all.txt)"
+
+$$($(1)_DIR)/2_floorplan.hash: $$($(1)_DIR)/1_synth.v $(2) FORCE
+	$$(call stamp,$$< $$($(1)_SETUP) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/$(1)/floorplan.tcl flow/$(1)/func.sdc $(2))
+
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.hash
+	$$(call session,$(1),2_floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
+
+$$($(1)_DIR)/3_1_global.hash: $$($(1)_DIR)/2_floorplan.odb FORCE
+	$$(call stamp,$$< $$($(1)_SETUP) flow/lib/global_place.tcl flow/lib/scan.tcl flow/lib/parasitics.tcl flow/$(1)/func.sdc $(2),$(THREADS))
+
+$$($(1)_DIR)/3_1_global.odb: $$($(1)_DIR)/3_1_global.hash
+	$$(call session,$(1),3_1_global,$(OPENROAD) flow/lib/global_place.tcl)
+	@grep "^scan:" $$($(1)_DIR)/logs/3_1_global.log
+
+$$($(1)_DIR)/3_place.hash: $$($(1)_DIR)/3_1_global.odb FORCE
+	$$(call stamp,$$< $$($(1)_SETUP) flow/lib/detail_place.tcl flow/lib/parasitics.tcl flow/$(1)/func.sdc $(2),$(THREADS))
+
+$$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.hash
+	$$(call session,$(1),3_place,$(OPENROAD) flow/lib/detail_place.tcl)
+
+$$($(1)_DIR)/3_report.hash: $$($(1)_DIR)/3_place.odb FORCE
+	$$(call stamp,$$< $$($(1)_SETUP) flow/lib/report.tcl flow/lib/parasitics.tcl flow/$(1)/func.sdc flow/$(1)/shift.sdc $(2))
+
+$$($(1)_DIR)/3_report.done: $$($(1)_DIR)/3_report.hash
+	$$(call session,$(1),3_report_func_slow,$(OPENROAD) flow/lib/report.tcl,STAGE=3_place MODE=func CORNER=slow)
+	$$(call session,$(1),3_report_func_fast,$(OPENROAD) flow/lib/report.tcl,STAGE=3_place MODE=func CORNER=fast)
+	$$(call session,$(1),3_report_shift_slow,$(OPENROAD) flow/lib/report.tcl,STAGE=3_place MODE=shift CORNER=slow)
+	$$(call session,$(1),3_report_shift_fast,$(OPENROAD) flow/lib/report.tcl,STAGE=3_place MODE=shift CORNER=fast)
+	@grep -H . $$($(1)_DIR)/reports/3_place_*.summary.txt
+	@touch $$@
+endef
+
+ENGINE := $(BUILD_ROOT)/hutt_engine
+TOP := $(BUILD_ROOT)/hutt_bd
+ENGINE_VIEWS := $(ENGINE)/hutt_engine.lef $(ENGINE)/hutt_engine_slow.lib $(ENGINE)/hutt_engine_fast.lib \
+  $(ENGINE)/hutt_engine_typ.lib
+
+$(eval $(call block_stages,hutt_engine,))
+$(eval $(call block_stages,hutt_bd,$(ENGINE_VIEWS)))
+
+# Engine timing views, each corner in a session of its own
+$(ENGINE)/abstract.hash: $(ENGINE)/3_place.odb FORCE
+	$(call stamp,$< $(hutt_engine_SETUP) flow/lib/abstract.tcl flow/hutt_engine/func.sdc)
+
+$(ENGINE_VIEWS) &: $(ENGINE)/abstract.hash
+	$(call session,hutt_engine,4_abstract_slow,$(OPENROAD) flow/lib/abstract.tcl,CORNER=slow)
+	$(call session,hutt_engine,4_abstract_fast,$(OPENROAD) flow/lib/abstract.tcl,CORNER=fast)
+	$(call session,hutt_engine,4_abstract_typ,$(OPENROAD) flow/lib/abstract.tcl,CORNER=typ)
+
+# Checks of the engine up to global placement
+$(ENGINE)/ci.hash: $(ENGINE)/3_1_global.odb FORCE
+	$(call stamp,$< $(hutt_engine_SETUP) flow/lib/check.tcl flow/hutt_engine/func.sdc flow/hutt_engine/shift.sdc)
+
+$(ENGINE)/ci.done: $(ENGINE)/ci.hash
+	$(call session,hutt_engine,3_1_check_func,$(OPENROAD) flow/lib/check.tcl,STAGE=3_1_global MODE=func)
+	$(call session,hutt_engine,3_1_check_shift,$(OPENROAD) flow/lib/check.tcl,STAGE=3_1_global MODE=shift)
+	@touch $@
+
+.PHONY: FORCE synth-engine floorplan-engine place-engine abstract-engine synth-top floorplan-top place-top \
+  ci-flow check-floorplan check-floorplan-selftest
+
+synth-engine: $(ENGINE)/1_synth.v
+floorplan-engine: $(ENGINE)/2_floorplan.odb
+place-engine: $(ENGINE)/3_report.done
+abstract-engine: $(ENGINE_VIEWS)
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+place-top: $(TOP)/3_report.done
+ci-flow: $(ENGINE)/ci.done
+
+# Floorplan and scan targets of the placed levels
+check-floorplan: $(ENGINE)/3_place.odb $(TOP)/3_place.odb
+	python3 scripts/check_floorplan.py hutt_engine $(ENGINE)/3_place.def
+	python3 scripts/check_floorplan.py hutt_bd $(TOP)/3_place.def
+
+# The checker must reject each bad input with the reason that its case names
+check-floorplan-selftest:
+	@mkdir -p $(ENGINE)/logs
+	@for case in tests/cases/floorplan/*.def; do \
+	  block=$$(basename $$case .def); block=$${block%%.*}; \
+	  reason=$$(cat $${case%.def}.expect); \
+	  if python3 scripts/check_floorplan.py $$block $$case > $(ENGINE)/logs/check_floorplan_selftest.log; then \
+	    echo "selftest: $$case passed, but must fail"; exit 1; \
+	  elif grep -F "MISS" $(ENGINE)/logs/check_floorplan_selftest.log | grep -qF "$$reason"; then \
+	    echo "selftest: $$case rejected for $$reason, as expected"; \
+	  else \
+	    cat $(ENGINE)/logs/check_floorplan_selftest.log; echo "selftest: $$case failed for another reason"; exit 1; \
+	  fi; \
+	done

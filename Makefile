@@ -110,7 +110,7 @@ $(ENGINE)/ci.done: $(ENGINE)/ci.hash
 	@touch $@
 
 .PHONY: FORCE synth-engine floorplan-engine place-engine abstract-engine synth-top floorplan-top place-top \
-  ci-flow check-floorplan check-floorplan-selftest
+  ci-flow check-floorplan check-floorplan-selftest test
 
 synth-engine: $(ENGINE)/1_synth.v
 floorplan-engine: $(ENGINE)/2_floorplan.odb
@@ -140,3 +140,7 @@ check-floorplan-selftest:
 	    cat $(ENGINE)/logs/check_floorplan_selftest.log; echo "selftest: $$case failed for another reason"; exit 1; \
 	  fi; \
 	done
+
+# The project's test suite, as CI runs it
+test:
+	bash scripts/run_tests.sh

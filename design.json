@@ -88,8 +88,7 @@
   "flow": {
     "config": "flow/hutt_bd/setup.tcl",
     "sdc": [
-      "flow/hutt_bd/func.sdc",
-      "flow/hutt_bd/shift.sdc"
+      "flow/hutt_bd/func.sdc"
     ]
   },
   "goal": {

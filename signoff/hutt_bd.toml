@@ -15,9 +15,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "hutt_engine"
-lef = "build/hutt_engine/views/hutt_engine.lef"
+lef = "build/hutt_engine/hutt_engine.lef"
 gds = "build/hutt_engine/6_final.gds"
-lib = { slow = "build/hutt_engine/views/hutt_engine_slow.lib", typical = "build/hutt_engine/views/hutt_engine_typ.lib", fast = "build/hutt_engine/views/hutt_engine_fast.lib" }
+lib = { slow = "build/hutt_engine/hutt_engine_slow.lib", typical = "build/hutt_engine/hutt_engine_typ.lib", fast = "build/hutt_engine/hutt_engine_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -26,6 +26,56 @@ sdc = ["flow/hutt_bd/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/hutt_bd/shift.sdc"]
+
+# The neighbours' budgets hold in scan shift too, where both clocks run at 25 MHz
+[[timing.port]]
+name = "llr_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rpt_*"
+modes = ["shift"]
+input_ns = [0.0, 4.1]
+output_ns = [0.0, 4.1]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "cap_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Scan pins in functional mode, where the chain ends are ordinary registers near the south edge
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# The core reset in shift, where test mode takes it straight from the pin, driven like scan data
+[[timing.port]]
+name = "rst_core_n"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
 
 [[inserted]]
 hold = { test_se = 0, test_mode = 0 }

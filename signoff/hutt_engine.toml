@@ -26,11 +26,20 @@ output_ns = [0.0, 4.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# Scan data at a quarter of the shift period, and the engine budgets on every other pin in shift too
 [[timing.port]]
-name = "*"
+name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

@@ -90,8 +90,8 @@ set_false_path -hold -from [get_clocks clk_fabric] -to [get_pins u_regs/u_reques
 
 # The settings bus is held stable by the handshake from the request until the acknowledge, so the core
 # copy samples it only after the synchronized request. Bound its skew by one core period.
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells u_regs/settings_bus*] -to [get_cells u_regs/settings*] 
-set_false_path -hold -from [get_cells u_regs/settings_bus*] -to [get_cells u_regs/settings*]
+set_max_delay 7.5 -ignore_clock_latency -from [get_cells u_regs/settings_bus*] -to [get_cells -regexp {u_regs/settings\[[0-9]+\]_reg}]
+set_false_path -hold -from [get_cells u_regs/settings_bus*] -to [get_cells -regexp {u_regs/settings\[[0-9]+\]_reg}]
 
 # Crossings from the core clock into the fabric clock
 # The acknowledge and the core's copy request are synchronized by two stages in the fabric domain.

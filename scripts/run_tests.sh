@@ -1,0 +1,63 @@
+#!/bin/bash
+# Project test suite
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$(date +%s)
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "=== $name FAILED in $(( $(date +%s) - start )) s"
+  fi
+}
+
+# Fail on a verdict other than the expected one
+signoff_step() {
+  local log=$1
+  shift
+  signoff "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && grep -qE "^SIGNOFF (PARTIAL|OPEN|PASS)" "$log"
+}
+
+# Check that generated cases equal their generators' output
+regenerated() {
+  python3 tests/gen_engine_cases.py > build/ci/gen_engine_cases.log &&
+  python3 tests/gen_top_cases.py > build/ci/gen_top_cases.log &&
+  git diff --exit-code --stat -- tests/cases
+}
+
+mkdir -p build/ci
+cores=${CI_CORES:-8}
+
+step model python3 model/test_model.py
+step cases regenerated
+step lock signoff lock
+step engine_function signoff_step build/ci/engine_function.log run signoff/hutt_engine.toml -j "$cores" --only lock,design,bench,mutants --out build/signoff/ci_engine_function
+step top_function signoff_step build/ci/top_function.log run signoff/hutt_bd.toml -j "$cores" --only lock,design,bench,mutants --out build/signoff/ci_top_function
+step engine_flow make ci-flow place-engine abstract-engine
+step top_flow make place-top
+step engine_early signoff_step build/ci/engine_early.log run signoff/hutt_engine.toml -j "$cores" --early build/hutt_engine/3_place.odb --out build/signoff/ci_engine_early
+step top_early signoff_step build/ci/top_early.log run signoff/hutt_bd.toml -j "$cores" --early build/hutt_bd/3_place.odb --out build/signoff/ci_top_early
+step floorplan_check make check-floorplan
+step floorplan_check_fails make check-floorplan-selftest
+step scan_shift python3 scripts/scan_shift_check.py
+step scan_shift_fails python3 scripts/scan_shift_check.py --selftest
+step reset_unknowns python3 scripts/reset_xcheck.py
+step reset_unknowns_fails python3 scripts/reset_xcheck.py --selftest
+
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

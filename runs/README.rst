@@ -1,0 +1,62 @@
+Hutt-BD runs
+============
+
+Each row is one flow run that decided something. Timing is setup at the slow corner and hold at the slow corner, in ``func``, from the run's own reports. Before the clock tree the clocks are ideal, so hold at the SRAM inputs is not yet meaningful. Area is the placed utilization of the core (cells and macros). The records below the table give cause and fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - ``synth-1``
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine 22,024 cells, top 19,727 cells
+   * - ``engine-place-1``
+     - engine
+     - placement
+     - -0.028
+     - -0.105
+     - -0.642
+     - not routed
+     - not run
+     - 51% of 992 x 1,289.6 um
+   * - ``top-place-1``
+     - top
+     - placement
+     - -1.168
+     - -8.621
+     - -0.414
+     - not routed
+     - not run
+     - 22% of the strip
+   * - ``top-place-2``
+     - top
+     - placement
+     - -0.098
+     - -0.191
+     - -0.232
+     - not routed
+     - not run
+     - 22% of the strip
+
+Records
+-------
+
+- ``first_synthesis.rst``: cell counts at the first synthesis and the choice of ``ACS_UNITS``.
+- ``engine_place.rst``: the first placed engine.
+- ``top_place.rst``: the top's placed timing, from -1.17 ns to -0.10 ns by splitting the validator's search-space arithmetic and the fetch queues.
+
+Pictures of the placed levels are in ``pictures/``. They are shrunk copies of the flow's own pictures (``build/BLOCK/reports/3_place.png``), made with ImageMagick (``convert -resize 360x -colors 64``).

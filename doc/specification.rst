@@ -423,7 +423,7 @@ The crossings between the clocks are the settings request and acknowledge (two-s
 
 Clock gates (``hutt_clock_gate``, around ``sg13g2_slgcp_1``) stop the path-metric registers of an engine outside the add-compare-select and the settings copies at the top between updates. Their test enable is ``test_se``.
 
-Scan chains hold one clock domain each and at most 600 registers. Each engine has six chains on its own ``scan_in`` and ``scan_out`` pins, and the top has ten ``clk_core`` chains and two ``clk_fabric`` chains. No chain ends on the first stage of a synchronizer.
+Scan chains hold one clock domain each and at most 600 registers. In functional mode the tester holds the scan pins static, so their budget there is 1 ns, and the wire between the south pins and an engine's chain end gets the rest of the period. In shift mode it is 10 ns. Each engine has six chains on its own ``scan_in`` and ``scan_out`` pins, and the top has ten ``clk_core`` chains and two ``clk_fabric`` chains. No chain ends on the first stage of a synchronizer.
 
 Engine budgets
 --------------

@@ -60,12 +60,12 @@ output_ns = [0.0, 5.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# Scan pins in functional mode, where the chain ends are ordinary registers near the south edge
+# Scan pins in functional mode, which the tester holds static, so the engines' chain ends get the wire's time
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

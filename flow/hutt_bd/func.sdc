@@ -55,20 +55,22 @@ set_input_delay {*}$fabric -min 0.0 [get_ports {ahb_hresetn ahb_hsel ahb_htrans*
 set_output_delay {*}$fabric -max 5.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 
-# Scan ports, each on the clock of its chain, with the engine budget
+# Scan ports, each on the clock of its chain
+# The tester holds scan data static in functional mode, so give it 1 ns and leave the rest of the
+# period to the wire between the south pins and the engines' chain ends.
 set core_scan_in {}
 set core_scan_out {}
 for {set bit 0} {$bit < 34} {incr bit} {
   lappend core_scan_in [get_ports "scan_in\[$bit\]"]
   lappend core_scan_out [get_ports "scan_out\[$bit\]"]
 }
-set_input_delay {*}$core -max 4.5 $core_scan_in
+set_input_delay {*}$core -max 1.0 $core_scan_in
 set_input_delay {*}$core -min 0.0 $core_scan_in
-set_output_delay {*}$core -max 4.5 $core_scan_out
+set_output_delay {*}$core -max 1.0 $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
-set_input_delay {*}$fabric -max 4.5 [get_ports {scan_in[34] scan_in[35]}]
+set_input_delay {*}$fabric -max 1.0 [get_ports {scan_in[34] scan_in[35]}]
 set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[34] scan_in[35]}]
-set_output_delay {*}$fabric -max 4.5 [get_ports {scan_out[34] scan_out[35]}]
+set_output_delay {*}$fabric -max 1.0 [get_ports {scan_out[34] scan_out[35]}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[34] scan_out[35]}]
 
 # Core reset

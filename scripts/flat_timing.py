@@ -1,0 +1,210 @@
+#!/usr/bin/env python3
+# Flat timing runs
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+
+ENGINES = ["u_engine_0", "u_engine_1", "u_engine_2", "u_engine_3"]
+SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C", "typ": "typ_1p20V_25C"}
+CLASSES = ["overall", "top"] + [f"{engine} inside" for engine in ENGINES] \
+    + [f"top to {engine}" for engine in ENGINES] + [f"{engine} to top" for engine in ENGINES]
+
+# Write the netlist and the placement estimate of parasitics of one level, with the flow's wire values
+ESTIMATE = """\
+source flow/lib/kit.tcl
+read_db {odb}
+read_liberty $cell_lib(slow)
+read_liberty [sram_lib RM_IHPSG13_1P_256x48_c2_bm_bist slow]
+read_liberty [sram_lib RM_IHPSG13_2P_256x32_c2_bm_bist slow]
+source flow/lib/parasitics.tcl
+estimate_parasitics -placement -spef_file {spef}
+write_verilog {netlist}
+"""
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description="Time the top and its four engines flat.")
+    parser.add_argument("--routed", action="store_true",
+                        help="take the sign-off outputs of build/signoff/hutt_engine and build/signoff/hutt_bd")
+    parser.add_argument("--engine-odb", help="placed engine database, with parasitics estimated from placement")
+    parser.add_argument("--top-odb", help="placed top database, with parasitics estimated from placement")
+    parser.add_argument("--engine-netlist")
+    parser.add_argument("--top-netlist")
+    parser.add_argument("--engine-spef", help="path with {corner} for the sign-off corner or {short} for slow or fast")
+    parser.add_argument("--top-spef", help="path with {corner} or {short}")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--clocks", choices=["propagated", "ideal"], default="propagated",
+                        help="ideal for databases without a clock tree")
+    parser.add_argument("--out", default="build/flat")
+    parser.add_argument("--selftest", action="store_true",
+                        help="check that a shortened period, a missing SPEF and a missing engine netlist all fail")
+    return parser.parse_args()
+
+
+def run_logged(command, log, env=None):
+    """Run a command with its output in a log, echoing the progress lines; return the exit code."""
+    with open(log, "w") as handle:
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, env=env)
+        for line in process.stdout:
+            handle.write(line)
+            if line.startswith("flat ") and " of " not in line:
+                print("  " + line.rstrip(), flush=True)
+        return process.wait()
+
+
+def estimate(level, odb, out):
+    """Write the netlist and estimated SPEF of a placed database, and return their paths."""
+    folder = os.path.join(out, "estimate")
+    os.makedirs(folder, exist_ok=True)
+    netlist = os.path.join(folder, f"{level}.v")
+    spef = os.path.join(folder, f"{level}.spef")
+    script = os.path.join(folder, f"{level}.tcl")
+    with open(script, "w") as handle:
+        handle.write(ESTIMATE.format(odb=odb, spef=spef, netlist=netlist))
+    print(f"flat: estimating the parasitics of {odb}", flush=True)
+    command = ["openroad", "-no_init", "-exit", "-threads", "2", script]
+    if run_logged(command, os.path.join(folder, f"{level}.log")) or not os.path.exists(spef):
+        sys.exit(f"flat: the estimate of {level} failed, see {folder}/{level}.log")
+    return netlist, spef
+
+
+def resolve_inputs(arguments):
+    """Return the two netlists and, for each corner, the two SPEF paths."""
+    if arguments.routed:
+        engine_netlist = "build/signoff/hutt_engine/layout/final.v"
+        top_netlist = "build/signoff/hutt_bd/layout/final.v"
+        engine_spef = "build/signoff/hutt_engine/parasitics/{corner}.spef"
+        top_spef = "build/signoff/hutt_bd/parasitics/{corner}.spef"
+    elif arguments.engine_odb or arguments.top_odb:
+        if not (arguments.engine_odb and arguments.top_odb):
+            sys.exit("flat: give both --engine-odb and --top-odb")
+        engine_netlist, engine_spef = estimate("hutt_engine", arguments.engine_odb, arguments.out)
+        top_netlist, top_spef = estimate("hutt_bd", arguments.top_odb, arguments.out)
+    else:
+        engine_netlist = arguments.engine_netlist
+        top_netlist = arguments.top_netlist
+        engine_spef = arguments.engine_spef
+        top_spef = arguments.top_spef
+        if None in (engine_netlist, top_netlist, engine_spef, top_spef):
+            sys.exit("flat: give --routed, both databases, or both netlists and both SPEF paths")
+    spefs = {}
+    for corner in arguments.corners:
+        names = {"corner": SIGNOFF_CORNERS[corner], "short": corner}
+        pair = (engine_spef.format(**names), top_spef.format(**names))
+        if arguments.routed and not all(os.path.exists(path) for path in pair):
+            names["corner"] = corner
+            pair = (engine_spef.format(**names), top_spef.format(**names))
+        spefs[corner] = pair
+    return engine_netlist, top_netlist, spefs
+
+
+def run_session(mode, corner, netlists, spefs, clocks, out, extra=None):
+    """Run one flat session and return its exit code and summary lines."""
+    env = dict(os.environ)
+    env.update({"ENGINE_NETLIST": netlists[0], "TOP_NETLIST": netlists[1], "ENGINE_SPEF": spefs[0],
+                "TOP_SPEF": spefs[1], "MODE": mode, "CORNER": corner, "CLOCKS": clocks, "OUT": out})
+    env.update(extra or {})
+    os.makedirs(os.path.join(out, "logs"), exist_ok=True)
+    summary = os.path.join(out, f"{mode}_{corner}.summary.txt")
+    if os.path.exists(summary):
+        os.remove(summary)
+    print(f"flat: {mode} {corner} started", flush=True)
+    start = time.time()
+    command = ["sta", "-no_init", "-no_splash", "-exit", "scripts/flat_timing.tcl"]
+    status = run_logged(command, os.path.join(out, "logs", f"{mode}_{corner}.log"), env)
+    print(f"flat: {mode} {corner} ended with {status} after {time.time() - start:.0f} s", flush=True)
+    lines = []
+    if os.path.exists(summary):
+        with open(summary) as handle:
+            lines = [line.rstrip("\n").split("\t") for line in handle]
+    return status, lines
+
+
+def print_tables(results, corners_seen):
+    """Print the slack of every class and the latency of every level, one column per mode and corner."""
+    columns = list(results)
+    slack = {}
+    latency = {}
+    for column, lines in results.items():
+        for fields in lines:
+            if fields[0] == "slack":
+                slack[(fields[3], fields[4], column)] = fields[5]
+            elif fields[0] == "latency" and len(fields) == 10:
+                latency[(fields[3], fields[4], column)] = fields[5:]
+    header = "".join(f"{mode + ' ' + corner:>14}" for mode, corner in columns)
+    for check in ("setup", "hold"):
+        print(f"\n{check} slack (ns){'':8}{header}")
+        for name in CLASSES:
+            row = "".join(f"{slack.get((check, name, column), '-'):>14}" for column in columns)
+            print(f"  {name:<24}{row}")
+    if latency:
+        print("\nclock latency at the registers (ns): count, min, max, mean, skew")
+        for clock, level, column in sorted(latency, key=lambda key: (key[0], key[2], key[1])):
+            count, low, high, mean, skew = latency[(clock, level, column)]
+            print(f"  {clock:<10} {' '.join(column):<12} {level:<11} {count:>6} {low:>8} {high:>8} {mean:>8} {skew:>8}")
+
+
+def selftest(arguments, netlists, spefs):
+    """Run the bad cases, each of which must fail for its own reason."""
+    out = os.path.join(arguments.out, "selftest")
+    corner = arguments.corners[0]
+    stub = os.path.join(out, "no_engine.v")
+    os.makedirs(out, exist_ok=True)
+    with open(stub, "w") as handle:
+        handle.write("module spare_cell ();\nendmodule\n")
+    # A period 5 ns short must take the worst slack below -4 ns, whatever the design's own slack.
+    cases = [
+        ("shortened period", netlists, spefs[corner], {"PERIOD_CUT": "5.0"},
+         r"FAIL setup slack -([4-9]|\d\d+)\.\d+ ns on overall"),
+        ("missing SPEF", netlists, (spefs[corner][0] + ".missing", spefs[corner][1]), {}, "missing input"),
+        ("missing engine netlist", (stub, netlists[1]), spefs[corner], {}, "unlinked instance u_engine_0"),
+    ]
+    passed = True
+    for name, case_netlists, case_spefs, extra, expected in cases:
+        case_out = os.path.join(out, name.replace(" ", "_"))
+        status, _ = run_session("func", corner, case_netlists, case_spefs, arguments.clocks, case_out, extra)
+        with open(os.path.join(case_out, "logs", f"func_{corner}.log")) as handle:
+            found = re.search(expected, handle.read()) is not None
+        if status != 0 and found:
+            print(f"flat selftest: {name} rejected as expected")
+        else:
+            print(f"flat selftest: {name} NOT rejected (exit {status}, '{expected}' {'found' if found else 'absent'})")
+            passed = False
+    return passed
+
+
+def main():
+    arguments = parse_arguments()
+    os.makedirs(arguments.out, exist_ok=True)
+    engine_netlist, top_netlist, spefs = resolve_inputs(arguments)
+    netlists = (engine_netlist, top_netlist)
+    if arguments.selftest:
+        passed = selftest(arguments, netlists, spefs)
+        print("flat selftest: PASS" if passed else "flat selftest: FAIL")
+        return 0 if passed else 1
+
+    results = {}
+    failed = []
+    for mode in arguments.modes:
+        for corner in arguments.corners:
+            status, lines = run_session(mode, corner, netlists, spefs[corner], arguments.clocks, arguments.out)
+            results[(mode, corner)] = lines
+            if status != 0:
+                failed.append(f"{mode} {corner}")
+    print_tables(results, arguments.corners)
+    if arguments.clocks == "ideal":
+        print("\nclocks are ideal, so latency and skew are not measured")
+    if failed:
+        print(f"\nflat: FAIL in {', '.join(failed)} (details in {arguments.out}/logs)")
+        return 1
+    print("\nflat: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,340 @@
+# Flat timing of the top and its four engines
+
+# Read the settings from the environment
+foreach name {TOP_NETLIST ENGINE_NETLIST TOP_SPEF ENGINE_SPEF MODE CORNER OUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "flat: $name is not set"
+    exit 2
+  }
+}
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set out $::env(OUT)
+set clocks [expr {[info exists ::env(CLOCKS)] ? $::env(CLOCKS) : "propagated"}]
+set period_cut [expr {[info exists ::env(PERIOD_CUT)] ? $::env(PERIOD_CUT) : 0.0}]
+set engines {u_engine_0 u_engine_1 u_engine_2 u_engine_3}
+set label "$mode $corner"
+set failures {}
+
+source flow/lib/kit.tcl
+file mkdir $out
+set prefix $out/${mode}_$corner
+
+# Check the inputs
+set inputs [list $::env(TOP_NETLIST) $::env(ENGINE_NETLIST) $::env(TOP_SPEF) $::env(ENGINE_SPEF) \
+  $cell_lib($corner) flow/hutt_bd/$mode.sdc]
+foreach name {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+  lappend inputs [sram_lib $name $corner]
+}
+set missing 0
+foreach path $inputs {
+  if {![file readable $path]} {
+    puts "flat $label: missing input $path"
+    incr missing
+  }
+}
+if {$missing} {
+  exit 1
+}
+sta::set_thread_count 2
+
+# Read the views of one corner
+puts "flat $label: reading views and netlists"
+read_liberty $cell_lib($corner)
+foreach name {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+  read_liberty [sram_lib $name $corner]
+}
+
+# Link the top with the engine's own netlist in all four places
+read_verilog $::env(ENGINE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design hutt_bd
+
+# Look for instances that have no view or no netlist
+set unlinked {}
+foreach inst [sta::network_leaf_instances] {
+  if {[$inst liberty_cell] ne "NULL"} {
+    continue
+  }
+  set pins [$inst pin_iterator]
+  set connected 0
+  while {[$pins has_next]} {
+    if {[[$pins next] net] ne "NULL"} {
+      set connected 1
+    }
+  }
+  $pins finish
+  if {$connected} {
+    lappend unlinked "[sta::get_full_name $inst] ([[$inst cell] name])"
+  }
+}
+foreach engine $engines {
+  if {[sta::find_instance $engine] eq "NULL"} {
+    lappend unlinked "$engine (missing)"
+  }
+}
+foreach name $unlinked {
+  puts "flat $label: unlinked instance $name"
+}
+if {[llength $unlinked]} {
+  lappend failures "[llength $unlinked] unlinked instances"
+}
+puts "flat $label: [llength [sta::network_leaf_instances]] leaf instances linked"
+
+# Read the parasitics once, the top's first and then each engine's under its own instance
+# The timer joins a net across an engine pin only in this order. Read the other way, the
+# driver sees neither part of the net. A second reading under an instance adds its capacitance
+# to the first, so the constraints must set every load ahead of their arrival query.
+puts "flat $label: reading parasitics"
+read_spef $::env(TOP_SPEF)
+foreach engine $engines {
+  read_spef -path $engine $::env(ENGINE_SPEF)
+}
+
+# Match -regexp cell patterns against the plain flat names, as the layout database has them
+# The netlist reader keeps the slashes and brackets of the flattened names escaped, so a regular
+# expression of the constraints would find nothing here while it finds its cells in sign-off.
+rename ::sta::get_cells ::sta::get_cells_escaped
+rename ::get_cells {}
+proc ::sta::get_cells {args} {
+  set at [lsearch -exact $args -regexp]
+  if {$at < 0} {
+    return [::sta::get_cells_escaped {*}$args]
+  }
+  set args [lreplace $args $at $at]
+  set quiet [expr {[lsearch -exact $args -quiet] >= 0}]
+  set pattern [lindex $args end]
+  if {![info exists ::plain_names]} {
+    foreach inst [sta::network_leaf_instances] {
+      dict set ::plain_names [get_full_name $inst] $inst
+    }
+  }
+  set found [dict values [dict filter $::plain_names script {name inst} {regexp "^(?:$pattern)\$" $name}]]
+  if {![llength $found] && !$quiet} {
+    puts "flat $::label: no cell matches $pattern"
+    lappend ::failures "constraint matches nothing: get_cells -regexp $pattern"
+  }
+  return $found
+}
+interp alias {} ::get_cells {} ::sta::get_cells
+
+# Read the top's constraints of the mode, and fail on a pattern that matches nothing
+set ::clock_tree_built [expr {$clocks eq "propagated"}]
+sta::redirect_string_begin
+read_sdc flow/hutt_bd/$mode.sdc
+set messages [sta::redirect_string_end]
+puts -nonewline $messages
+foreach line [split $messages \n] {
+  if {[regexp {not found|no valid objects} $line]} {
+    lappend failures "constraint matches nothing: [string trim $line]"
+  }
+}
+if {$clocks eq "propagated"} {
+  foreach clock [all_clocks] {
+    set_propagated_clock $clock
+  }
+}
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# Shorten the period for the self-test by taking the cut from the setup uncertainty
+if {$period_cut > 0} {
+  puts "flat $label: period shortened by $period_cut ns"
+  foreach clock [all_clocks] {
+    set_clock_uncertainty -setup [expr {0.25 + $period_cut}] $clock
+  }
+}
+
+# Look for nets without parasitics
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+set listing 0
+foreach line [split $annotation \n] {
+  set line [string trim $line]
+  if {[regexp {^Found (\d+) unannotated} $line]} {
+    set listing 1
+  } elseif {[regexp {^Found \d+} $line]} {
+    set listing 0
+  } elseif {$listing && $line ne ""} {
+    lappend unannotated $line
+  }
+}
+# Leave out pins without a net and nets with a single pin, which carry no signal
+proc carries_signal {name} {
+  set net [sta::find_net $name]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set pins [$net connected_pin_iterator]
+  set count 0
+  while {[$pins has_next]} {
+    if {![[$pins next] is_hierarchical]} {
+      incr count
+    }
+  }
+  $pins finish
+  return [expr {$count > 1}]
+}
+set unannotated [lmap name $unannotated {expr {[carries_signal $name] ? $name : [continue]}}]
+foreach net [lrange $unannotated 0 49] {
+  puts "flat $label: unannotated net $net"
+}
+if {[llength $unannotated] > 50} {
+  puts "flat $label: and [expr {[llength $unannotated] - 50}] more unannotated nets"
+}
+if {[llength $unannotated]} {
+  lappend failures "[llength $unannotated] unannotated nets"
+}
+if {![regexp {Found \d+} $annotation]} {
+  lappend failures "report_parasitic_annotation could not be read"
+}
+
+# Sort the sequential instances by level
+set groups(top) {}
+foreach engine $engines {
+  set groups($engine) {}
+}
+set sequential [all_registers -cells]
+foreach inst [sta::network_leaf_instances] {
+  set view [$inst liberty_cell]
+  if {$view ne "NULL" && ([string match RM_IHPSG13_* [$view name]] || [$view name] eq $clock_gate_cell)} {
+    lappend sequential $inst
+  }
+}
+foreach inst $sequential {
+  set name [sta::get_full_name $inst]
+  set level top
+  regexp {^(u_engine_\d)/} $name -> level
+  lappend groups($level) $inst
+}
+foreach level [concat top $engines] {
+  puts "flat $label: $level has [llength $groups($level)] registers, memories and clock gates"
+}
+
+# Split the engine pins by direction, leaving out the clock and the test controls
+foreach engine $engines {
+  set pins_in($engine) {}
+  set pins_out($engine) {}
+  foreach pin [get_pins $engine/*] {
+    if {[get_name $pin] in {clk_core test_se test_mode}} {
+      continue
+    }
+    switch [sta::pin_direction $pin] {
+      input { lappend pins_in($engine) $pin }
+      output { lappend pins_out($engine) $pin }
+    }
+  }
+}
+
+# Return the worst slack of the paths that match some filter, or an empty string for none
+proc worst {side args} {
+  set ends [sta::find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args]
+  set slack ""
+  foreach end $ends {
+    set value [sta::time_sta_ui [$end slack]]
+    if {$slack eq "" || $value < $slack} {
+      set slack $value
+      set ::worst_end($side) $end
+    }
+  }
+  return $slack
+}
+
+# Measure the worst slack of each class of paths
+set top_from [concat $groups(top) [all_inputs -no_clocks]]
+set top_to [concat $groups(top) [all_outputs]]
+set results {}
+foreach side {max min} {
+  set check [dict get {max setup min hold} $side]
+  set classes [list overall {} top [list -from $top_from -to $top_to]]
+  foreach engine $engines {
+    lappend classes "$engine inside" [list -from $groups($engine) -to $groups($engine)]
+    lappend classes "top to $engine" [list -through $pins_in($engine)]
+    lappend classes "$engine to top" [list -through $pins_out($engine)]
+  }
+  set paths [open $prefix.$check.txt w]
+  foreach {class filter} $classes {
+    puts "flat $label: $check of $class"
+    array unset ::worst_end
+    set slack [worst $side {*}$filter]
+    dict set results $check $class $slack
+    if {$slack eq ""} {
+      puts $paths "$check, $class: no path\n"
+      continue
+    }
+    puts $paths "$check, $class: worst slack [format %.3f $slack] ns"
+    sta::redirect_string_begin
+    sta::report_path_end $::worst_end($side)
+    puts $paths [sta::redirect_string_end]
+    if {$slack < 0} {
+      lappend failures [format "%s slack %.3f ns on %s" $check $slack $class]
+    }
+  }
+  close $paths
+}
+
+# Gather the clock latency at every register by level
+array set latency {}
+foreach clock [all_clocks] {
+  lassign [::clock_arrival::measure [get_name $clock]] name pins means
+  dict for {pin corners} $pins {
+    set level top
+    regexp {^(u_engine_\d)/} [get_full_name $pin] -> level
+    set time [sta::time_sta_ui [lindex [dict values $corners] 0]]
+    lappend latency($name,all) $time
+    lappend latency($name,$level) $time
+    if {$level ne "top"} {
+      lappend latency($name,engines) $time
+    }
+  }
+}
+
+# Write the summary
+set handle [open $prefix.summary.txt w]
+foreach check {setup hold} {
+  dict for {class slack} [dict get $results $check] {
+    set text none
+    if {$slack ne ""} {
+      set text [format %.3f $slack]
+    }
+    puts $handle [join [list slack $mode $corner $check $class $text] \t]
+    puts [format "flat %s: %s slack %-18s %8s ns" $label $check $class $text]
+  }
+}
+foreach clock [all_clocks] {
+  set clock [get_name $clock]
+  foreach level [concat all top engines $engines] {
+    if {![info exists latency($clock,$level)]} {
+      continue
+    }
+    set values $latency($clock,$level)
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts $handle [join [list latency $mode $corner $clock $level [llength $values] \
+      [format %.3f $low] [format %.3f $high] [format %.3f $mean] [format %.3f [expr {$high - $low}]]] \t]
+    puts [format "flat %s: latency %s %-10s %5d registers, min %.3f, max %.3f, mean %.3f, skew %.3f ns" \
+      $label $clock $level [llength $values] $low $high $mean [expr {$high - $low}]]
+  }
+  if {$clocks eq "ideal"} {
+    puts $handle [join [list latency $mode $corner $clock ideal] \t]
+    puts "flat $label: latency $clock ideal"
+  }
+}
+foreach failure $failures {
+  puts $handle [join [list failure $mode $corner $failure] \t]
+}
+close $handle
+
+# Fail on any finding
+foreach failure $failures {
+  puts "flat $label: FAIL $failure"
+}
+if {[llength $failures]} {
+  exit 1
+}
+puts "flat $label: PASS"
+exit 0

@@ -53,6 +53,8 @@ step engine_early signoff_step build/ci/engine_early.log run signoff/hutt_engine
 step top_early signoff_step build/ci/top_early.log run signoff/hutt_bd.toml -j "$cores" --early build/hutt_bd/3_place.odb --out build/signoff/ci_top_early
 step floorplan_check make check-floorplan
 step floorplan_check_fails make check-floorplan-selftest
+step capture_stages python3 scripts/capture_stages.py --netlist build/hutt_bd/3_place.v --def build/hutt_bd/3_place.def
+step capture_stages_fails python3 scripts/capture_stages.py --selftest
 step scan_shift python3 scripts/scan_shift_check.py
 step scan_shift_fails python3 scripts/scan_shift_check.py --selftest
 step reset_unknowns python3 scripts/reset_xcheck.py

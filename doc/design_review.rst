@@ -16,37 +16,37 @@ The plan was reviewed before any design work, from the statement of work and the
      - An SI-RNTI DCI sent at level 8 on CCEs 8 to 15 is also a valid level-4 send on CCE 8 (and on CCE 12 when 3D divides 288), so it is reported more than once.
      - high
      - None in hardware, because every accepted candidate is reported. Reports carry RNTI, size, level and start CCE so that software merges the copies, and the model predicts them.
-     - Top testbench run with a level-8 common-space DCI at D = 48, exact report set from the model.
+     - Top testbench ``+test=cases``: a level-8 SI-RNTI DCI at D = 48 on CCEs 8 to 15 gives exactly the model's seven reports, with the level-4 copies at CCE 8 and 12. Passes.
    * - R2
      - A raw correlation against one threshold per level accepts a boosted neighbouring PDCCH and random input at D = 77 on level 1.
      - high
      - The metric is the correlation as a fraction of the magnitude sum, with a threshold per size and level. A threshold of 1023 switches a level off.
-     - Top testbench run with a boosted neighbour and random input at D = 77 on level 1. Model threshold study.
+     - Model threshold study (``model/threshold_study.py``). Top testbench ``+test=cases`` with boosted neighbours and random input at D = 77 on level 1: no false report. Passes.
    * - R3
      - 24-step wrap windows do not converge at level 1 for D of 68 or more.
      - medium
      - The window is set from the model's decode sweep over every length and level.
-     - Model window sweep. Testbench decode of the largest workload size at level 1.
+     - Model window sweep (``model/window_sweep.py``). Engine testbench ``+test=lengths``: every workload length at every level, including D = 77 at level 1, matches the model bit for bit. The model itself cannot decode D = 77 at level 1 at any window, so that level is switched off for it. Passes.
    * - R4
      - A subframe with no candidates (5 beats, or every size disabled) never releases its bank, and the LLR stream stalls two subframes later.
      - high
      - The bank is released when the walk has ended and no result is outstanding, and its summary word is still sent. Settings are latched when the scheduler takes the bank.
-     - Top testbench runs with a 5-beat subframe, every size disabled, and the size table rewritten during a subframe.
+     - Top testbench ``+test=registers``: a 5-beat subframe, every size disabled, decoding disabled, lengths out of range, and the table rewritten during a subframe, each with its summary and the stream flowing. Passes.
    * - R5
      - A core reset alone leaves the core on reset settings while the registers keep the programmed ones.
      - medium
      - The core asks for a fresh copy whenever its copy is invalid, so after a core reset. The agreement time is bounded in the interface document.
-     - Top testbench run with the core reset alone in mid-traffic, then a subframe decoded with no register write.
+     - Top testbench ``+test=resets`` (three seeds): the core reset alone in mid-traffic, then subframes decoded with the programmed table and no register write. Passes.
    * - R6
      - A core reset at beat 300 of a 787-beat subframe makes the ingress frame CCEs from a wrong beat.
      - medium
      - After a core reset the ingress discards beats up to and including the next ``llr_last``.
-     - Top testbench run with the core reset at beat 300.
+     - Top testbench ``+test=resets``: the core reset at beat 300 of a 787-beat subframe, and the next reports from the following subframe only. Passes.
    * - R7
      - A write in the first cycle after the fabric reset is dropped by a reset synchronizer.
      - medium
      - The fabric reset is the AHB-Lite reset, released synchronously by the system, with no synchronizer in the register block. It is timed by recovery and removal.
-     - Top testbench write and read-back in the first cycle after ``ahb_hresetn`` rises. Sign-off recovery and removal items (after routing).
+     - Top testbench ``+test=resets``: a write and read-back in the first cycle after ``ahb_hresetn`` rises. Passes. Sign-off recovery and removal at the top stays open until the routed run.
    * - R8
      - With the late change, a format 0 in the common space passes with both masks and is reported twice.
      - medium
@@ -56,12 +56,12 @@ The plan was reviewed before any design work, from the statement of work and the
      - The top's SRAMs have Metal4 supply pins and the top had no Metal5, so their supplies are open.
      - high
      - Metal5 straps over every SRAM at both levels, crossing both pin bands, joined to TopMetal1.
-     - Unconnected-supply check of the flow through global placement in CI. Sign-off macros and grid checks (after routing).
+     - The flow's supply check through global placement (``make ci-flow``) in CI. Passes. Sign-off macros and grid checks stay open until the routed runs.
    * - R10
      - The engine's aspect was inverted (1,245 by 957 um).
      - high
      - The engine is upright, 1 wide to 1.3 high, and four engines stand in a row over a strip, giving a 1.7 to 1 subsystem.
-     - Floorplan check in CI (engine and subsystem aspect, channel widths). Die-area goal from RTL freeze.
+     - ``scripts/check_floorplan.py`` in CI: engine 992 by 1,289.6 um, subsystem 4,160 by 2,450 um, channels 47.7 to 48.2 um. Passes. The outline joins the limits at RTL freeze.
    * - R11
      - Sharp data edges at the SRAM inputs raise their hold time at the slow corner to 1.045 ns, and 64 decision bits an engine miss hold by 0.76 ns.
      - medium
@@ -71,7 +71,7 @@ The plan was reviewed before any design work, from the statement of work and the
      - The cell ceilings of sign-off allow three times the estimates.
      - medium
      - None to the limits. The size is held by ``ACS_UNITS`` and by 48% utilization at RTL freeze.
-     - Cell count of each level at every synthesis, in the runs table.
+     - Cell counts in the runs table (engine 16,380 logic cells, top 13,281).
    * - R13
      - The west channel had 188 signals on at most 208 tracks.
      - medium
@@ -91,24 +91,24 @@ The plan was reviewed before any design work, from the statement of work and the
      - With registers on both sides of the engine boundary, a plain valid and ready handshake transfers a result twice, and a "room left" ready loses fetch requests under SRAM contention.
      - high
      - Every channel with back-pressure uses credits: the receiver returns a one-cycle ``ready`` pulse for each entry it frees, and the sender never sends without a credit. Fetch responses need none, because the engine never asks for more than it can take.
-     - Engine testbench runs with fetch latency, credit stalls and result back-pressure. Top testbench back-pressure run.
+     - Engine testbench ``+test=fetch`` and ``+test=results`` (credit stalls, fetch latency jitter, result back-pressure, with checks of every credit). Top testbench ``+test=backpressure``. Pass.
    * - S3
      - A fabric reset alone returns the registers to reset values while the core goes on with the old table, or a mixture if the reset cuts a copy.
      - medium
      - The core copy becomes invalid on the synchronized fabric reset, the fabric side sends a full copy after every fabric reset, and no bank is handed to the scheduler until that copy has arrived.
-     - Top testbench run with the fabric reset alone in mid-traffic and in each cycle of a copy.
+     - Top testbench ``+test=resets`` (a fabric reset of 150 cycles while a subframe arrives, which must wait for the copy of the reset values) and ``+test=sweep`` (resets swept over the 24 core cycles after a register write). Pass.
    * - S4
      - After a core reset alone the consumer sees the reports of two subframes closed by one summary word.
      - medium
      - After every core reset an aborted summary word is sent before any later report, and the consumer discards the reports that it closes.
-     - Top testbench run with the core reset alone after a subframe's first reports.
+     - Top testbench ``+test=resets``: the aborted summary word after every core reset, before any later report, checked on every word. Passes.
    * - S5
      - An asynchronous core reset can change ``llr_ready`` and ``rpt_tvalid`` inside the neighbours' setup window.
      - medium
      - The core reset is asserted and released through a synchronizer, so the ports change only on a clock edge and their paths are timed. The minimum reset length includes the synchronizer.
-     - Top testbench resets at the minimum length. Sign-off timing of the reset paths (after routing).
+     - Top testbench ``+test=resets`` at the minimum lengths, with ``llr_ready`` and ``rpt_tvalid`` checked from the second edge. Passes. Sign-off timing of the reset paths stays open until the routed run.
    * - S6
      - An all-zero candidate gives 0 / 0, which a plain serial divider returns as all ones, so a silent subframe gives 144 false reports.
      - high
      - The metric is 0 when the magnitude sum is 0, and a candidate is accepted only when its metric is greater than the threshold.
-     - Engine testbench all-zero candidates. Top testbench run with an all-zero subframe.
+     - Engine testbench ``+test=edges`` (all-zero candidates, metric 0). Top testbench ``+test=cases``: an all-zero subframe of 88 CCEs at eight sizes gives no report. Pass.

@@ -111,4 +111,4 @@ The plan was reviewed before any design work, from the statement of work and the
      - An all-zero candidate gives 0 / 0, which a plain serial divider returns as all ones, so a silent subframe gives 144 false reports.
      - high
      - The metric is 0 when the magnitude sum is 0, and a candidate is accepted only when its metric is greater than the threshold.
-     - Engine testbench ``+test=edges`` (all-zero candidates, metric 0). Top testbench ``+test=cases``: an all-zero subframe of 88 CCEs at eight sizes gives no report. Pass.
+     - Engine testbench ``+test=noise`` (all-zero candidates, metric 0). Top testbench ``+test=cases``: an all-zero subframe of 88 CCEs at eight sizes gives no report. Pass.

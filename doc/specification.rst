@@ -82,20 +82,20 @@ Let A be the payload length, D = A + 16 the number of trellis steps, W the wrap-
    * - Step
      - Cycles
      - At D = 77, W = 32
-   * - Dematch, one combined value written a cycle
-     - 3D, or the fetch time where that is longer
-     - 231
+   * - Dematch, one combined value written a cycle, after about 15 cycles of set-up and the first fetch round trip
+     - 3D + 15, or the fetch time where that is longer
+     - 246
    * - Add-compare-select over D + 2W trellis steps, and six more that find the best end state
      - D + 2W + 10
      - 151
    * - Traceback over D + W steps, with CRC, re-encoding and the metric behind it
      - D + W + 18
      - 127
-   * - One candidate in steady state
-     - max(3D, 2D + 3W + 28)
-     - 278
+   * - One candidate in steady state, with one cycle to hand over to the next decode
+     - max(3D + 15, 2D + 3W + 29)
+     - 279
 
-The workload's largest size (D = 77) is the worst case. Four engines then need 330 x 278 = 91,740 cycles, 69% of a subframe. Over the eight workload sizes (below) the mean D is 52.9, so the workload needs about 1,320 / 4 x 230 = 75,900 cycles, 57% of a subframe. The dematch is limited by fetches only for short payloads at level 8 (135 beats at D = 31), and is still shorter than the decode there.
+The workload's largest size (D = 77) is the worst case. Four engines then need 330 x 279 = 92,070 cycles, 69% of a subframe. Over the eight workload sizes (below) the mean D is 52.9, so the workload needs about 1,320 / 4 x 230 = 75,900 cycles, 57% of a subframe. The dematch is limited by fetches only for short payloads at level 8 (135 beats at D = 31), and is still shorter than the decode there.
 
 With 32 ACS units a trellis step takes two cycles, the decode grows to 3D + 5W + 34, and the worst case becomes 330 x 425 = 140,250 cycles, more than a subframe. ``ACS_UNITS`` is therefore 64 unless the first synthesis shows otherwise, and a change of it must restate this table.
 

@@ -93,13 +93,13 @@ module eng_dematch (
   logic [2:0]  response_offset;
   logic [7:0]  response_lane_mask;
 
-  logic [5:0]  aligned_llr [8];
+  logic [7:0][5:0] aligned_llr;
   logic [7:0]  aligned_lanes;
   logic [3:0]  aligned_select;
   logic [9:0]  accumulator [8];
   logic        accumulated_valid;
   logic [5:0]  accumulated_group;
-  logic [9:0]  bank [4][8];
+  logic [3:0][7:0][9:0] bank;
   logic [3:0]  bank_clear;
   logic [9:0]  sum [8];
 

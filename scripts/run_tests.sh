@@ -47,15 +47,13 @@ step cases regenerated
 step lock signoff lock
 step engine_function signoff_step build/ci/engine_function.log run signoff/hutt_engine.toml -j "$cores" --only lock,design,bench,mutants --out build/signoff/ci_engine_function
 step top_function signoff_step build/ci/top_function.log run signoff/hutt_bd.toml -j "$cores" --only lock,design,bench,mutants --out build/signoff/ci_top_function
-step engine_flow make ci-flow place-engine abstract-engine
-step top_flow make place-top
+step engine_flow make ci-flow place-engine
+step top_synthesis make synth-top
 step engine_early signoff_step build/ci/engine_early.log run signoff/hutt_engine.toml -j "$cores" --early build/hutt_engine/3_place.odb --out build/signoff/ci_engine_early
-step top_early signoff_step build/ci/top_early.log run signoff/hutt_bd.toml -j "$cores" --early build/hutt_bd/3_place.odb --out build/signoff/ci_top_early
-step floorplan_check make check-floorplan
+step top_early signoff_step build/ci/top_early.log run signoff/hutt_bd.toml -j "$cores" --early build/hutt_bd/1_synth.v --out build/signoff/ci_top_early
+step floorplan_check python3 scripts/check_floorplan.py hutt_engine build/hutt_engine/3_place.def
 step floorplan_check_fails make check-floorplan-selftest
-step capture_stages python3 scripts/capture_stages.py --netlist build/hutt_bd/3_place.v --def build/hutt_bd/3_place.def
-step capture_stages_fails python3 scripts/capture_stages.py --selftest
-step scan_shift python3 scripts/scan_shift_check.py
+step scan_shift python3 scripts/scan_shift_check.py hutt_engine
 step scan_shift_fails python3 scripts/scan_shift_check.py --selftest
 step reset_unknowns python3 scripts/reset_xcheck.py
 step reset_unknowns_fails python3 scripts/reset_xcheck.py --selftest

@@ -38,6 +38,16 @@ define session
 	fi
 endef
 
+# Timing reports of both modes at the slow and fast corners, each in a session of its own
+# $(1): block, $(2): stage
+define reports
+	$(call session,$(1),$(2)_report_func_slow,$(OPENROAD) flow/lib/report.tcl,STAGE=$(2) MODE=func CORNER=slow)
+	$(call session,$(1),$(2)_report_func_fast,$(OPENROAD) flow/lib/report.tcl,STAGE=$(2) MODE=func CORNER=fast)
+	$(call session,$(1),$(2)_report_shift_slow,$(OPENROAD) flow/lib/report.tcl,STAGE=$(2) MODE=shift CORNER=slow)
+	$(call session,$(1),$(2)_report_shift_fast,$(OPENROAD) flow/lib/report.tcl,STAGE=$(2) MODE=shift CORNER=fast)
+	@grep -H . $(BUILD_ROOT)/$(1)/reports/$(2)_*.summary.txt
+endef
+
 # Stages of one block
 # $(1): block, $(2): extra inputs of its floorplan
 define block_stages
@@ -59,14 +69,14 @@ $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.hash
 	$$(call session,$(1),2_floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
 
 $$($(1)_DIR)/3_1_global.hash: $$($(1)_DIR)/2_floorplan.odb FORCE
-	$$(call stamp,$$< $$($(1)_SETUP) flow/lib/global_place.tcl flow/lib/scan.tcl flow/lib/parasitics.tcl flow/$(1)/func.sdc $(2),$(THREADS))
+	$$(call stamp,$$< $$($(1)_SETUP) flow/lib/global_place.tcl flow/lib/scan.tcl flow/lib/parasitics.tcl flow/$(1)/func.sdc $(2))
 
 $$($(1)_DIR)/3_1_global.odb: $$($(1)_DIR)/3_1_global.hash
 	$$(call session,$(1),3_1_global,$(OPENROAD) flow/lib/global_place.tcl)
 	@grep "^scan:" $$($(1)_DIR)/logs/3_1_global.log
 
 $$($(1)_DIR)/3_place.hash: $$($(1)_DIR)/3_1_global.odb FORCE
-	$$(call stamp,$$< $$($(1)_SETUP) flow/lib/detail_place.tcl flow/lib/parasitics.tcl flow/$(1)/func.sdc $(2),$(THREADS))
+	$$(call stamp,$$< $$($(1)_SETUP) flow/lib/detail_place.tcl flow/lib/parasitics.tcl flow/$(1)/func.sdc $(2))
 
 $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.hash
 	$$(call session,$(1),3_place,$(OPENROAD) flow/lib/detail_place.tcl)
@@ -81,6 +91,59 @@ $$($(1)_DIR)/3_report.done: $$($(1)_DIR)/3_report.hash
 	$$(call session,$(1),3_report_shift_fast,$(OPENROAD) flow/lib/report.tcl,STAGE=3_place MODE=shift CORNER=fast)
 	@grep -H . $$($(1)_DIR)/reports/3_place_*.summary.txt
 	@touch $$@
+
+$$($(1)_DIR)/4_cts.hash: $$($(1)_DIR)/3_place.odb FORCE
+	$$(call stamp,$$< $$($(1)_SETUP) flow/$(1)/clock.tcl flow/lib/clock_tree.tcl flow/lib/late_procs.tcl flow/lib/parasitics.tcl flow/$(1)/func.sdc $(2))
+
+$$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.hash
+	$$(call session,$(1),4_cts,$(OPENROAD) flow/lib/clock_tree.tcl)
+	@grep -E "^clock " $$($(1)_DIR)/logs/4_cts.log | tail -12
+
+$$($(1)_DIR)/4_report.hash: $$($(1)_DIR)/4_cts.odb FORCE
+	$$(call stamp,$$< $$($(1)_SETUP) flow/lib/report.tcl flow/lib/late_procs.tcl flow/lib/parasitics.tcl flow/$(1)/func.sdc flow/$(1)/shift.sdc $(2))
+
+$$($(1)_DIR)/4_report.done: $$($(1)_DIR)/4_report.hash
+	$$(call reports,$(1),4_cts)
+	@touch $$@
+
+$$($(1)_DIR)/5_1_grt.hash: $$($(1)_DIR)/4_cts.odb FORCE
+	$$(call stamp,$$< $$($(1)_SETUP) flow/$(1)/clock.tcl flow/lib/global_route.tcl flow/lib/late_procs.tcl flow/lib/parasitics.tcl flow/$(1)/func.sdc $(2))
+
+$$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/5_1_grt.hash
+	$$(call session,$(1),5_1_grt,$(OPENROAD) flow/lib/global_route.tcl)
+	@grep -E "^worst slack|^tns|^antenna|Total +[0-9]|overflow" $$($(1)_DIR)/logs/5_1_grt.log | tail -16
+
+$$($(1)_DIR)/5_2_route.hash: $$($(1)_DIR)/5_1_grt.odb FORCE
+	$$(call stamp,$$< $$($(1)_SETUP) flow/lib/detail_route.tcl)
+
+$$($(1)_DIR)/5_2_route.odb: $$($(1)_DIR)/5_2_route.hash
+	$$(call session,$(1),5_2_route,$(OPENROAD) flow/lib/detail_route.tcl)
+	@grep -E "Number of violations|Total wire length|antenna" $$($(1)_DIR)/logs/5_2_route.log | tail -4 || true
+
+$$($(1)_DIR)/5_3_eco.hash: $$($(1)_DIR)/5_2_route.odb FORCE
+	$$(call stamp,$$< $$($(1)_SETUP) flow/lib/eco.tcl flow/lib/late_procs.tcl flow/lib/parasitics.tcl flow/$(1)/clock.tcl flow/$(1)/func.sdc $(2))
+
+$$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/5_3_eco.hash
+	$$(call session,$(1),5_3_eco,$(OPENROAD) flow/lib/eco.tcl)
+	@grep -E "^eco:|ANT-0002|Number of violations" $$($(1)_DIR)/logs/5_3_eco.log | tail -4
+
+$$($(1)_DIR)/6_final.hash: $$($(1)_DIR)/$$($(1)_ROUTED).odb FORCE
+	$$(call stamp,$$< $$($(1)_SETUP) flow/lib/final.tcl flow/lib/late_procs.tcl,$$($(1)_ROUTED))
+
+$$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.hash
+	$$(call session,$(1),6_final,$(OPENROAD) flow/lib/final.tcl,SOURCE=$$($(1)_ROUTED))
+
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/lib/stream.py $(3)
+	$$(call session,$(1),6_stream,klayout -b -r flow/lib/stream.py -rd design=$$($(1)_DIR)/6_final.def \
+	  -rd views=$$($(1)_DIR)/6_final.views -rd output=$$@)
+	@grep "^stream:" $$($(1)_DIR)/logs/6_stream.log
+
+$$($(1)_DIR)/6_report.hash: $$($(1)_DIR)/6_final.odb FORCE
+	$$(call stamp,$$< $$($(1)_SETUP) flow/lib/report.tcl flow/lib/late_procs.tcl flow/$(1)/func.sdc flow/$(1)/shift.sdc $(2))
+
+$$($(1)_DIR)/6_report.done: $$($(1)_DIR)/6_report.hash
+	$$(call reports,$(1),6_final)
+	@touch $$@
 endef
 
 ENGINE := $(BUILD_ROOT)/hutt_engine
@@ -88,12 +151,15 @@ TOP := $(BUILD_ROOT)/hutt_bd
 ENGINE_VIEWS := $(ENGINE)/hutt_engine.lef $(ENGINE)/hutt_engine_slow.lib $(ENGINE)/hutt_engine_fast.lib \
   $(ENGINE)/hutt_engine_typ.lib
 
-$(eval $(call block_stages,hutt_engine,))
-$(eval $(call block_stages,hutt_bd,$(ENGINE_VIEWS)))
+hutt_engine_ROUTED ?= 5_3_eco
+hutt_bd_ROUTED ?= 5_3_eco
 
-# Engine timing views, each corner in a session of its own
-$(ENGINE)/abstract.hash: $(ENGINE)/3_place.odb FORCE
-	$(call stamp,$< $(hutt_engine_SETUP) flow/lib/abstract.tcl flow/hutt_engine/func.sdc)
+$(eval $(call block_stages,hutt_engine,,))
+$(eval $(call block_stages,hutt_bd,$(ENGINE_VIEWS),$(ENGINE)/6_final.gds))
+
+# Engine timing views from the routed engine, each corner in a session of its own
+$(ENGINE)/abstract.hash: $(ENGINE)/6_final.odb FORCE
+	$(call stamp,$< $(ENGINE)/6_final.spef $(hutt_engine_SETUP) flow/lib/abstract.tcl flow/lib/late_procs.tcl flow/hutt_engine/func.sdc)
 
 $(ENGINE_VIEWS) &: $(ENGINE)/abstract.hash
 	$(call session,hutt_engine,4_abstract_slow,$(OPENROAD) flow/lib/abstract.tcl,CORNER=slow)
@@ -109,16 +175,23 @@ $(ENGINE)/ci.done: $(ENGINE)/ci.hash
 	$(call session,hutt_engine,3_1_check_shift,$(OPENROAD) flow/lib/check.tcl,STAGE=3_1_global MODE=shift)
 	@touch $@
 
-.PHONY: FORCE synth-engine floorplan-engine place-engine abstract-engine synth-top floorplan-top place-top \
+.PHONY: FORCE synth-engine floorplan-engine place-engine cts-engine route-engine final-engine abstract-engine synth-top \
+  floorplan-top place-top cts-top route-top final-top \
   ci-flow check-floorplan check-floorplan-selftest test
 
 synth-engine: $(ENGINE)/1_synth.v
 floorplan-engine: $(ENGINE)/2_floorplan.odb
 place-engine: $(ENGINE)/3_report.done
+cts-engine: $(ENGINE)/4_report.done
+route-engine: $(ENGINE)/5_3_eco.odb
+final-engine: $(ENGINE)/6_final.gds $(ENGINE)/6_report.done
 abstract-engine: $(ENGINE_VIEWS)
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_report.done
+cts-top: $(TOP)/4_report.done
+route-top: $(TOP)/5_3_eco.odb
+final-top: $(TOP)/6_final.gds $(TOP)/6_report.done
 ci-flow: $(ENGINE)/ci.done
 
 # Floorplan and scan targets of the placed levels

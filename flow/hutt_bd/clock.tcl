@@ -15,6 +15,11 @@ set cts_buffer_distance 150
 # clock pins are taken off the net before the tree is built and hung near the root afterwards.
 set block_clock_pins {u_engine_0/clk_core u_engine_1/clk_core u_engine_2/clk_core u_engine_3/clk_core}
 set early_clock_pins {*u_soft_buffer/u_bank_*_sram_*/u_macro/A_CLK}
+# The tree's root is a long chain of delay buffers that balances the registers against the engines'
+# insertion delay, and it lies far from the memories, so they hang four levels above the leaves.
+set early_clock_depth end-4
+set early_clock_buffer sg13g2_buf_8
+set macro_clock_pins [concat {*/u_macro/A_CLK} $block_clock_pins]
 
 # Repair after the tree
 set hold_margin 0.05

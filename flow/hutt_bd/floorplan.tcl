@@ -102,6 +102,13 @@ place_pin_row $west_south_pins south [expr {$middle - $pin_pitch * [llength $wes
 place_pin_row clk_core south $middle $pin_pitch Metal2
 place_pin_row $east_south_pins south [expr {$middle + $pin_pitch}] $pin_pitch Metal2
 
+# Hold the fabric reset's core synchronizer beside its pin
+# Its bound of one core period counts from the pin's fabric budget and the fabric clock's mean
+# arrival, which leave well under a nanosecond for the wire once the tree is built.
+set reset_x [ord::dbu_to_microns [[[$block findBTerm ahb_hresetn] getBBox] xCenter]]
+confine fabric_reset_sync *u_regs/u_fabric_reset_sync/* [list [expr {$reset_x - 20}] $core_bottom \
+  [expr {$reset_x + 20}] [expr {$core_bottom + 8 * $row_height}]]
+
 # Connect the supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}

@@ -36,6 +36,12 @@ set strap_spacing 4.0
 set strap_pitch 60.0
 set strap_offset 20.0
 
+# Setup margin of the repair on global routes, which covers the detours of detailed routing
+set route_setup_margin 0.25
+
+# Held-back share of each layer's tracks at global routing, which keeps Metal2 free enough for pin access
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
 # Scan
 set scan_chains {clk_core {count 10 first_bit 24} clk_fabric {count 2 first_bit 34}}
 set scan_max_length 600

@@ -10,11 +10,15 @@ set cts_buffer_distance 100
 
 # Memory clocks
 # The three memories' clock pins are taken off the net before the tree is built and hung on the
-# register tree near its root afterwards, so that they see sharp edges and are clocked ahead of the
-# registers around them. Their inputs need up to 1.4 ns of hold at the slow corner.
+# register tree near its root afterwards, each on a buffer of its own beside its pins, so that they
+# see sharp edges and are clocked ahead of the registers around them. Their inputs need up to 1.4 ns
+# of hold at the slow corner.
 set early_clock_pins {*u_survivor_low/u_macro/A_CLK *u_survivor_low/u_macro/B_CLK
   *u_survivor_high/u_macro/A_CLK *u_survivor_high/u_macro/B_CLK
   *u_candidate_buffer/u_macro/A_CLK *u_candidate_buffer/u_macro/B_CLK}
+set early_clock_depth 2
+set early_clock_buffer sg13g2_buf_8
+set macro_clock_pins {*/u_macro/A_CLK}
 
 # Repair after the tree
 # The constraints are read again with the tree built, so that the port budgets count from the

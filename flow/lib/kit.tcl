@@ -33,3 +33,17 @@ proc sram_lef {name} {
 proc sram_lib {name corner} {
   return $::kit_root/sg13g2_sram/lib/${name}_$::sram_suffix($corner).lib
 }
+
+# Diode and fill
+# The kit's decap cells break Metal1 spacing beside some cells, so the rows get plain fill.
+set diode_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Extraction rules and layer map
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set layer_map $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+set cell_gds $kit_root/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+proc sram_gds {name} {
+  return $::kit_root/sg13g2_sram/gds/$name.gds
+}

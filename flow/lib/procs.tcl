@@ -3,6 +3,7 @@
 # Read the Liberty of the cells, memories and hardened blocks at some corners
 proc read_timing_views {corner_list} {
   define_corners {*}$corner_list
+  set ::timing_corners $corner_list
   foreach corner $corner_list {
     read_liberty -corner $corner $::cell_lib($corner)
     foreach name $::srams {

@@ -52,11 +52,31 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - not run
      - 22% of the strip
 
+   * - ``engine-route-1``
+     - engine
+     - GDS, sign-off
+     - -2.545
+     - -33.93
+     - +0.103
+     - 0
+     - 0
+     - 53% of 992 x 1,289.6 um
+   * - ``engine-signoff-1``
+     - engine
+     - GDS, SIGNOFF PASS
+     - +0.303
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 356,012 um2 of cells, 53%
+
 Records
 -------
 
 - ``first_synthesis.rst``: cell counts at the first synthesis and the choice of ``ACS_UNITS``.
 - ``engine_place.rst``: the first placed engine.
 - ``top_place.rst``: the top's placed timing, from -1.17 ns to -0.10 ns by splitting the validator's search-space arithmetic and the fetch queues.
+- ``engine_signoff.rst``: the engine from placement to GDS, the first routed run's misses, and the run that signs off.
 
 Pictures of the placed levels are in ``pictures/``. They are shrunk copies of the flow's own pictures (``build/BLOCK/reports/3_place.png``), made with ImageMagick (``convert -resize 360x -colors 64``).

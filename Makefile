@@ -217,3 +217,36 @@ check-floorplan-selftest:
 # The project's test suite, as CI runs it
 test:
 	bash scripts/run_tests.sh
+
+# Timing views of the top for integration, each corner in a session of its own
+TOP_VIEWS := $(TOP)/hutt_bd.lef $(TOP)/hutt_bd_slow.lib $(TOP)/hutt_bd_fast.lib $(TOP)/hutt_bd_typ.lib
+
+$(TOP)/abstract.hash: $(TOP)/6_final.odb FORCE
+	$(call stamp,$< $(TOP)/6_final.spef $(hutt_bd_SETUP) flow/lib/abstract.tcl flow/lib/late_procs.tcl flow/hutt_bd/func.sdc)
+
+$(TOP_VIEWS) &: $(TOP)/abstract.hash
+	$(call session,hutt_bd,7_abstract_slow,$(OPENROAD) flow/lib/abstract.tcl,CORNER=slow)
+	$(call session,hutt_bd,7_abstract_fast,$(OPENROAD) flow/lib/abstract.tcl,CORNER=fast)
+	$(call session,hutt_bd,7_abstract_typ,$(OPENROAD) flow/lib/abstract.tcl,CORNER=typ)
+
+# Hand-off views of both levels, collected in one folder
+HANDOFF := $(BUILD_ROOT)/handoff
+
+handoff: final-engine abstract-engine final-top $(TOP_VIEWS)
+	@mkdir -p $(HANDOFF)
+	@for block in hutt_engine hutt_bd; do \
+	  cp $(BUILD_ROOT)/$$block/6_final.gds $(HANDOFF)/$$block.gds; \
+	  cp $(BUILD_ROOT)/$$block/6_final.v $(HANDOFF)/$$block.v; \
+	  cp $(BUILD_ROOT)/$$block/6_final_slow.spef $(HANDOFF)/$${block}_slow.spef; \
+	  cp $(BUILD_ROOT)/$$block/6_final_fast.spef $(HANDOFF)/$${block}_fast.spef; \
+	  cp $(BUILD_ROOT)/$$block/$$block.lef $(BUILD_ROOT)/$$block/$${block}_*.lib $(HANDOFF)/; \
+	  cp flow/$$block/func.sdc $(HANDOFF)/$${block}_func.sdc; \
+	  cp flow/$$block/shift.sdc $(HANDOFF)/$${block}_shift.sdc; \
+	done
+	@ls $(HANDOFF)
+
+# Both levels to GDS, sign-off at each, and the project's own checks
+signoff:
+	bash scripts/signoff_all.sh
+
+.PHONY: handoff signoff

@@ -87,3 +87,39 @@ reason = "the top's own scan flops and chains are inserted by the flow after glo
 what = "constant_output"
 names = ["rpt_tdata[43]", "rpt_tdata[44]"]
 reason = "the report bits for antenna port 1 and for both masks are placed now for the late change, which sets them"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
+reason = "no register has a field above bit 25, and reserved bits read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[15]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "NONSEQ and SEQ are served alike and BUSY as IDLE, so only HTRANS[1] counts; no register has a field at bit 15 or above bit 25"
+
+# Clock-domain crossings of the register block
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.copy_request_reg", "u_regs.settings_acknowledge_reg", "u_regs.settings_request_reg", "u_report.reports_count[15]_reg", "u_report.reports_gray[*]_reg", "u_report.subframes_count[15]_reg", "u_report.subframes_gray[*]_reg"]
+reason = "settings request and acknowledge, the core's copy request, and the Gray-coded report and subframe counts (synthesis shares each count's top bit with its Gray code), each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ahb_hresetn"]
+to = ["u_regs.u_fabric_reset_sync.stage1_reg"]
+reason = "the fabric reset enters the core through a two-stage synchronizer that invalidates the core's settings copy"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage1_reg"]
+reason = "the core reset is asserted and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.settings_bus[*]_reg"]
+to = ["u_regs.settings[*]_reg"]
+reason = "the settings bus is held stable from the request until the acknowledge, and the core copy loads it only after the synchronized request"

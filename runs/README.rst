@@ -70,6 +70,15 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 0
      - 0
      - 356,012 um2 of cells, 53%
+   * - ``top-route-1``
+     - top
+     - GDS, sign-off
+     - -0.228
+     - -0.475
+     - +0.006
+     - 0
+     - not finished
+     - 4,160 x 2,450 um
 
 Records
 -------
@@ -78,5 +87,6 @@ Records
 - ``engine_place.rst``: the first placed engine.
 - ``top_place.rst``: the top's placed timing, from -1.17 ns to -0.10 ns by splitting the validator's search-space arithmetic and the fetch queues.
 - ``engine_signoff.rst``: the engine from placement to GDS, the first routed run's misses, and the run that signs off.
+- ``top_signoff.rst``: the top to GDS and its first whole sign-off run.
 
 Pictures of the placed levels are in ``pictures/``. They are shrunk copies of the flow's own pictures (``build/BLOCK/reports/3_place.png``), made with ImageMagick (``convert -resize 360x -colors 64``).

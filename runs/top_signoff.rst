@@ -36,4 +36,4 @@ The remaining setup misses start at the fill-bank and decode-bank selects (``u_i
     PASS  gatesim      22 of 22 items passed
     PASS  rtl, ir, antenna, macros, bench, mutants, coverage, equiv, routing, grid
 
-The LVS error came from the order of the runs: the engine's GDS was streamed again at 08:23 and its sign-off on that GDS passed only after the top's LVS had looked for it. The clock-pin slew is at the capture bus's first stage, which stands alone a third of the way along the strip. The DRC and ``levels`` checks had not finished when this record was written.
+The LVS error came from the order of the runs: the engine's GDS was streamed again at 08:23 and its sign-off on that GDS passed only after the top's LVS had looked for it. The clock-pin slew is at the capture bus's first stage, which stands alone a third of the way along the strip. A rerun of ``lvs`` alone then passed, with the engine taken as clean from its own passing run. The DRC and ``levels`` checks had not finished when this record was written.

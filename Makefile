@@ -56,7 +56,7 @@ $(1)_RTL := $$(shell echo 'source flow/$(1)/setup.tcl; puts $$$$rtl_files' | RTL
 $(1)_SETUP := flow/$(1)/setup.tcl $(LIB)
 
 $$($(1)_DIR)/1_synth.hash: FORCE
-	$$(call stamp,$$($(1)_RTL) $$($(1)_SETUP) flow/lib/synth.tcl $(2),$(RTL_DIR))
+	$$(call stamp,$$($(1)_RTL) $$($(1)_SETUP) flow/lib/synth.tcl,$(RTL_DIR))
 
 $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.hash
 	$$(call session,$(1),1_synth,$(YOSYS) -c flow/lib/synth.tcl)

@@ -93,13 +93,13 @@ module eng_dematch (
   logic [2:0]  response_offset;
   logic [7:0]  response_lane_mask;
 
-  logic [7:0][5:0] aligned_llr;
+  logic [47:0] aligned_llr;
   logic [7:0]  aligned_lanes;
   logic [3:0]  aligned_select;
   logic [9:0]  accumulator [8];
   logic        accumulated_valid;
   logic [5:0]  accumulated_group;
-  logic [3:0][7:0][9:0] bank;
+  logic [319:0] bank;
   logic [3:0]  bank_clear;
   logic [9:0]  sum [8];
 
@@ -265,7 +265,7 @@ module eng_dematch (
     for (int lane = 0; lane < 8; lane++) begin
       logic [2:0] source;
       source = 3'(lane) + response_offset;
-      aligned_llr[lane] <= fetch_rsp_data[6 * source +: 6];
+      aligned_llr[6 * lane +: 6] <= fetch_rsp_data[6 * source +: 6];
     end
   end
 
@@ -274,7 +274,7 @@ module eng_dematch (
     for (int lane = 0; lane < 8; lane++) begin
       accumulator[lane] = 10'd0;
       for (int index = 0; index < 4; index++) begin
-        accumulator[lane] = accumulator[lane] | (bank[index][lane] & {10{aligned_select[index]}});
+        accumulator[lane] = accumulator[lane] | (bank[10 * (8 * index + lane) +: 10] & {10{aligned_select[index]}});
       end
     end
   end
@@ -283,7 +283,7 @@ module eng_dematch (
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       logic [10:0] total;
-      total = {accumulator[lane][9], accumulator[lane]} + {{5{aligned_llr[lane][5]}}, aligned_llr[lane]};
+      total = {accumulator[lane][9], accumulator[lane]} + {{5{aligned_llr[6 * lane + 5]}}, aligned_llr[6 * lane +: 6]};
       if (total[10:9] == 2'b01) begin
         sum[lane] = 10'h1ff;
       end else if (total[10:9] == 2'b10) begin
@@ -307,11 +307,11 @@ module eng_dematch (
     for (int index = 0; index < 4; index++) begin
       for (int lane = 0; lane < 8; lane++) begin
         if (state == SETUP) begin
-          bank[index][lane] <= 10'd0;
+          bank[10 * (8 * index + lane) +: 10] <= 10'd0;
         end else if (bank_clear[index]) begin
-          bank[index][lane] <= 10'd0;
+          bank[10 * (8 * index + lane) +: 10] <= 10'd0;
         end else if (aligned_lanes[lane] && aligned_select[index]) begin
-          bank[index][lane] <= sum[lane];
+          bank[10 * (8 * index + lane) +: 10] <= sum[lane];
         end
       end
     end
@@ -357,7 +357,7 @@ module eng_dematch (
   assign last_position = positions_left == 9'd0;
   assign last_lane = write_lane == 3'd7 || last_position;
   assign bit_index = {write_row, permutation(write_column)} - {2'b00, dummy_count};
-  assign write_value = bank[write_group[1:0]][write_lane];
+  assign write_value = bank[10 * (8 * write_group[1:0] + write_lane) +: 10];
 
   // Start the walk at the first position that is not a dummy
   always_ff @(posedge clk or negedge rst_n) begin

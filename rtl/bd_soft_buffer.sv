@@ -22,6 +22,52 @@ module bd_soft_buffer (
   logic [63:0]  memory_address;
   logic [95:0]  memory_write_data;
   logic [383:0] memory_read_data;
+  logic         write_valid_q;
+  logic         write_bank_q;
+  logic [9:0]   write_beat_q;
+  logic [47:0]  write_data_q;
+  logic [3:0]   output_bank;
+
+  // Register the write requests
+  // The write request comes from the ingress queue through the fill bank's
+  // state, and the memory input registers sit at eight memories across the
+  // strip, so the request takes a register stage of its own (the top's first
+  // sign-off run missed setup by 0.228 ns from the fill bank to a memory
+  // address). A filled bank is read only after the scheduler has taken it,
+  // several cycles after the last beat, so the extra cycle is never seen.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid_q <= 1'b0;
+    end else begin
+      write_valid_q <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_bank_q <= write_bank;
+    write_beat_q <= write_beat;
+    write_data_q <= write_data;
+  end
+
+  // Copy the decode bank to each memory pair
+  // Each pair selects its own read data with a copy of its own (the first
+  // sign-off run missed setup by 0.159 ns through the fanout of the single
+  // select). A copy follows the scheduler's register while its pair is idle.
+  // The bank changes only after the last read data of the old bank has left,
+  // and the first read of the new bank comes several cycles later, so the
+  // copies are current whenever read data arrives. The idle condition also
+  // keeps synthesis from merging the four copies.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_bank <= 4'd0;
+    end else begin
+      for (int sram = 0; sram < 4; sram++) begin
+        if (!memory_enable[sram] && !memory_enable[4 + sram]) begin
+          output_bank[sram] <= decode_bank;
+        end
+      end
+    end
+  end
 
   // Load the memory inputs from registers
   // The macros need up to 1.4 ns of hold, so every input pin is driven by a
@@ -33,7 +79,7 @@ module bd_soft_buffer (
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
         for (int sram = 0; sram < 4; sram++) begin
-          if (write_valid && write_bank == bank[0] && write_beat[1:0] == sram[1:0]) begin
+          if (write_valid_q && write_bank_q == bank[0] && write_beat_q[1:0] == sram[1:0]) begin
             memory_enable[4 * bank + sram] <= 1'b1;
             memory_write[4 * bank + sram] <= 1'b1;
           end else if (decoding && decode_bank == bank[0] && read_valid[sram]) begin
@@ -51,14 +97,14 @@ module bd_soft_buffer (
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
       for (int sram = 0; sram < 4; sram++) begin
-        if (write_valid && write_bank == bank[0] && write_beat[1:0] == sram[1:0]) begin
-          memory_address[8 * (4 * bank + sram) +: 8] <= write_beat[9:2];
+        if (write_valid_q && write_bank_q == bank[0] && write_beat_q[1:0] == sram[1:0]) begin
+          memory_address[8 * (4 * bank + sram) +: 8] <= write_beat_q[9:2];
         end else if (decode_bank == bank[0] && read_valid[sram]) begin
           memory_address[8 * (4 * bank + sram) +: 8] <= read_address[8 * sram +: 8];
         end
       end
-      if (write_valid && write_bank == bank[0]) begin
-        memory_write_data[48 * bank +: 48] <= write_data;
+      if (write_valid_q && write_bank_q == bank[0]) begin
+        memory_write_data[48 * bank +: 48] <= write_data_q;
       end
     end
   end
@@ -145,9 +191,12 @@ module bd_soft_buffer (
     .read_data  (memory_read_data[383:336])
   );
 
-  // Select the decode bank
-  // The bank select is held for the whole bank, and it changes only after
-  // the last read data has left, so it can follow the read data directly.
-  assign read_data = decode_bank ? memory_read_data[383:192] : memory_read_data[191:0];
+  // Select the decode bank, one memory pair at a time
+  always_comb begin
+    for (int sram = 0; sram < 4; sram++) begin
+      read_data[48 * sram +: 48] = output_bank[sram] ? memory_read_data[192 + 48 * sram +: 48]
+                                                     : memory_read_data[48 * sram +: 48];
+    end
+  end
 
 endmodule

@@ -38,6 +38,8 @@ module bd_report (
   logic [15:0] subframes_next;
   logic [15:0] reports_count;
   logic [15:0] reports_next;
+  logic        sent_word;
+  logic        sent_last;
 
   // Decode the handshakes
   // The late rpt_tready only selects between next states that are ready early.
@@ -105,7 +107,20 @@ module bd_report (
     end
   end
 
-  // Count sent words
+  // Count sent words, one cycle after the handshake
+  // rpt_tready arrives late from the middle channel, so it only sets a flag here, and the counters
+  // follow from that register (the top's global route missed setup by 0.37 ns from rpt_tready to
+  // the count registers).
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_word <= 1'b0;
+      sent_last <= 1'b0;
+    end else begin
+      sent_word <= sent;
+      sent_last <= rpt_tlast;
+    end
+  end
+
   assign subframes_next = subframes_count + 16'd1;
   assign reports_next = reports_count + 16'd1;
 
@@ -115,8 +130,8 @@ module bd_report (
       subframes_gray <= '0;
       reports_count <= '0;
       reports_gray <= '0;
-    end else if (sent) begin
-      if (rpt_tlast) begin
+    end else if (sent_word) begin
+      if (sent_last) begin
         subframes_count <= subframes_next;
         subframes_gray <= subframes_next ^ (subframes_next >> 1);
       end else begin

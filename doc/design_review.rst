@@ -61,7 +61,7 @@ The plan was reviewed before any design work, from the statement of work and the
      - The engine's aspect was inverted (1,245 by 957 um).
      - high
      - The engine is upright, 1 wide to 1.3 high, and four engines stand in a row over a strip, giving a 1.7 to 1 subsystem.
-     - ``scripts/check_floorplan.py`` in CI: engine 992 by 1,289.6 um, subsystem 4,160 by 2,450 um, channels 47.7 to 48.2 um. Passes. The outline joins the limits at RTL freeze.
+     - ``scripts/check_floorplan.py`` in CI: engine aspect and its 48% placed utilization within one point, subsystem aspect, channels at most 50 um and free of cells. At RTL freeze: engine 1,030 by 1,339 um at 48.0%, subsystem 4,312 by 2,536 um. Passes.
    * - R11
      - Sharp data edges at the SRAM inputs raise their hold time at the slow corner to 1.045 ns, and 64 decision bits an engine miss hold by 0.76 ns.
      - medium

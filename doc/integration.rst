@@ -1,7 +1,7 @@
 Hutt-BD integration notes
 =========================
 
-Hutt-BD is delivered as a hardened block ``hutt_bd`` of about 4,160 by 2,450 um that contains four copies of the hardened engine ``hutt_engine``. ``make handoff`` builds the views of both levels and collects them in ``build/handoff``:
+Hutt-BD is delivered as a hardened block ``hutt_bd`` of 4,312 by 2,536 um that contains four copies of the hardened engine ``hutt_engine``. ``make handoff`` builds the views of both levels and collects them in ``build/handoff``:
 
 .. list-table::
    :header-rows: 1

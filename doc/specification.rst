@@ -433,9 +433,9 @@ Every engine pin is driven by a register and captured by a register, in the engi
 Floorplan
 ---------
 
-The engine is an upright rectangle, 1 wide to 1.3 high. At 48% utilization the estimate of 16,000 cells (280,000 um2) and three SRAMs (3 x 702.83 x 136.97 = 288,800 um2) gives a core of about 957 by 1,245 um and a die of about 992 by 1,280 um. All signal pins lie on the south edge, grouped about its middle, with ``clk_core`` at the centre. The two survivor memories lie above and below the add-compare-select array with their pin edges facing it, and the candidate buffer faces the branch-metric and dematch logic. Control, traceback, the dematch fetch logic and the port registers sit along the south edge next to the pins.
+The engine is an upright rectangle, 1 wide to 1.3 high. At 48% utilization the estimate of 16,000 cells (280,000 um2) and three SRAMs (3 x 702.83 x 136.97 = 288,800 um2) gives a core of about 957 by 1,245 um and a die of about 992 by 1,280 um. At RTL freeze the placed netlist with its scan flops and repair buffers needed a die of 1,030 by 1,339 um for 48%. All signal pins lie on the south edge, grouped about its middle, with ``clk_core`` at the centre. The two survivor memories lie above and below the add-compare-select array with their pin edges facing it, and the candidate buffer faces the branch-metric and dematch logic. Control, traceback, the dematch fetch logic and the port registers sit along the south edge next to the pins.
 
-The top is about 4,160 by 2,450 um, 1.7 to 1. The four engines stand in a row along the north edge, all in R0, with three channels of at most 50 um between them and no cells in the channels. A strip of about 4,100 by 1,100 um below them holds the top's logic and its eight SRAMs, and carries the data flow from west to east: the ingress at the west end, the two banks in the middle as face-to-face pairs with the fetch network, scheduler and validator between them, the register block and the clock roots at the south edge under the middle. The capture bus runs along the strip from its west pins to its east pins, with its first stage about a third of the way and its second about two thirds, so that no segment is longer than about 1,500 um. The reports leave through the middle channel to their pins on the north edge.
+The top is 4,312 by 2,536 um, 1.7 to 1. The four engines stand in a row along the north edge, all in R0, with three channels of at most 50 um between them and no cells in the channels. A strip of about 4,280 by 1,150 um below them holds the top's logic and its eight SRAMs, and carries the data flow from west to east: the ingress at the west end, the two banks in the middle as face-to-face pairs with the fetch network, scheduler and validator between them, the register block and the clock roots at the south edge under the middle. The capture bus runs along the strip from its west pins to its east pins, with its first stage about a third of the way and its second about two thirds, so that no segment is longer than about 1,500 um. The reports leave through the middle channel to their pins on the north edge.
 
 The engine routes signals on Metal1 to Metal5. Its grid is on Metal5 and TopMetal1, and its supply pins are its TopMetal1 straps. The top routes signals up to TopMetal1 outside the engines and has TopMetal2 straps over everything, joined to each engine's TopMetal1. Metal5 straps cross both supply-pin bands of every SRAM (``VDD!`` in the lower 39 to 47 um of the pins, ``VDDARRAY!`` above).
 

@@ -231,6 +231,10 @@ def main():
     limit = float(setup.get("max_utilization", 0))
     check(core > 0 and area / core <= limit,
           f"utilization {100 * area / core:.1f}% of the core outside hardened blocks is at most {100 * limit:.0f}%")
+    if "target_utilization" in setup:
+        target = float(setup["target_utilization"])
+        check(core > 0 and abs(area / core - target) <= 0.01,
+              f"utilization {100 * area / core:.1f}% is within one point of the outline's {100 * target:.0f}%")
 
     # Channels between the engines
     if block == "hutt_bd":

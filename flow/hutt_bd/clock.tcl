@@ -9,6 +9,9 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 150
 
+# Sinks farther than this from their driver get a buffer of their own after the tree
+set distant_sink_limit 150
+
 # Engine and memory clocks
 # Each engine's clock pin is balanced against the latency that its timing view gives, so that its
 # registers and the top's port registers under it are clocked together. The soft-buffer memories'

@@ -12,8 +12,8 @@ set blocks {hutt_engine}
 set clock_period_ps 7500
 
 # Floorplan
-set die_width 4160.0
-set die_height 2450.0
+set die_width 4312.0
+set die_height 2536.0
 set core_margin 17.64
 set macro_halo 12.0
 set macro_orients {R0 MX}
@@ -22,6 +22,8 @@ set sram_pair_gap 120.0
 set sram_column_gap 60.0
 set capture_region {240.0 200.0}
 set port_region_height 60.0
+set validator_region_width 900.0
+set validator_region_height 200.0
 set pin_pitch 1.92
 set side_pin_pitch 2.52
 set pin_sides {llr_*:west cap_in_*:west cap_out_*:east rpt_*:north *:south}

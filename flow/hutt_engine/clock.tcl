@@ -8,6 +8,9 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 
+# Sinks farther than this from their driver get a buffer of their own after the tree
+set distant_sink_limit 150
+
 # Memory clocks
 # The three memories' clock pins are taken off the net before the tree is built and hung on the
 # register tree near its root afterwards, each on a buffer of its own beside its pins, so that they

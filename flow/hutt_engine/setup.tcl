@@ -13,7 +13,7 @@ set blocks {}
 set clock_period_ps 7500
 
 # Floorplan
-set die_width 992.0
+set die_width 1030.0
 set die_height [expr {$die_width * 1.3}]
 set core_margin 17.64
 set macro_halo 12.0
@@ -22,8 +22,11 @@ set south_band 300.0
 set pin_layer Metal2
 set pin_pitch 1.92
 set pin_sides {*:south}
-set max_utilization 0.65
 set macro_orients {R0 MX}
+set max_utilization 0.65
+
+# Outline sized at RTL freeze for 48% of the core at placement
+set target_utilization 0.48
 
 # Routing
 set min_route_layer Metal2

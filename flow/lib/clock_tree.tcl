@@ -28,6 +28,9 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clu
 
 # Hang the memories near the root
 attach_early_clock_pins $detached $early_clock_depth $early_clock_buffer
+
+# Buffer the sinks left far from their branch buffer
+buffer_distant_clock_sinks $distant_sink_limit $cts_cluster_diameter sg13g2_buf_4
 detailed_placement
 estimate_parasitics -placement
 
@@ -45,6 +48,13 @@ report_tns -min
 # Repair setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Strip the repair's buffer chains, and repair again by sizing alone
+if {[remove_buffer_chains 4]} {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering
+  remove_buffer_chains 4
+}
 
 # Leave hold repair only the delay cell, so that it lengthens paths without sharpening their drivers
 set plain_buffers {}

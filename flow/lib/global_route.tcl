@@ -45,6 +45,13 @@ report_checks -path_delay max -group_path_count 5 -digits 3 > $build/reports/5_1
 # routed and extracted, which global routes underestimate by up to a fifth on single nets.
 repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin $route_setup_margin
+
+# Strip the repair's buffer chains, and repair again by sizing alone
+if {[remove_buffer_chains 4]} {
+  repair_design -slew_margin 25 -cap_margin 25
+  repair_timing -setup -setup_margin $route_setup_margin -skip_buffering
+  remove_buffer_chains 4
+}
 set plain_buffers {}
 foreach cell [get_lib_cells {*/sg13g2_buf_* */sg13g2_dlygate*}] {
   if {[get_name $cell] ne $hold_buffer} {

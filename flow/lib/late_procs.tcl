@@ -199,3 +199,127 @@ proc protect_block_pins {diode} {
   }
   puts "antenna: $count diodes at block pins"
 }
+
+# Give clock sinks that the tree left far from their driver a buffer of their own beside them
+# The tree builder connects a lone sink straight to a branch net, hundreds of microns from the
+# branch buffer, where its clock edge then breaks the slew limit.
+proc buffer_distant_clock_sinks {max_distance diameter buffer} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $max_distance]
+  set reach [ord::microns_to_dbu $diameter]
+  set inserted 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::cts_buffers || ![string match "clk*" [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [$output getAvgXY] valid driver_x driver_y
+    set distant {}
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[[$sink getMaster] getName] in $::cts_buffers || [[$sink getMaster] isBlock]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] valid x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+        lappend distant [list $iterm $x $y]
+      }
+    }
+
+    # Group the distant sinks that lie close together, one buffer for each group
+    while {[llength $distant]} {
+      lassign [lindex $distant 0] first first_x first_y
+      set group {}
+      set rest {}
+      foreach entry $distant {
+        lassign $entry iterm x y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $reach && [llength $group] < $::cts_cluster_size} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set distant $rest
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        lassign $entry iterm x y
+        lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
+        [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
+      insert_buffer -buffer_cell $buffer -net [sta::find_net [$net getName]] -load_pins $pins \
+        -location $location -buffer_name clkbuf_near -net_name clknet_near
+      incr inserted
+    }
+  }
+  puts "clock: $inserted buffers beside distant clock sinks"
+  return $inserted
+}
+
+# Remove the chains of rebuffer cells that timing repair strings along side paths
+# Repair can line up dozens of single buffers on one net and then fail on that path, so every chain
+# of at least the given length goes before the next repair.
+proc remove_buffer_chains {min_length} {
+  set block [ord::get_db_block]
+  set chained {}
+  set chains 0
+  foreach inst [$block getInsts] {
+    if {![string match "rebuffer*" [$inst getName]]} {
+      continue
+    }
+
+    # Start only at a chain's first buffer
+    set input_net [[$inst findITerm A] getNet]
+    set driver [expr {$input_net eq "NULL" ? "NULL" : [$input_net getFirstOutput]}]
+    if {$driver ne "NULL" && [string match "rebuffer*" [[$driver getInst] getName]] \
+        && [llength [$input_net getITerms]] == 2} {
+      continue
+    }
+
+    # Follow single loads through further buffers
+    set chain [list $inst]
+    set current $inst
+    while {1} {
+      set net [[$current findITerm X] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+        break
+      }
+      set next [[lindex $loads 0] getInst]
+      if {![string match "rebuffer*" [$next getName]]} {
+        break
+      }
+      lappend chain $next
+      set current $next
+    }
+    if {[llength $chain] >= $min_length} {
+      incr chains
+      set first_driver [expr {$driver eq "NULL" ? "a port" : [[$driver getInst] getName]}]
+      puts "repair: chain of [llength $chain] from $first_driver through [[lindex $chain 0] getName] to [join [lmap load $loads {[$load getInst] getName}]]"
+      foreach item $chain {
+        lappend chained [$item getName]
+      }
+    }
+  }
+  puts "repair: [llength $chained] buffers in $chains chains of at least $min_length removed"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+  }
+  return [llength $chained]
+}

@@ -79,6 +79,24 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 0
      - not finished
      - 4,160 x 2,450 um
+   * - ``engine-route-2``
+     - engine
+     - GDS, sign-off
+     - +0.249
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 1,030 x 1,339 um, 48.0% placed
+   * - ``top-route-2``
+     - top
+     - GDS (flow reports only)
+     - -1.216
+     - -6.795
+     - -0.018 (fast)
+     - 0
+     - not run
+     - 4,312 x 2,536 um, engine views of ``engine-route-2``
 
 Records
 -------
@@ -88,5 +106,7 @@ Records
 - ``top_place.rst``: the top's placed timing, from -1.17 ns to -0.10 ns by splitting the validator's search-space arithmetic and the fetch queues.
 - ``engine_signoff.rst``: the engine from placement to GDS, the first routed run's misses, and the run that signs off.
 - ``top_signoff.rst``: the top to GDS and its first whole sign-off run.
+- ``rtl_freeze.rst``: the RTL freeze, the last RTL changes with their reasons, and the outlines at the freeze.
+- ``freeze_rebuild.rst``: both levels rebuilt on the frozen RTL and outlines.
 
 Pictures of the placed levels are in ``pictures/``. They are shrunk copies of the flow's own pictures (``build/BLOCK/reports/3_place.png``), made with ImageMagick (``convert -resize 360x -colors 64``).

@@ -88,6 +88,15 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 0
      - 0
      - 1,030 x 1,339 um, 48.0% placed
+   * - ``engine-signoff-2``
+     - engine
+     - GDS, SIGNOFF PASS
+     - +0.257
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 366,250 um2 of cells, 1,030 x 1,339 um
    * - ``top-route-2``
      - top
      - GDS (flow reports only)

@@ -127,6 +127,21 @@ $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/5_3_eco.hash
 	$$(call session,$(1),5_3_eco,$(OPENROAD) flow/lib/eco.tcl)
 	@grep -E "^eco:|ANT-0002|Number of violations" $$($(1)_DIR)/logs/5_3_eco.log | tail -4
 
+$$($(1)_DIR)/5_3_extract.hash: $$($(1)_DIR)/5_3_eco.odb FORCE
+	$$(call stamp,$$< $$($(1)_SETUP) flow/lib/extract.tcl)
+
+$$($(1)_DIR)/5_3_eco.spef: $$($(1)_DIR)/5_3_extract.hash
+	$$(call session,$(1),5_3_extract,$(OPENROAD) flow/lib/extract.tcl,SOURCE=5_3_eco)
+
+# Timing repair of the routed block on its extracted parasitics
+$$($(1)_DIR)/5_4_eco.hash: $$($(1)_DIR)/5_3_eco.odb $$($(1)_DIR)/5_3_eco.spef FORCE
+	$$(call stamp,$$< $$($(1)_DIR)/5_3_eco.spef $$($(1)_SETUP) flow/$(1)/clock.tcl flow/lib/eco_timing.tcl \
+	  flow/lib/eco_procs.tcl flow/lib/late_procs.tcl flow/lib/parasitics.tcl flow/$(1)/func.sdc $(2))
+
+$$($(1)_DIR)/5_4_eco.odb: $$($(1)_DIR)/5_4_eco.hash
+	$$(call session,$(1),5_4_eco,$(OPENROAD) flow/lib/eco_timing.tcl)
+	@grep -E "^eco: (setup|cells|wires|[0-9]+ misses)" $$($(1)_DIR)/logs/5_4_eco.log | tail -6
+
 $$($(1)_DIR)/6_final.hash: $$($(1)_DIR)/$$($(1)_ROUTED).odb FORCE
 	$$(call stamp,$$< $$($(1)_SETUP) flow/lib/final.tcl flow/lib/late_procs.tcl,$$($(1)_ROUTED))
 
@@ -152,7 +167,7 @@ ENGINE_VIEWS := $(ENGINE)/hutt_engine.lef $(ENGINE)/hutt_engine_slow.lib $(ENGIN
   $(ENGINE)/hutt_engine_typ.lib
 
 hutt_engine_ROUTED ?= 5_3_eco
-hutt_bd_ROUTED ?= 5_3_eco
+hutt_bd_ROUTED ?= 5_4_eco
 
 $(eval $(call block_stages,hutt_engine,,))
 $(eval $(call block_stages,hutt_bd,$(ENGINE_VIEWS),$(ENGINE)/6_final.gds))
@@ -183,14 +198,14 @@ synth-engine: $(ENGINE)/1_synth.v
 floorplan-engine: $(ENGINE)/2_floorplan.odb
 place-engine: $(ENGINE)/3_report.done
 cts-engine: $(ENGINE)/4_report.done
-route-engine: $(ENGINE)/5_3_eco.odb
+route-engine: $(ENGINE)/$(hutt_engine_ROUTED).odb
 final-engine: $(ENGINE)/6_final.gds $(ENGINE)/6_report.done
 abstract-engine: $(ENGINE_VIEWS)
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_report.done
 cts-top: $(TOP)/4_report.done
-route-top: $(TOP)/5_3_eco.odb
+route-top: $(TOP)/$(hutt_bd_ROUTED).odb
 final-top: $(TOP)/6_final.gds $(TOP)/6_report.done
 ci-flow: $(ENGINE)/ci.done
 

@@ -74,16 +74,6 @@ foreach engine $engines x $engine_x index {0 1 2 3} {
     [expr {$x + $engine_width}] $strip_top]
 }
 
-# Gather the validator in the middle of the strip, between the memories and the port registers
-# Left free, its result queues spread under the four engines and the round-robin select then
-# crossed 1,200 um to the power registers within one cycle. Held here, the long wires fall on the
-# register-to-register hop from the engine ports.
-set validator_top [expr {$strip_top - $port_region_height - 6 * $row_height}]
-set validator_bottom [expr {max($upper_y + $sram_height + $macro_halo + 6 * $row_height, $validator_top - $validator_region_height)}]
-set validator_middle [expr {$die_width / 2}]
-confine validator *u_validator/* [list [expr {$validator_middle - $validator_region_width / 2}] $validator_bottom \
-  [expr {$validator_middle + $validator_region_width / 2}] $validator_top]
-
 # Place the capture stages a third and two thirds along the strip, level with their pins
 set capture_y [expr {($core_bottom + $lower_y) / 2}]
 lassign $capture_region region_width region_height

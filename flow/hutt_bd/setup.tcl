@@ -22,8 +22,6 @@ set sram_pair_gap 120.0
 set sram_column_gap 60.0
 set capture_region {240.0 200.0}
 set port_region_height 60.0
-set validator_region_width 900.0
-set validator_region_height 200.0
 set pin_pitch 1.92
 set side_pin_pitch 2.52
 set pin_sides {llr_*:west cap_in_*:west cap_out_*:east rpt_*:north *:south}

@@ -1,0 +1,122 @@
+# Timing repair of the routed block
+
+source flow/lib/kit.tcl
+source flow/$::env(BLOCK)/setup.tcl
+source flow/$::env(BLOCK)/clock.tcl
+source flow/lib/procs.tcl
+source flow/lib/late_procs.tcl
+source flow/lib/eco_procs.tcl
+set build $::env(BUILD)
+set_thread_count $::env(THREADS)
+
+# Read the routed block with its extraction
+read_db $build/5_3_eco.odb
+read_timing_views {slow fast}
+set ::clock_tree_built 1
+foreach corner $timing_corners {
+  read_extracted_parasitics $build $corner 5_3_eco
+}
+read_sdc flow/$::env(BLOCK)/func.sdc
+unset_case_analysis [get_ports {test_se test_mode}]
+
+# Read the parasitics again, because the port budgets timed the nets before the SDC set the port loads
+foreach corner $timing_corners {
+  read_extracted_parasitics $build $corner 5_3_eco
+}
+source flow/lib/parasitics.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+
+# Judge the clock pins at sign-off's limit of 150 ps less a tenth, at the slow corner, where slews
+# are worst
+set clock_slew_limit 0.135
+set misses [report_misses $clock_slew_limit]
+
+if {$misses} {
+
+  # Free the rows and check them, which also builds the legalizer's grid
+  # insert_buffer legalizes its buffer once estimates come from global routes, and without the grid
+  # it stops with signal 8 in the legalizer.
+  remove_fillers
+  check_placement
+
+  # Take the routes for estimates on changed nets
+  # Extraction stays on every untouched net, and repair estimates only the nets that it changes.
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  foreach corner $timing_corners {
+    read_extracted_parasitics $build $corner 5_3_eco
+  }
+  set state [layout_state]
+
+  # Buffer the slow clock pins, the nets that extraction finds over their limits and the weak drivers of
+  # long nets on failing paths
+  # repair_design leaves the overloaded nets alone, because its own wire estimate finds them within
+  # the limits, and repair_timing upsizes around a weak driver that has no stronger size.
+  set clock_pins [slow_clock_pins $clock_slew_limit]
+  set nets [lsort -unique [concat [overloaded_nets] [slow_path_nets 1.0]]]
+  buffer_clock_pins $clock_pins [lindex $cts_buffers 0] eco
+  buffer_drivers $nets sg13g2_buf_4 eco
+
+  # Repair fanout
+  repair_design
+  report_misses $clock_slew_limit
+
+  # Repair setup with a margin for the estimates on changed nets
+  repair_timing -setup -setup_margin 0.05
+
+  # Repair hold with the delay cell alone
+  set plain_buffers {}
+  foreach cell [get_lib_cells {*/sg13g2_buf_* */sg13g2_dlygate*}] {
+    if {[get_name $cell] ne $hold_buffer} {
+      lappend plain_buffers $cell
+    }
+  }
+  set_dont_use $plain_buffers
+  repair_timing -hold -hold_margin $hold_margin
+  unset_dont_use $plain_buffers
+  set_dont_use $dont_use_cells
+  report_misses $clock_slew_limit
+
+  # Legalize and route the changes
+  legalize_changes $state
+  report_changes $state
+  route_changes [changed_nets $state] $build/reports/5_4_eco_drc.rpt
+
+  # Repair the antennas of the new wires, in up to three rounds
+  set antennas [check_antennas]
+  for {set round 0} {$round < 3 && $antennas} {incr round} {
+    remove_fillers
+    repair_antennas $diode_cell -ratio_margin 10
+    detailed_placement
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -verbose 1 -output_drc $build/reports/5_4_eco_drc.rpt
+    if {[drt::detailed_route_num_drvs]} {
+      error "detailed routing left [drt::detailed_route_num_drvs] violations after antenna repair"
+    }
+    set antennas [check_antennas]
+  }
+  if {$antennas} {
+    error "$antennas nets keep antenna violations"
+  }
+}
+check_antennas -report_file $build/reports/5_4_eco_antennas.txt
+check_placement -verbose
+
+write_db $build/5_4_eco.odb
+
+# Extract the repaired block and judge it, after the database is written
+# Extraction reorders the wires, and the detailed router reads some reordered wires back as diagonal
+# segments and stops with DRT-1010, so no routing may follow extraction in a session.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/5_4_eco.spef
+foreach corner $timing_corners {
+  read_extracted_parasitics $build $corner 5_4_eco
+}
+report_checks -path_delay max -group_path_count 10 -digits 3 > $build/reports/5_4_eco.setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $build/reports/5_4_eco.hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_4_eco.drv.txt
+set misses [report_misses $clock_slew_limit]
+puts "eco: $misses misses left"

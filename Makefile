@@ -133,14 +133,23 @@ $$($(1)_DIR)/5_3_extract.hash: $$($(1)_DIR)/5_3_eco.odb FORCE
 $$($(1)_DIR)/5_3_eco.spef: $$($(1)_DIR)/5_3_extract.hash
 	$$(call session,$(1),5_3_extract,$(OPENROAD) flow/lib/extract.tcl,SOURCE=5_3_eco)
 
-# Timing repair of the routed block on its extracted parasitics
+# Timing repair of the routed block on its extracted parasitics, in two rounds, the second on the
+# first one's extraction
 $$($(1)_DIR)/5_4_eco.hash: $$($(1)_DIR)/5_3_eco.odb $$($(1)_DIR)/5_3_eco.spef FORCE
 	$$(call stamp,$$< $$($(1)_DIR)/5_3_eco.spef $$($(1)_SETUP) flow/$(1)/clock.tcl flow/lib/eco_timing.tcl \
 	  flow/lib/eco_procs.tcl flow/lib/late_procs.tcl flow/lib/parasitics.tcl flow/$(1)/func.sdc $(2))
 
 $$($(1)_DIR)/5_4_eco.odb: $$($(1)_DIR)/5_4_eco.hash
-	$$(call session,$(1),5_4_eco,$(OPENROAD) flow/lib/eco_timing.tcl)
-	@grep -E "^eco: (setup|cells|wires|[0-9]+ misses)" $$($(1)_DIR)/logs/5_4_eco.log | tail -6
+	$$(call session,$(1),5_4_eco,$(OPENROAD) flow/lib/eco_timing.tcl,SOURCE=5_3_eco TARGET=5_4_eco)
+	@grep -E "^eco: (setup|cells|wires|[0-9]+ misses)" $$($(1)_DIR)/logs/5_4_eco.log | tail -8
+
+$$($(1)_DIR)/5_5_eco.hash: $$($(1)_DIR)/5_4_eco.odb FORCE
+	$$(call stamp,$$< $$($(1)_DIR)/5_4_eco.spef $$($(1)_SETUP) flow/$(1)/clock.tcl flow/lib/eco_timing.tcl \
+	  flow/lib/eco_procs.tcl flow/lib/late_procs.tcl flow/lib/parasitics.tcl flow/$(1)/func.sdc $(2))
+
+$$($(1)_DIR)/5_5_eco.odb: $$($(1)_DIR)/5_5_eco.hash
+	$$(call session,$(1),5_5_eco,$(OPENROAD) flow/lib/eco_timing.tcl,SOURCE=5_4_eco TARGET=5_5_eco)
+	@grep -E "^eco: (setup|cells|wires|[0-9]+ misses)" $$($(1)_DIR)/logs/5_5_eco.log | tail -8
 
 $$($(1)_DIR)/6_final.hash: $$($(1)_DIR)/$$($(1)_ROUTED).odb FORCE
 	$$(call stamp,$$< $$($(1)_SETUP) flow/lib/final.tcl flow/lib/late_procs.tcl,$$($(1)_ROUTED))
@@ -167,7 +176,7 @@ ENGINE_VIEWS := $(ENGINE)/hutt_engine.lef $(ENGINE)/hutt_engine_slow.lib $(ENGIN
   $(ENGINE)/hutt_engine_typ.lib
 
 hutt_engine_ROUTED ?= 5_3_eco
-hutt_bd_ROUTED ?= 5_4_eco
+hutt_bd_ROUTED ?= 5_5_eco
 
 $(eval $(call block_stages,hutt_engine,,))
 $(eval $(call block_stages,hutt_bd,$(ENGINE_VIEWS),$(ENGINE)/6_final.gds))

@@ -219,9 +219,10 @@ proc report_misses {clock_limit} {
   dict for {net pins} [slow_clock_pins $clock_limit] {
     incr clocks [llength $pins]
   }
-  puts [format "eco: setup %.3f ns, hold %.3f ns, %d overloaded nets, %d slow clock pins" \
-    $setup $hold $overloaded $clocks]
-  return [expr {($setup < 0) + ($hold < 0) + $overloaded + $clocks}]
+  set late [llength [concat {*}[dict values [late_port_registers $::port_skew_left_out $::port_skew_limit]]]]
+  puts [format "eco: setup %.3f ns, hold %.3f ns, %d overloaded nets, %d slow clock pins, %d late port registers" \
+    $setup $hold $overloaded $clocks $late]
+  return [expr {($setup < 0) + ($hold < 0) + $overloaded + $clocks + $late}]
 }
 
 # Route the changed nets again from the start, and fail on any violation that the router leaves
@@ -246,3 +247,173 @@ proc route_changes {nets drc_report} {
   }
 }
 
+
+# Return the registers on paths from or to the ports, other than the ports left out, by clock pin
+# Sign-off holds these registers to the mean clock arrival within a limit (clocks, port skew).
+proc port_register_clock_pins {left_out} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set ports {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} {
+      continue
+    }
+    set skip 0
+    foreach pattern $left_out {
+      if {[string match $pattern $name]} {
+        set skip 1
+      }
+    }
+    if {!$skip} {
+      lappend ports $port
+    }
+  }
+  set registers {}
+  foreach port $ports {
+    if {[sta::port_direction $port] eq "input"} {
+      set ends [get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set ends [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $ends {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || $inst eq ""} {
+        continue
+      }
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} {
+        continue
+      }
+      dict set registers [get_full_name $inst] 1
+    }
+  }
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[dict exists $registers [get_full_name [$pin instance]]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Return the register clock pins on port paths that a clock reaches more than a limit in ns after its
+# mean arrival at the slow corner, by clock net, and print them
+proc late_port_registers {left_out limit} {
+  set port_pins {}
+  foreach pin [port_register_clock_pins $left_out] {
+    dict set port_pins [get_full_name $pin] 1
+  }
+  set groups {}
+  foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure [get_name $clock]] name pins means
+    if {![dict exists $means slow]} {
+      continue
+    }
+    set mean [sta::time_sta_ui [dict get $means slow]]
+    dict for {pin corners} $pins {
+      if {![dict exists $port_pins [get_full_name $pin]] || ![dict exists $corners slow]} {
+        continue
+      }
+      set time [sta::time_sta_ui [dict get $corners slow]]
+      if {$time > $mean + $limit} {
+        puts [format "eco: port register clock %s at %.3f ns, mean of %s %.3f ns" [get_full_name $pin] $time $name $mean]
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] [list $pin $mean]
+      }
+    }
+  }
+  puts "eco: [dict size $port_pins] port register clock pins, [llength [concat {*}[dict values $groups]]] late"
+  return $groups
+}
+
+# Plan a new clock buffer for each group of late port registers, placed among them and fed from the
+# input net of the nearest tree buffer whose output the clock reaches within the limit less 0.1 ns of
+# its mean arrival, and return {pins x y source} for each
+# The tree builder can feed a cluster from a buffer on the far side of a memory row, and the clock
+# wire then detours round the row. A tree buffer near the cluster with an earlier output shows that
+# an earlier source lies at hand.
+proc plan_port_clock_buffers {groups limit radius} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $radius]
+  set plan {}
+  dict for {net entries} $groups {
+    set iterms {}
+    set x 0
+    set y 0
+    foreach entry $entries {
+      lassign $entry pin mean
+      set iterm [sta::sta_to_db_pin $pin]
+      lappend iterms $iterm
+      lassign [$iterm getAvgXY] valid pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+    set old_driver [[[$block findNet $net] getFirstOutput] getInst]
+    set best {}
+    set best_distance {}
+    foreach inst [$block getInsts] {
+      if {$inst eq $old_driver || [[$inst getMaster] getName] ni $::cts_buffers} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+        continue
+      }
+      lassign [$inst getLocation] inst_x inst_y
+      set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+      if {$distance > $reach || ($best ne "" && $distance >= $best_distance)} {
+        continue
+      }
+      if {[llength [[[$inst findITerm A] getNet] getITerms]] > 8} {
+        continue
+      }
+      set time {}
+      dict for {clock corners} [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/X] vertices] 0] rise] {
+        if {[dict exists $corners slow]} {
+          set time [sta::time_sta_ui [dict get $corners slow]]
+        }
+      }
+      if {$time eq "" || abs($time - $mean) > $limit - 0.1} {
+        continue
+      }
+      set best $inst
+      set best_distance $distance
+      set best_time $time
+    }
+    if {$best eq ""} {
+      puts "eco: no tree buffer within $radius um can feed the late registers of $net earlier"
+      continue
+    }
+    puts [format "eco: %d late registers of %s to be fed beside %s, %.0f um away (output at %.3f ns)" \
+      [llength $iterms] $net [$best getName] [ord::dbu_to_microns $best_distance] $best_time]
+    lappend plan [list $iterms $x $y $best]
+  }
+  return $plan
+}
+
+# Insert the planned clock buffers, each a copy of its source's tree buffer
+proc insert_port_clock_buffers {plan prefix} {
+  set block [ord::get_db_block]
+  set index 0
+  foreach step $plan {
+    lassign $step iterms x y source
+    set inst [odb::dbInst_create $block [$source getMaster] ${prefix}_port_clock_buffer_$index]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [[$source findITerm A] getNet]
+    set output [odb::dbNet_create $block ${prefix}_port_clock_net_$index]
+    $output setSigType CLOCK
+    [$inst findITerm X] connect $output
+    foreach iterm $iterms {
+      $iterm connect $output
+    }
+    puts "eco: [$inst getName] drives [llength $iterms] registers"
+    incr index
+  }
+}

@@ -106,6 +106,33 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 0
      - not run
      - 4,312 x 2,536 um, engine views of ``engine-route-2``
+   * - ``top-route-3``
+     - top
+     - global routing, stopped
+     - -0.67 (tree)
+     - 
+     - 
+     - 14,521 after two rounds
+     - not run
+     - validator band; see ``top_rebuild.rst``
+   * - ``top-route-4``
+     - top
+     - GDS, sign-off (``top-signoff-1``)
+     - +0.166
+     - 0
+     - +0.064
+     - 0
+     - 0 (4,341 s)
+     - 619,070 um2 of cells, 4,312 x 2,536 um
+   * - ``top-route-5``
+     - top
+     - GDS, sign-off (``top-signoff-2``)
+     - +0.054 (flow)
+     - 0
+     - +0.050 (flow)
+     - 0
+     - see ``top_rebuild.rst``
+     - port skew 0.513 ns on one scan-chain head
 
 Records
 -------
@@ -117,5 +144,6 @@ Records
 - ``top_signoff.rst``: the top to GDS and its first whole sign-off run.
 - ``rtl_freeze.rst``: the RTL freeze, the last RTL changes with their reasons, and the outlines at the freeze.
 - ``freeze_rebuild.rst``: both levels rebuilt on the frozen RTL and outlines.
+- ``top_rebuild.rst``: the top rebuilt on the frozen RTL, the validator band given up, the timing ECO of the routed top and its sign-off runs.
 
-Pictures of the placed levels are in ``pictures/``. They are shrunk copies of the flow's own pictures (``build/BLOCK/reports/3_place.png``), made with ImageMagick (``convert -resize 360x -colors 64``).
+Pictures of the placed and routed levels are in ``pictures/``. They are shrunk copies of the flow's own pictures (``build/BLOCK/reports/3_place.png`` and ``6_final.png``), made with ImageMagick (``convert -resize 360x -colors 64``, 900 pixels wide for the routed top). The flow's pictures of the placed top show the macros and regions but not the standard cells.

@@ -35,10 +35,11 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_l
 set clock_slew_limit 0.135
 
 # Judge the registers on port paths against sign-off's limit of 500 ps from the mean clock arrival,
-# less a tenth for the flow's slower Liberty, at the slow corner. The scan, test and reset ports are
-# left out: their registers are the scan chains and the reset synchronizers.
+# less a tenth for the flow's slower Liberty, at the slow corner. Sign-off counts the first register
+# of each scan chain, through its scan input, but case analysis holds scan enable and test mode in
+# each mode, so these two are left out, and the resets, whose registers are the synchronizers.
 set ::port_skew_limit 0.4
-set ::port_skew_left_out {test_se test_mode scan_in* rst_core_n ahb_hresetn}
+set ::port_skew_left_out {test_se test_mode rst_core_n ahb_hresetn}
 set misses [report_misses $clock_slew_limit]
 
 if {$misses} {

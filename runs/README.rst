@@ -131,8 +131,17 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 0
      - +0.050 (flow)
      - 0
-     - see ``top_rebuild.rst``
+     - not finished (run stopped)
      - port skew 0.513 ns on one scan-chain head
+   * - ``top-route-6``
+     - top
+     - GDS, sign-off (``top-signoff-3``)
+     - +0.193
+     - 0
+     - +0.068
+     - 0
+     - 0 (4,647 s)
+     - 619,382 um2 of cells, 4,312 x 2,536 um
 
 Records
 -------

@@ -1,4 +1,19 @@
 name,figure,value
+hutt_bd,bench_decodes,1320
+hutt_bd,bench_subframe_cycles,76659
+hutt_bd,cell_area_um2,619382
+hutt_bd,core_area_um2,1.06847e+07
+hutt_bd,die_area_um2,1.09352e+07
+hutt_bd,excepted_endpoints,1718
+hutt_bd,exceptions,26
+hutt_bd,hold_slack_ns,0.068229
+hutt_bd,max_delays_ns,7.5
+hutt_bd,period_ns,7.5
+hutt_bd,power_mw,227.615
+hutt_bd,setup_slack_ns,0.192749
+hutt_bd,synth_cells,20112
+hutt_bd,timed_endpoints,25113
+hutt_bd,wire_length_um,4.33041e+06
 hutt_engine,bench_candidate_cycles,279
 hutt_engine,cell_area_um2,366249
 hutt_engine,core_area_um2,1.29325e+06

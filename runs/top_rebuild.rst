@@ -55,4 +55,54 @@ The first round added 3 clock buffers for 4 port registers, which then sat 0.24 
     FAIL  clocks       fail port_skew/func/slow_1p08V_125C/clk_core: 0.51289 ns (at most 0.5),
                             u_soft_buffer/memory_address[21]_reg/CLK at 3.779, mean 3.266; 1 of 413 port registers over
 
-Sign-off counts the first register of each scan chain as a port register, through its scan input from ``scan_in``, and ``memory_address[21]`` starts chain 26. The ECO had left the scan inputs out of its port list. It now leaves out only scan enable and test mode, which case analysis holds in each mode, and the two resets.
+Sign-off counts the first register of each scan chain as a port register, through its scan input from ``scan_in``, and ``memory_address[21]`` starts chain 26. The ECO had left the scan inputs out of its port list. It now leaves out only scan enable and test mode, which case analysis holds in each mode, and the two resets. LVS, routing, antenna, IR, gate simulation, coverage and mutants passed in that run too; it was stopped during DRC once the next layout was ready, so that layout has no DRC verdict of its own.
+
+Scan-chain heads counted (``top-route-6``, ``top-signoff-3``)
+-------------------------------------------------------------
+
+The first round now found 5 late port registers among 880, re-clocked them with 4 buffers and left hold -0.187 ns at fast; the second round repaired it and ended at setup +0.055 ns and hold +0.049 ns with nothing left. Final flow reports: ``func`` setup +0.056 ns (slow), hold +0.050 ns (fast); ``shift`` setup +0.520 ns, hold +0.050 ns. The whole sign-off run with ``--record`` (commit ``5ff2b57``) gave, per mode and corner, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - ``func``
+     - slow
+     - +0.193
+     - +0.131
+   * - ``func``
+     - fast
+     - +1.681
+     - +0.068
+   * - ``func``
+     - typ
+     - +1.264
+     - +0.122
+   * - ``shift``
+     - slow
+     - +0.537
+     - +0.131
+   * - ``shift``
+     - fast
+     - +1.681
+     - +0.077
+   * - ``shift``
+     - typ
+     - +1.264
+     - +0.145
+
+Every check passed::
+
+    PASS  slack, clocks (16 of 16), electrical, drc (4,647 s), lvs, routing, antenna, ir, power, rtl, equiv,
+          gatesim, bench, coverage, mutants, crossings, macros, levels, goals, ...
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: synth_cells=20112 cell_area_um2=6.1938e+05 wire_length_um=4.3304e+06 power_mw=227.62
+             setup_slack_ns=0.19275 hold_slack_ns=0.068229 timed_endpoints=25113
+    SIGNOFF PASS hutt_bd: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Static IR drop was 0.121% on VSS and 0.112% on VDD, coverage 99.4% of lines and 99.1% of branches, 0 of 27,411 signal nets open, 0 router violations and 0 antenna nets. LVS and DRC took the engine as clean from its own passing run, and the kit's memory as the kit's.
+
+The project's own checks on the same layout passed: flat timing across both levels (``scripts/flat_timing.py --routed``: ``func`` setup +0.056 ns and hold +0.116 ns at slow, setup +1.670 ns and hold +0.035 ns at fast; ``shift`` +0.520 / +0.116 ns and +1.670 / +0.035 ns; inside the engines at least +0.162 ns setup and +0.080 ns hold), the engine budgets in all four placements (least top-side margin 1.463 ns, at ``u_engine_0/rst_core_n``; engine side 0.337 ns, at ``fetch_rsp_data[1]``), the capture stages (stage 1 from 30.5% to 35.9% of the die width, stage 2 from 63.9% to 69.3%), the floorplan check, the scan shift (36 chains of 361 to 463 flops, on the placed netlist) and the four-state reset check. Flat timing reads the top's registers at 2.87 to 4.08 ns at slow (mean 3.25 ns): the tree still spreads them over 1.2 ns, and the latest, between and above the memory rows, are not on port paths.

@@ -881,9 +881,11 @@ def selftest(work, build, real):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Shift every scan chain of a placed netlist in simulation.")
+    parser = argparse.ArgumentParser(description="Shift every scan chain of a placed or routed netlist in simulation.")
     parser.add_argument("levels", nargs="*", help="hutt_engine, hutt_bd or both (the default)")
     parser.add_argument("--build", default="build")
+    parser.add_argument("--routed", action="store_true",
+                        help="read the routed netlists build/LEVEL/6_final.v instead of the placed 3_place.v")
     parser.add_argument("--netlist", help="netlist of the level, instead of build/LEVEL/3_place.v")
     parser.add_argument("--engine-netlist", help="engine netlist under the top")
     parser.add_argument("--log", help="flow log with the scan lines of the level")
@@ -906,8 +908,9 @@ def main():
     results = []
     for level in arguments.levels or list(LEVELS):
         start = time.time()
-        netlist = arguments.netlist or os.path.join(arguments.build, level, "3_place.v")
-        engine_netlist = arguments.engine_netlist or os.path.join(arguments.build, "hutt_engine", "3_place.v")
+        stage = "6_final.v" if arguments.routed else "3_place.v"
+        netlist = arguments.netlist or os.path.join(arguments.build, level, stage)
+        engine_netlist = arguments.engine_netlist or os.path.join(arguments.build, "hutt_engine", stage)
         log_path = arguments.log or os.path.join(arguments.build, level, "logs", "3_1_global.log")
         engine_log = None
         if level == "hutt_bd":

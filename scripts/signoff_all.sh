@@ -36,7 +36,7 @@ step top_signoff signoff run signoff/hutt_bd.toml -j "$cores"
 # Check the targets that sign-off does not measure
 step floorplan make check-floorplan
 step capture_stages python3 scripts/capture_stages.py --netlist build/hutt_bd/6_final.v --def build/hutt_bd/6_final.def
-step scan_shift python3 scripts/scan_shift_check.py
+step scan_shift python3 scripts/scan_shift_check.py --routed
 step reset_unknowns python3 scripts/reset_xcheck.py
 step flat_timing python3 scripts/flat_timing.py --routed --out build/flat/routed
 step engine_budgets_top env LEVEL=top ODB=build/hutt_bd/6_final.odb SPEF=build/hutt_bd/6_final_slow.spef CLOCKS=propagated openroad -no_init -exit scripts/engine_budgets.tcl

@@ -57,6 +57,7 @@ step scan_shift python3 scripts/scan_shift_check.py hutt_engine
 step scan_shift_fails python3 scripts/scan_shift_check.py --selftest
 step reset_unknowns python3 scripts/reset_xcheck.py
 step reset_unknowns_fails python3 scripts/reset_xcheck.py --selftest
+step antenna_strict_fails python3 scripts/antenna_strict.py --selftest
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

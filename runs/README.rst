@@ -142,6 +142,15 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 0
      - 0 (4,647 s)
      - 619,382 um2 of cells, 4,312 x 2,536 um
+   * - ``make-signoff-1``
+     - both
+     - clean checkout to GDS, sign-off, own checks
+     - +0.193
+     - 0
+     - +0.068
+     - 0
+     - 0 (5,148 s)
+     - as ``top-route-6``, 10,619 s in all
 
 Records
 -------
@@ -154,5 +163,6 @@ Records
 - ``rtl_freeze.rst``: the RTL freeze, the last RTL changes with their reasons, and the outlines at the freeze.
 - ``freeze_rebuild.rst``: both levels rebuilt on the frozen RTL and outlines.
 - ``top_rebuild.rst``: the top rebuilt on the frozen RTL, the validator band given up, the timing ECO of the routed top and its sign-off runs.
+- ``make_signoff.rst``: ``make signoff`` from a clean checkout, its time, and the two checks added after it.
 
 Pictures of the placed and routed levels are in ``pictures/``. They are shrunk copies of the flow's own pictures (``build/BLOCK/reports/3_place.png`` and ``6_final.png``), made with ImageMagick (``convert -resize 360x -colors 64``, 900 pixels wide for the routed top). The flow's pictures of the placed top show the macros and regions but not the standard cells.

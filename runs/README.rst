@@ -88,6 +88,15 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 0
      - 0
      - 1,030 x 1,339 um, 48.0% placed
+   * - ``engine-route-3``
+     - engine
+     - GDS, sign-off (every check but ``record``)
+     - +0.257
+     - 0
+     - +0.107
+     - 0
+     - 0 (574 s)
+     - 366,250 um2 of cells, 1,030 x 1,339 um, 48.0% placed
    * - ``engine-signoff-2``
      - engine
      - GDS, SIGNOFF PASS
@@ -151,6 +160,15 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 0
      - 0 (5,148 s)
      - as ``top-route-6``, 10,619 s in all
+   * - ``goals-1``
+     - both
+     - placement and goals on the signed-off layouts (``engine-route-3``, ``top-route-6``), top bench for its throughput goals
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine die 1,379,170 um2, height to width 1.300; subsystem die 10,935,232 um2, width to height 1.700; all goals pass
 
 Records
 -------
@@ -164,5 +182,7 @@ Records
 - ``freeze_rebuild.rst``: both levels rebuilt on the frozen RTL and outlines.
 - ``top_rebuild.rst``: the top rebuilt on the frozen RTL, the validator band given up, the timing ECO of the routed top and its sign-off runs.
 - ``make_signoff.rst``: ``make signoff`` from a clean checkout, its time, and the two checks added after it.
+- ``goals.rst``: the outline goals of the locked limits on the signed-off layouts.
+- ``top_clock_spread.rst``: what spreads the top's register clock arrivals over 1.02 ns at slow.
 
 Pictures of the placed and routed levels are in ``pictures/``. They are shrunk copies of the flow's own pictures (``build/BLOCK/reports/3_place.png`` and ``6_final.png``), made with ImageMagick (``convert -resize 360x -colors 64``, 900 pixels wide for the routed top). The flow's pictures of the placed top show the macros and regions but not the standard cells.

@@ -45,3 +45,5 @@ Two checks were added to ``make signoff`` after this run, and each was run alone
 - ``scripts/antenna_strict.py`` runs the kit's antenna deck with a diode counted only on the metals that already join it to the gate (321 s for the engine, 1,050 s for the top). It finds two nets in the engine and one in the top whose gates lie inside the SRAMs, 15 to 37 um in from their pin edge: in the engine near the pins of bits 4 and 14 of the low survivor memory's data inputs, ratio 212.9 and 208.1, and in the top near the pins of bits 2 to 5 of the address of soft-buffer memory ``u_bank_0_sram_0``, ratio 206.1, each against 200. Which of the pins beside each gate it is was not traced. The check passes a metal ratio within a tenth of the limit and prints it. These nets are left as they are. The first change to the routed engine can put a diode beside those pins.
 
 With both added, ``make signoff`` is expected to take about 25 minutes longer, since the antenna deck is single-threaded and runs after the other checks.
+
+The strict antenna script was later taken out of ``make test`` and ``make signoff``, because antennas are judged by sign-off alone. Its three observations are kept in the README's known weaknesses.

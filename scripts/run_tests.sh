@@ -45,8 +45,8 @@ cores=${CI_CORES:-8}
 step model python3 model/test_model.py
 step cases regenerated
 step lock signoff lock
-step engine_function signoff_step build/ci/engine_function.log run signoff/hutt_engine.toml -j "$cores" --only lock,design,bench,mutants --out build/signoff/ci_engine_function
-step top_function signoff_step build/ci/top_function.log run signoff/hutt_bd.toml -j "$cores" --only lock,design,bench,mutants --out build/signoff/ci_top_function
+step engine_function signoff_step build/ci/engine_function.log run signoff/hutt_engine.toml -j "$cores" --only lock,design,bench,mutants,coverage --out build/signoff/ci_engine_function
+step top_function signoff_step build/ci/top_function.log run signoff/hutt_bd.toml -j "$cores" --only lock,design,bench,mutants,coverage --out build/signoff/ci_top_function
 step engine_flow make ci-flow place-engine
 step top_synthesis make synth-top
 step engine_early signoff_step build/ci/engine_early.log run signoff/hutt_engine.toml -j "$cores" --early build/hutt_engine/3_place.odb --out build/signoff/ci_engine_early
@@ -57,7 +57,6 @@ step scan_shift python3 scripts/scan_shift_check.py hutt_engine
 step scan_shift_fails python3 scripts/scan_shift_check.py --selftest
 step reset_unknowns python3 scripts/reset_xcheck.py
 step reset_unknowns_fails python3 scripts/reset_xcheck.py --selftest
-step antenna_strict_fails python3 scripts/antenna_strict.py --selftest
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -39,7 +39,6 @@ step capture_stages python3 scripts/capture_stages.py --netlist build/hutt_bd/6_
 step scan_shift python3 scripts/scan_shift_check.py --routed
 step reset_unknowns python3 scripts/reset_xcheck.py
 step flat_timing python3 scripts/flat_timing.py --routed --out build/flat/routed
-step antenna_strict python3 scripts/antenna_strict.py
 step engine_budgets_top env LEVEL=top ODB=build/hutt_bd/6_final.odb SPEF=build/hutt_bd/6_final_slow.spef CLOCKS=propagated openroad -no_init -exit scripts/engine_budgets.tcl
 step engine_budgets_engine env LEVEL=engine ODB=build/hutt_engine/6_final.odb SPEF=build/hutt_engine/6_final_slow.spef CLOCKS=propagated openroad -no_init -exit scripts/engine_budgets.tcl
 

@@ -40,8 +40,8 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=lengths",
-      "+test=edges",
+      "+test=lengths +then=short",
+      "+test=edges +then=stray",
       "+test=noise",
       "+test=stream",
       "+test=workload",

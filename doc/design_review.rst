@@ -91,12 +91,12 @@ The plan was reviewed before any design work, from the statement of work and the
      - With registers on both sides of the engine boundary, a plain valid and ready handshake transfers a result twice, and a "room left" ready loses fetch requests under SRAM contention.
      - high
      - Every channel with back-pressure uses credits: the receiver returns a one-cycle ``ready`` pulse for each entry it frees, and the sender never sends without a credit. Fetch responses need none, because the engine never asks for more than it can take.
-     - Engine testbench ``+test=fetch`` and ``+test=results`` (credit stalls, fetch latency jitter, result back-pressure, with checks of every credit). Top testbench ``+test=backpressure``. Pass.
+     - Engine testbench ``+test=fetch`` and ``+test=results`` (credit stalls, fetch latency jitter, result back-pressure, with checks of every credit), and ``+test=edges +then=stray`` (responses that no request asked for, which kills engine mutant 100). Top testbench ``+test=backpressure``. Pass.
    * - S3
      - A fabric reset alone returns the registers to reset values while the core goes on with the old table, or a mixture if the reset cuts a copy.
      - medium
      - The core copy becomes invalid on the synchronized fabric reset, the fabric side sends a full copy after every fabric reset, and no bank is handed to the scheduler until that copy has arrived.
-     - Top testbench ``+test=resets`` (a fabric reset of 150 cycles while a subframe arrives, which must wait for the copy of the reset values) and ``+test=sweep`` (resets swept over the 24 core cycles after a register write). Pass.
+     - Top testbench ``+test=resets`` (a fabric reset of 150 cycles while a subframe arrives, which must wait for the copy of the reset values) and ``+test=sweep`` (resets swept over the 24 core cycles after a register write). Pass. Top mutant 25 survives: it moves the moment at which settings reach the core copy inside the window that the interface leaves free, and the bench accepts either outcome there (``mutants-1``).
    * - S4
      - After a core reset alone the consumer sees the reports of two subframes closed by one summary word.
      - medium

@@ -334,7 +334,7 @@ Settings crossing
 
 The settings (``CONTROL`` and the size table) are copied to the core by a four-phase request and acknowledge handshake. The fabric side holds the settings stable from its request until it has seen the acknowledge. A copy starts after every write to those registers, after every fabric reset, and whenever the core asks for one. The core asks while its copy is not valid, that is after a core reset and after a fabric reset. The core copy is valid again at most 8 ``clk_fabric`` cycles plus 8 ``clk_core`` cycles after both resets have ended, or after the write, when no other write follows.
 
-A bank is handed to the scheduler only while the core copy is valid, and the scheduler takes its own copy at that moment and keeps it for the whole bank. A settings update during a subframe therefore applies from the next bank handed over. A write that changes the settings while a bank is being handed over applies to that bank or to the next one, and the order is free.
+A bank is handed to the scheduler only while the core copy is valid, and the scheduler takes its own copy at that moment and keeps it for the whole bank. A settings update during a subframe therefore applies from the next bank handed over. The core copy takes a write at some point between the end of the write's data phase and the fall of ``STATUS.busy`` that follows it, so a bank handed over in that time gets the old or the new settings, and which one is free. Either way the bank gets one set of settings whole, never a mixture.
 
 Resets
 ------
@@ -346,13 +346,15 @@ Resets
      - Minimum length
      - Effect
    * - ``rst_core_n``
-     - 4 ``clk_core`` cycles
+     - 4 rising ``clk_core`` edges
      - Asserted and released through a two-stage synchronizer on ``clk_core`` (in test mode, straight from the pin). Clears every core register: the banks are free, engines idle, the report queue empty, the capture pipe's ``valid`` 0, counters 0, the core settings copy invalid. ``llr_ready`` and ``rpt_tvalid`` fall at the second ``clk_core`` edge after the pin falls and stay low until the second edge after it rises. Afterwards the core asks for a fresh settings copy, the ingress discards up to the next ``llr_last``, and the aborted summary word is sent.
    * - ``ahb_hresetn``
      - 3 ``clk_fabric`` cycles
-     - Asserted asynchronously and released synchronously by the system. Returns every register to its reset value. The core sees it through a synchronizer, marks its copy invalid, and waits for the fresh copy that the fabric side sends after the release. No bank is handed over meanwhile. Decoding of the current bank goes on with its own copy.
+     - Asserted asynchronously and released synchronously by the system. Returns every register to its reset value. The core sees it through a synchronizer, marks its copy invalid, and waits for the fresh copy that the fabric side sends after the release. No bank is handed over meanwhile. Decoding of the current bank goes on with its own copy. A bank handed over in the first three ``clk_core`` cycles after ``ahb_hresetn`` falls, before the core has seen the reset, gets either the settings of before the reset or the reset values (an empty subframe), and which one is free.
 
 Both resets can be asserted in any order and at any time, including during a transfer across the clocks, and each reset alone leaves the other domain running. A settings copy that a reset interrupts is started again from the beginning.
+
+``clk_core`` must run while ``rst_core_n`` is low, in test mode too. In functional mode the synchronizer sees no pulse without clock edges. In test mode the pin resets the core directly, and a pulse without a rising edge inside it leaves registers that are loaded rather than reset (the engine ports' credit returns, for one) at their old values, so the state after it is not defined.
 
 Requests that meet
 ------------------
@@ -450,6 +452,8 @@ Every engine signal is driven by a register and captured by a register on both s
 
 Responses have no back-pressure: the engine accepts one on every cycle. The top returns the responses of one engine in the order of its requests, and the latency from request to response is not fixed.
 
+The engine requests the beats of a candidate in a fixed order, the fetch walk (the specification, Candidate LLRs), and counts its responses along the same walk. A response that no request asked for is an error of the top, which the engine cannot tell from an answer. It takes it as the next beat of the walk of the candidate that it is dematching, so that candidate's residue, metric and mismatches are undefined. The dematch still ends when the walk has had one response for each of its beats, and the engine never requests the beats that it had not yet requested by then. The result keeps the descriptor's ``cce``, ``level`` and ``size``, results stay in descriptor order, one for each descriptor, and a descriptor sent after the top has answered every request and returned every credit is decoded correctly.
+
 Descriptor (``cand_data``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -470,7 +474,7 @@ Descriptor (``cand_data``)
      - Size index, returned in the result
    * - 18:12
      - ``length``
-     - Payload bits A, 12 to 112
+     - Payload bits A, 0 to 112
    * - 19
      - ``format01a``
      - The size of formats 0 and 1A. Unused before the late change.
@@ -505,5 +509,7 @@ Result word (``res_data``)
    * - 47
      - ``format0``
      - Spare, 0. The late change sets it for a decoded format 0.
+
+The top sends lengths of 12 to 112 only, because it skips every size outside that range. The engine decodes every length from 0 to 112 by the rules of the specification, so a payload shorter than 12 bits (D = 16 to 27) is decoded and scored like any other. A length above 112 does not fit the candidate buffer, and the engine's behaviour for it is undefined.
 
 The engine takes descriptors in order and returns results in the same order. It starts the dematch of a descriptor as soon as a candidate-buffer slot is free, so it works on two candidates at once.

@@ -191,12 +191,14 @@ Level-1 candidates are still decoded, so the workload keeps its 1,320 decodes. T
 Decoding
 --------
 
-The decode of one candidate is defined bit-exactly below. Indices start at 0. A candidate is given by its start CCE c, level L, payload length A, and the subframe's LLRs.
+The decode of one candidate is defined bit-exactly below. Indices start at 0. A candidate is given by its start CCE c, level L, payload length A, and the subframe's LLRs. The rules hold for every A from 0 to 112, although the register block passes only sizes of 12 to 112 bits to the engines.
 
 Candidate LLRs
 ~~~~~~~~~~~~~~
 
 The candidate's LLRs are l(k) for k = 0 to E - 1, where l(k) is LLR 72c + k of the subframe. LLR n of a subframe is LLR n mod 8 of beat n / 8 (rounded down). The candidate therefore reads beats 9c to 9c + 9L - 1.
+
+The engine requests these beats in the order of its fetch walk. It takes the circular-buffer positions j in groups of eight (j = 0 to 7, 8 to 15 and so on, the last group shorter where 3D is not a multiple of 8), for as long as the group starts below both 3D and E. For each group it reads the repetitions in turn, the LLRs j + 3Dr of the group for r = 0, 1, 2 and so on while j + 3Dr < E, and each repetition takes the one or two beats that hold its LLRs. A beat can therefore be requested more than once. The model's ``fetch_walk`` lists the walk.
 
 Rate dematching
 ~~~~~~~~~~~~~~~
@@ -207,7 +209,7 @@ The non-dummy positions, in order, are numbered j = 0 to 3D - 1. The bit sent as
 
   v(s, i) = sat10( l(j) + l(j + 3D) + l(j + 6D) + ... )
 
-added in that order, where sat10 limits each partial sum to -512 to 511. A position that was never sent (j >= E) has v = 0. The largest sum possible is 7 x 32 = 224 (level 8 at D = 28), so the limit never acts on sent data.
+added in that order, where sat10 limits each partial sum to -512 to 511. A position that was never sent (j >= E) has v = 0. The largest sum possible is 12 x 32 = 384 (level 8 at D = 16, the shortest payload that an engine accepts), so the limit never acts on sent data.
 
 Branch metrics
 ~~~~~~~~~~~~~~

@@ -160,6 +160,22 @@ def test_round_trip_workload():
             assert result["bits"] == model.attach_crc(payload, rnti)
 
 
+
+def test_short_payloads():
+    # A = 0 to 11, which only the engine's own tests send, decodes like any other length
+    rng = random.Random(11)
+    for length in range(model.MIN_LENGTH):
+        for level in model.LEVELS:
+            payload = model.random_payload(length, rng)
+            rnti = rng.randrange(1 << 16)
+            llrs = model.dci_llrs(payload, rnti, level)
+            result = model.decode(llrs, 0, level, length)
+            assert result["residue"] == rnti, (length, level)
+            assert result["payload"] == payload, (length, level)
+            assert result["metric"] == model.METRIC_MAX
+        assert result == plain_decode(llrs, length, model.WRAP_STEPS)
+
+
 def test_port1_mask():
     rng = random.Random(2)
     for length in (27, 43):
@@ -240,6 +256,22 @@ def test_search_space_by_hand():
 
     # 7 CCEs at level 8: Q = 0, so nothing
     assert model.search_space(0x003D, 0, 7, 8, 0) == (False, False)
+
+
+def test_fetch_walk():
+    # L = 1 at D = 128 reads its nine beats once, in order
+    assert model.fetch_walk(3, 1, 112) == list(range(27, 36))
+
+    # L = 4 at D = 59: group 0 reads LLRs 0-7 and 177-184, group 1 LLRs 8-15 and 185-192
+    assert model.fetch_walk(0, 4, 43)[:6] == [0, 22, 23, 1, 23, 24]
+    assert len(model.fetch_walk(16, 4, 43)) == 50
+
+    # every beat of the candidate is read, and no other
+    for level in model.LEVELS:
+        for length in range(model.MIN_LENGTH, model.MAX_LENGTH + 1):
+            cce = 113 - level
+            beats = model.fetch_walk(cce, level, length)
+            assert sorted(set(beats)) == list(range(9 * cce, 9 * cce + 9 * level))
 
 
 def test_walk_count():

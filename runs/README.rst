@@ -169,6 +169,15 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 
      - 
      - engine die 1,379,170 um2, height to width 1.300; subsystem die 10,935,232 um2, width to height 1.700; all goals pass
+   * - ``mutants-1``
+     - both
+     - lock, design, bench and mutants on the frozen RTL with the settled interface
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine 30 of 30 and 20 of 20 in control; top 27 of 30 and 19 of 20 (survivors 3, 19, 25, 98)
 
 Records
 -------
@@ -183,6 +192,7 @@ Records
 - ``top_rebuild.rst``: the top rebuilt on the frozen RTL, the validator band given up, the timing ECO of the routed top and its sign-off runs.
 - ``make_signoff.rst``: ``make signoff`` from a clean checkout, its time, and the two checks added after it.
 - ``goals.rst``: the outline goals of the locked limits on the signed-off layouts.
+- ``mutants.rst``: what each surviving mutant changes at the ports, the test that kills it or the reason it survives.
 - ``top_clock_spread.rst``: what spreads the top's register clock arrivals over 1.02 ns at slow.
 
 Pictures of the placed and routed levels are in ``pictures/``. They are shrunk copies of the flow's own pictures (``build/BLOCK/reports/3_place.png`` and ``6_final.png``), made with ImageMagick (``convert -resize 360x -colors 64``, 900 pixels wide for the routed top). The flow's pictures of the placed top show the macros and regions but not the standard cells.

@@ -253,24 +253,134 @@ $(TOP_VIEWS) &: $(TOP)/abstract.hash
 	$(call session,hutt_bd,7_abstract_fast,$(OPENROAD) flow/lib/abstract.tcl,CORNER=fast)
 	$(call session,hutt_bd,7_abstract_typ,$(OPENROAD) flow/lib/abstract.tcl,CORNER=typ)
 
-# Hand-off views of both levels, collected in one folder
-HANDOFF := $(BUILD_ROOT)/handoff
+# Hand-off views of the frozen design and of the late change, each in a folder of its own
+handoff:
+	bash scripts/handoff.sh
 
-handoff: final-engine abstract-engine final-top $(TOP_VIEWS)
-	@mkdir -p $(HANDOFF)
-	@for block in hutt_engine hutt_bd; do \
-	  cp $(BUILD_ROOT)/$$block/6_final.gds $(HANDOFF)/$$block.gds; \
-	  cp $(BUILD_ROOT)/$$block/6_final.v $(HANDOFF)/$$block.v; \
-	  cp $(BUILD_ROOT)/$$block/6_final_slow.spef $(HANDOFF)/$${block}_slow.spef; \
-	  cp $(BUILD_ROOT)/$$block/6_final_fast.spef $(HANDOFF)/$${block}_fast.spef; \
-	  cp $(BUILD_ROOT)/$$block/$$block.lef $(BUILD_ROOT)/$$block/$${block}_*.lib $(HANDOFF)/; \
-	  cp flow/$$block/func.sdc $(HANDOFF)/$${block}_func.sdc; \
-	  cp flow/$$block/shift.sdc $(HANDOFF)/$${block}_shift.sdc; \
-	done
-	@ls $(HANDOFF)
-
-# Both levels to GDS, sign-off at each, and the project's own checks
+# Every level to GDS, the late change included, sign-off at each, and the project's own checks
 signoff:
 	bash scripts/signoff_all.sh
 
 .PHONY: handoff signoff
+
+# Late change: the patched sources, and an ECO on each frozen routed level
+# The ECO levels lie side by side under build/eco, so that the top's ECO reads the engine's ECO views
+# where the flow looks for a block's views.
+ECO_ROOT := $(BUILD_ROOT)/eco
+ECO_SRC := $(ECO_ROOT)/src
+ENGINE_ECO := $(ECO_ROOT)/hutt_engine
+TOP_ECO := $(ECO_ROOT)/hutt_bd
+ECO_KIT := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
+ECO_LIBERTY := $(ECO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(ECO_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(ECO_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/*/*/*.sv tests/*.py model/*.py eco/*.patch)) scripts/eco_src.sh
+
+# Run one tool session of an ECO level with its log
+# $(1): block, $(2): folder, $(3): stage name, $(4): command, $(5): extra environment
+define eco_session
+	@echo "$(2): $(3) started"
+	@start=$$(date +%s); \
+	if BLOCK=$(1) BUILD=$(2) $(5) $(4) > $(2)/logs/$(3).log 2>&1; then \
+	  echo "$(3) $$(( $$(date +%s) - start )) s" > $(2)/reports/$(3).time; \
+	  echo "$(2): $(3) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -20 $(2)/logs/$(3).log; echo "$(2): $(3) failed"; exit 1; \
+	fi
+	@if grep -E "WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(2)/logs/$(3).log; then \
+	  echo "$(2): $(3) has a constraint that matches nothing"; exit 1; \
+	fi
+endef
+
+$(ECO_ROOT)/src.hash: FORCE
+	$(call stamp,$(ECO_SOURCES))
+
+$(ECO_ROOT)/src.done: $(ECO_ROOT)/src.hash
+	bash scripts/eco_src.sh > $(ECO_ROOT)/logs/src.log
+	@touch $@
+
+# Stages of one ECO level
+# $(1): block, $(2): ECO folder, $(3): frozen folder, $(4): scan output bits of the chains that may take
+# new registers, $(5): extra inputs, $(6): Liberty of hardened blocks
+define eco_stages
+$(2)/1_synth.hash: $(ECO_ROOT)/src.done FORCE
+	$$(call stamp,$(ECO_ROOT)/src.hash $$($(1)_SETUP) flow/lib/synth.tcl)
+
+$(2)/1_synth.v: $(2)/1_synth.hash
+	$$(call eco_session,$(1),$(2),1_synth,$(YOSYS) -c flow/lib/synth.tcl,RTL_DIR=$(ECO_SRC)/rtl)
+
+$(2)/5_1_change.hash: $(2)/1_synth.v $(3)/6_final.odb FORCE
+	$$(call stamp,$(2)/1_synth.v $(3)/6_final.hash $(3)/6_final.v $$($(1)_SETUP) scripts/eco_patch.py \
+	  flow/lib/eco_apply.tcl flow/lib/eco_change.tcl flow/lib/eco_procs.tcl flow/lib/late_procs.tcl,$(4))
+
+$(2)/5_1_change.odb: $(2)/5_1_change.hash
+	python3 scripts/eco_patch.py --old $(3)/6_final.v --new $(2)/1_synth.v --top $(1) $(addprefix --liberty ,$(ECO_LIBERTY) $(6)) \
+	  --hold test_se=0 --hold test_mode=0 --prefix eco_ --tcl $(2)/5_1_patch.tcl \
+	  --report $(2)/reports/5_1_patch.json > $(2)/logs/5_1_patch.log
+	@tail -12 $(2)/logs/5_1_patch.log
+	python3 -c 'import json, sys; names = json.load(open(sys.argv[1]))["registers_new"]; \
+	  print("set new_registers [list " + " ".join("{" + name + "}" for name in names) + "]")' \
+	  $(2)/reports/5_1_patch.json > $(2)/5_1_registers.tcl
+	$$(call eco_session,$(1),$(2),5_1_change,$(OPENROAD) flow/lib/eco_change.tcl,START=$(3)/6_final.odb SCAN_LOG=$(3)/logs/3_1_global.log SCAN_CHAINS="$(4)")
+	@grep -E "^eco: (cells|wires|[0-9]+ nets)|^scan:|Number of violations" $(2)/logs/5_1_change.log | tail -12
+
+$(2)/5_1_extract.hash: $(2)/5_1_change.odb FORCE
+	$$(call stamp,$$< $$($(1)_SETUP) flow/lib/extract.tcl)
+
+$(2)/5_1_change.spef: $(2)/5_1_extract.hash
+	$$(call eco_session,$(1),$(2),5_1_extract,$(OPENROAD) flow/lib/extract.tcl,SOURCE=5_1_change)
+
+$(2)/5_2_eco.hash: $(2)/5_1_change.odb $(2)/5_1_change.spef $(5) FORCE
+	$$(call stamp,$(2)/5_1_change.hash $(2)/5_1_change.spef $$($(1)_SETUP) flow/$(1)/clock.tcl flow/lib/eco_timing.tcl \
+	  flow/lib/eco_procs.tcl flow/lib/late_procs.tcl flow/lib/parasitics.tcl flow/$(1)/func.sdc $(5))
+
+$(2)/5_2_eco.odb: $(2)/5_2_eco.hash
+	$$(call eco_session,$(1),$(2),5_2_eco,$(OPENROAD) flow/lib/eco_timing.tcl,SOURCE=5_1_change TARGET=5_2_eco)
+	@grep -E "^eco: (setup|cells|wires|[0-9]+ misses)" $(2)/logs/5_2_eco.log | tail -8
+
+$(2)/6_final.hash: $(2)/5_2_eco.odb FORCE
+	$$(call stamp,$(2)/5_2_eco.hash $$($(1)_SETUP) flow/lib/final.tcl flow/lib/late_procs.tcl)
+
+$(2)/6_final.odb: $(2)/6_final.hash
+	$$(call eco_session,$(1),$(2),6_final,$(OPENROAD) flow/lib/final.tcl,SOURCE=5_2_eco)
+
+$(2)/6_final.gds: $(2)/6_final.odb flow/lib/stream.py $(5)
+	$$(call eco_session,$(1),$(2),6_stream,klayout -b -r flow/lib/stream.py -rd design=$(2)/6_final.def \
+	  -rd views=$(2)/6_final.views -rd output=$$@)
+	@grep "^stream:" $(2)/logs/6_stream.log
+
+$(2)/6_report.hash: $(2)/6_final.odb FORCE
+	$$(call stamp,$(2)/6_final.hash $$($(1)_SETUP) flow/lib/report.tcl flow/lib/late_procs.tcl flow/$(1)/func.sdc \
+	  flow/$(1)/shift.sdc $(5))
+
+$(2)/6_report.done: $(2)/6_report.hash
+	$$(call eco_session,$(1),$(2),6_final_report_func_slow,$(OPENROAD) flow/lib/report.tcl,STAGE=6_final MODE=func CORNER=slow)
+	$$(call eco_session,$(1),$(2),6_final_report_func_fast,$(OPENROAD) flow/lib/report.tcl,STAGE=6_final MODE=func CORNER=fast)
+	$$(call eco_session,$(1),$(2),6_final_report_shift_slow,$(OPENROAD) flow/lib/report.tcl,STAGE=6_final MODE=shift CORNER=slow)
+	$$(call eco_session,$(1),$(2),6_final_report_shift_fast,$(OPENROAD) flow/lib/report.tcl,STAGE=6_final MODE=shift CORNER=fast)
+	@grep -H . $(2)/reports/6_final_*.summary.txt
+	@touch $$@
+
+$(2)/abstract.hash: $(2)/6_final.odb FORCE
+	$$(call stamp,$(2)/6_final.hash $(2)/6_final.spef $$($(1)_SETUP) flow/lib/abstract.tcl flow/lib/late_procs.tcl \
+	  flow/$(1)/func.sdc)
+
+$(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_fast.lib $(2)/$(1)_typ.lib &: $(2)/abstract.hash
+	$$(call eco_session,$(1),$(2),7_abstract_slow,$(OPENROAD) flow/lib/abstract.tcl,CORNER=slow)
+	$$(call eco_session,$(1),$(2),7_abstract_fast,$(OPENROAD) flow/lib/abstract.tcl,CORNER=fast)
+	$$(call eco_session,$(1),$(2),7_abstract_typ,$(OPENROAD) flow/lib/abstract.tcl,CORNER=typ)
+endef
+
+ENGINE_ECO_VIEWS := $(ENGINE_ECO)/hutt_engine.lef $(ENGINE_ECO)/hutt_engine_slow.lib \
+  $(ENGINE_ECO)/hutt_engine_fast.lib $(ENGINE_ECO)/hutt_engine_typ.lib
+TOP_ECO_VIEWS := $(TOP_ECO)/hutt_bd.lef $(TOP_ECO)/hutt_bd_slow.lib $(TOP_ECO)/hutt_bd_fast.lib \
+  $(TOP_ECO)/hutt_bd_typ.lib
+
+$(eval $(call eco_stages,hutt_engine,$(ENGINE_ECO),$(ENGINE),0 1 2 3 4 5,))
+$(eval $(call eco_stages,hutt_bd,$(TOP_ECO),$(TOP),24 25 26 27 28 29 30 31 32 33,$(ENGINE_ECO_VIEWS) $(ENGINE_ECO)/6_final.gds,$(ENGINE_ECO)/hutt_engine_slow.lib))
+
+eco-src: $(ECO_ROOT)/src.done
+eco-engine: $(ENGINE_ECO)/6_final.gds $(ENGINE_ECO)/6_report.done $(ENGINE_ECO_VIEWS)
+eco-top: $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_report.done $(TOP_ECO_VIEWS)
+
+.PHONY: eco-src eco-engine eco-top

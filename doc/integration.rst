@@ -1,13 +1,15 @@
 Hutt-BD integration notes
 =========================
 
-Hutt-BD is delivered as a hardened block ``hutt_bd`` of 4,312 by 2,536 um that contains four copies of the hardened engine ``hutt_engine``. ``make handoff`` builds the views of both levels and collects them in ``build/handoff``:
+Hutt-BD is delivered as a hardened block ``hutt_bd`` of 4,312 by 2,536 um that contains four copies of the hardened engine ``hutt_engine``. It exists in two designs. The frozen design is the RTL of the freeze, and the late change is the same layout with format 0 and transmit antenna selection added by an ECO on the routed databases (the specification, Late change). ``make handoff`` builds the views of both designs at both levels and collects them in ``build/handoff/frozen`` and ``build/handoff/eco``:
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+   * - ``hutt_bd.odb``, ``hutt_engine.odb``
+     - Final OpenROAD databases
    * - ``hutt_bd.gds``, ``hutt_engine.gds``
      - Layout, the top with the engine's layout merged in
    * - ``hutt_bd.lef``, ``hutt_engine.lef``
@@ -16,10 +18,25 @@ Hutt-BD is delivered as a hardened block ``hutt_bd`` of 4,312 by 2,536 um that c
      - Timing views, each written from the routed database at one corner, from constraints without a driving cell
    * - ``hutt_bd.v``, ``hutt_engine.v``
      - Final netlists, scan included
-   * - ``*_slow.spef``, ``*_fast.spef``
-     - Extracted parasitics with the maximum and minimum RC
+   * - ``*_slow.spef``, ``*_typ.spef``, ``*_fast.spef``
+     - Extracted parasitics at each corner
    * - ``*_func.sdc``, ``*_shift.sdc``
      - Constraints of the functional and scan-shift modes. They source the port-budget helper of the sign-off installation, ``/opt/signoff/sdc.tcl``.
+   * - ``engine_budgets_top.txt``, ``engine_budgets_engine.txt``
+     - The engine's port budgets, timed in all four placements at the top and inside the engine
+   * - ``flat_timing/``
+     - Flat timing of the top with its four engines, each engine with its own parasitics, in both modes at the slow and fast corners
+   * - ``before_after.rst`` (late change only)
+     - The ECO's figures against the frozen design's, at both levels
+
+Which views to take
+-------------------
+
+Take the ``eco`` views for a chip that needs format 0 with transmit antenna selection, and the ``frozen`` views otherwise. Never mix the levels of the two designs: the top of the late change contains the engine of the late change. The two designs have the same outline, pins, pin order, supply straps and constraints, so a chip floorplan serves both. They differ in these points:
+
+- Function. The engine sets result bit 47 for a decoded format 0, and the report words of a format 0 can carry ``port1`` or ``both`` (Hutt-BD interface, Report word). Bits 43 and 44 of ``rpt_tdata`` are constant 0 in the frozen design only.
+- Cells and wires. The late change adds its registers and logic near the engine's control and the top's validator, reroutes the nets that it touches, and appends its new registers to one scan chain of each level, so the chain lengths differ (Hutt-BD interface, Scan).
+- Timing views. The Liberty views are written from each design's own layout, so their arcs differ slightly.
 
 Placement and pins
 ------------------

@@ -209,10 +209,10 @@ Report word (``rpt_tlast`` = 0)
      - 1 when the position lies in the common search space
    * - 43
      - ``port1``
-     - Reserved for antenna port 1 of format 0, always 0
+     - 1 when a format 0 passed only with the antenna-port-1 mask, and ``rnti`` then holds the residue XOR 1. Always 0 in the frozen design, which lacks the late change
    * - 44
      - ``both``
-     - Reserved for a candidate that passed with both masks, always 0
+     - 1 when a format 0 passed with both masks, and ``rnti`` then holds the residue. Always 0 in the frozen design
    * - 53:45
      - ``mismatches``
      - Coded positions whose soft value disagrees with the re-encoded bit, 0 to 384
@@ -327,7 +327,7 @@ A write to the size table or to ``CONTROL`` while an earlier update is still cro
 
 A word access to an address that is not word aligned gets the ERROR response. A write to ``STATUS``, ``SUBFRAMES`` or ``REPORTS`` is answered OKAY and ignored, and an HTRANS of BUSY is treated as IDLE. ``STATUS.busy`` also reads 1 while the copy that follows a fabric reset crosses.
 
-A size whose ``length`` lies outside 12 to 112 is skipped as if disabled. ``format01a`` marks the size of formats 0 and 1A and has no effect before the late change. ``SUBFRAMES`` and ``REPORTS`` count in the core domain and are read through Gray-coded synchronizers, so a read returns a value that the counter held within the last four ``clk_fabric`` cycles. After a fabric reset alone they return the core's counts again within four cycles. A core reset clears the counts in one step, so a read within four ``clk_fabric`` cycles of it can return a mixture of the old and the cleared count.
+A size whose ``length`` lies outside 12 to 112 is skipped as if disabled. ``format01a`` marks the size of formats 0 and 1A. It has no effect in the frozen design, and with the late change it lets the validator test format 0 with both antenna-port masks. ``SUBFRAMES`` and ``REPORTS`` count in the core domain and are read through Gray-coded synchronizers, so a read returns a value that the counter held within the last four ``clk_fabric`` cycles. After a fabric reset alone they return the core's counts again within four cycles. A core reset clears the counts in one step, so a read within four ``clk_fabric`` cycles of it can return a mixture of the old and the cleared count.
 
 Settings crossing
 ~~~~~~~~~~~~~~~~~
@@ -477,7 +477,7 @@ Descriptor (``cand_data``)
      - Payload bits A, 0 to 112
    * - 19
      - ``format01a``
-     - The size of formats 0 and 1A. Unused before the late change.
+     - The size of formats 0 and 1A. Unused in the frozen design
 
 Result word (``res_data``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -508,7 +508,7 @@ Result word (``res_data``)
      - 0 to 384
    * - 47
      - ``format0``
-     - Spare, 0. The late change sets it for a decoded format 0.
+     - 1 when the descriptor's ``format01a`` is 1 and the first decoded payload bit c_0 is 0 (format 0). Always 0 in the frozen design
 
 The top sends lengths of 12 to 112 only, because it skips every size outside that range. The engine decodes every length from 0 to 112 by the rules of the specification, so a payload shorter than 12 bits (D = 16 to 27) is decoded and scored like any other. A length above 112 does not fit the candidate buffer, and the engine's behaviour for it is undefined.
 

@@ -260,7 +260,7 @@ The metric is 0 when S = 0 or C <= 0, and otherwise min(1023, floor(1024 C / S))
 Result
 ~~~~~~
 
-The engine returns the descriptor's start CCE, level and size index with the residue, the metric and the mismatch count in one result word (Hutt-BD interface, Result word). Bit 47 is 0.
+The engine returns the descriptor's start CCE, level and size index with the residue, the metric and the mismatch count in one result word (Hutt-BD interface, Result word). Bit 47 is 0 in the frozen design, and the late change sets it for a decoded format 0 (Late change).
 
 Wrap-window length
 ~~~~~~~~~~~~~~~~~~

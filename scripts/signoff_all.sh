@@ -1,47 +1,102 @@
 #!/bin/bash
-# Full sign-off of both levels
+# Full sign-off of every level, the late change included
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=""
 cores=${SIGNOFF_CORES:-8}
-mkdir -p build/signoff_all
+threads=${THREADS:-8}
+side=${SIDE_CORES:-6}
+logs=build/signoff_all
+mkdir -p "$logs"
+rm -f "$logs"/*.status
+start_all=$(date +%s)
 
-# Run one step and count it
+# Run one step, keep its log, and write its verdict and time
 step() {
   local name=$1
   shift
-  echo "=== $name"
+  echo "=== $name started"
   local start=$(date +%s)
-  if "$@" > "build/signoff_all/$name.log" 2>&1; then
-    passed=$((passed + 1))
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "passed $(( $(date +%s) - start ))" > "$logs/$name.status"
     echo "=== $name passed in $(( $(date +%s) - start )) s"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
+    echo "FAILED $(( $(date +%s) - start ))" > "$logs/$name.status"
     echo "=== $name FAILED in $(( $(date +%s) - start )) s"
   fi
-  tail -4 "build/signoff_all/$name.log"
+  tail -4 "$logs/$name.log"
 }
 
+# Run a step after the steps that it needs, or fail it at once when one of them has failed
+after() {
+  local needed=$1
+  local name=$2
+  local other
+  for other in $needed; do
+    if ! grep -q "^passed" "$logs/$other.status" 2>/dev/null; then
+      echo "FAILED 0" > "$logs/$name.status"
+      echo "=== $name FAILED: it needs $other, which did not pass"
+      return
+    fi
+  done
+  shift
+  step "$@"
+}
 
-# Build every level to GDS, the engine first
-step engine_build make final-engine abstract-engine
-step engine_signoff signoff run signoff/hutt_engine.toml -j "$cores"
-step top_build make final-top
-step top_signoff signoff run signoff/hutt_bd.toml -j "$cores"
+# Build the frozen engine, then its sign-off and the engine's late change beside the frozen top
+step engine_build make final-engine abstract-engine THREADS="$threads"
 
-# Check the targets that sign-off does not measure
+(
+  step engine_signoff signoff run signoff/hutt_engine.toml -j 4
+  after "engine_build" engine_eco_build make eco-engine THREADS=4
+  after "engine_eco_build" engine_eco_signoff signoff run signoff/hutt_engine_eco.toml -j 4
+) &
+engine_side=$!
+after "engine_build" top_build make final-top THREADS=$threads
+wait $engine_side
+
+# Sign off the frozen top beside the top's late change, which needs the engine's ECO views
+(
+  after "top_build engine_eco_build" top_eco_build make eco-top THREADS=$side
+  after "top_eco_build engine_eco_signoff" top_eco_signoff signoff run signoff/hutt_bd_eco.toml -j $side
+) &
+eco_side=$!
+after "top_build" top_signoff signoff run signoff/hutt_bd.toml -j $cores
+
+# Check the targets that sign-off does not measure, on the frozen levels
 step floorplan make check-floorplan
 step capture_stages python3 scripts/capture_stages.py --netlist build/hutt_bd/6_final.v --def build/hutt_bd/6_final.def
 step scan_shift python3 scripts/scan_shift_check.py --routed
 step reset_unknowns python3 scripts/reset_xcheck.py
 step flat_timing python3 scripts/flat_timing.py --routed --out build/flat/routed
-step engine_budgets_top env LEVEL=top ODB=build/hutt_bd/6_final.odb SPEF=build/hutt_bd/6_final_slow.spef CLOCKS=propagated openroad -no_init -exit scripts/engine_budgets.tcl
-step engine_budgets_engine env LEVEL=engine ODB=build/hutt_engine/6_final.odb SPEF=build/hutt_engine/6_final_slow.spef CLOCKS=propagated openroad -no_init -exit scripts/engine_budgets.tcl
+step engine_budgets_top env LEVEL=top ODB=build/hutt_bd/6_final.odb SPEF=build/hutt_bd/6_final_slow.spef \
+  CLOCKS=propagated openroad -no_init -exit scripts/engine_budgets.tcl
+step engine_budgets_engine env LEVEL=engine ODB=build/hutt_engine/6_final.odb SPEF=build/hutt_engine/6_final_slow.spef \
+  CLOCKS=propagated openroad -no_init -exit scripts/engine_budgets.tcl
+wait $eco_side
 
-echo "failed steps:${failures:- none}"
-echo "$passed passed, $failed failed"
+# Check the same targets on the late change
+step eco_capture_stages python3 scripts/capture_stages.py --netlist build/eco/hutt_bd/6_final.v \
+  --def build/eco/hutt_bd/6_final.def
+step eco_scan_shift_engine python3 scripts/scan_shift_check.py hutt_engine --netlist build/eco/hutt_engine/6_final.v \
+  --log build/eco/hutt_engine/logs/5_1_change.log --work build/own_checks/scan_eco
+step eco_scan_shift_top python3 scripts/scan_shift_check.py hutt_bd --netlist build/eco/hutt_bd/6_final.v \
+  --engine-netlist build/eco/hutt_engine/6_final.v --log build/eco/hutt_bd/logs/5_1_change.log \
+  --engine-log build/eco/hutt_engine/logs/5_1_change.log --work build/own_checks/scan_eco
+step eco_reset_unknowns python3 scripts/reset_xcheck.py --rtl build/eco/src/rtl --work build/own_checks/xcheck_eco
+step eco_flat_timing python3 scripts/flat_timing.py --engine-netlist build/signoff/hutt_engine_eco/layout/final.v \
+  --top-netlist build/signoff/hutt_bd_eco/layout/final.v \
+  --engine-spef "build/signoff/hutt_engine_eco/parasitics/{corner}.spef" \
+  --top-spef "build/signoff/hutt_bd_eco/parasitics/{corner}.spef" --out build/flat/eco
+step eco_engine_budgets_top env LEVEL=top ODB=build/eco/hutt_bd/6_final.odb SPEF=build/eco/hutt_bd/6_final_slow.spef \
+  ENGINE_LIB=build/eco/hutt_engine/hutt_engine_slow.lib CLOCKS=propagated openroad -no_init -exit scripts/engine_budgets.tcl
+step eco_engine_budgets_engine env LEVEL=engine ODB=build/eco/hutt_engine/6_final.odb \
+  SPEF=build/eco/hutt_engine/6_final_slow.spef CLOCKS=propagated openroad -no_init -exit scripts/engine_budgets.tcl
+step eco_table python3 scripts/eco_table.py --out build/eco/before_after.rst
+
+# Count the steps
+passed=$(grep -l "^passed" "$logs"/*.status | wc -l)
+failed=$(grep -l "^FAILED" "$logs"/*.status | wc -l)
+echo "failed steps: $(grep -l "^FAILED" "$logs"/*.status | xargs -r -n1 basename | sed 's/\.status$//' | tr '\n' ' ')"
+echo "$passed passed, $failed failed in $(( $(date +%s) - start_all )) s"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,338 @@
+# Functional change of the routed block
+
+source flow/lib/kit.tcl
+source flow/$::env(BLOCK)/setup.tcl
+source flow/lib/procs.tcl
+source flow/lib/late_procs.tcl
+source flow/lib/eco_procs.tcl
+source flow/lib/eco_apply.tcl
+set build $::env(BUILD)
+set_thread_count $::env(THREADS)
+
+# Place each unplaced cell at the mean of the placed cells and ports on its nets
+# Cells that reach only other new cells take their place in a later round.
+proc place_new_cells {} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      lappend pending $inst
+    }
+  }
+  puts "eco: [llength $pending] new cells to place"
+  for {set round 0} {$round < 20 && [llength $pending]} {incr round} {
+    set left {}
+    set placed {}
+    foreach inst $pending {
+      set x 0
+      set y 0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst || [$neighbour getPlacementStatus] in {NONE UNPLACED}} {
+            continue
+          }
+          lassign [$neighbour getLocation] neighbour_x neighbour_y
+          set x [expr {$x + $neighbour_x}]
+          set y [expr {$y + $neighbour_y}]
+          incr count
+        }
+        foreach bterm [$net getBTerms] {
+          lassign [$bterm getFirstPinLocation] valid pin_x pin_y
+          if {$valid} {
+            set x [expr {$x + $pin_x}]
+            set y [expr {$y + $pin_y}]
+            incr count
+          }
+        }
+      }
+      if {$count} {
+        lappend placed [list $inst [expr {$x / $count}] [expr {$y / $count}]]
+      } else {
+        lappend left $inst
+      }
+    }
+    foreach entry $placed {
+      lassign $entry inst x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    set pending $left
+  }
+  if {[llength $pending]} {
+    error "eco: [llength $pending] new cells reach no placed cell, first [[lindex $pending 0] getName]"
+  }
+}
+
+# Return the net that drives a port, through the port's own net
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "eco: no port $name"
+  }
+  return [$bterm getNet]
+}
+
+# Return the flop that drives a chain's end, through buffers
+proc chain_end_flop {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "eco: [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm SCE] ne "NULL"} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "eco: no scan flop drives [$net getName]"
+}
+
+# Replace a plain register by its scan twin of the same name and connections
+proc scan_register {inst} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set master [[ord::get_db] findMaster [string map {dfrbpq sdfrbpq} [[$inst getMaster] getName]]]
+  if {$master eq "NULL"} {
+    error "eco: no scan twin of [[$inst getMaster] getName]"
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $master $name]
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  return $inst
+}
+
+# Move each new register's clock pin to the leaf net of the nearest register on the same tree, on a leaf
+# that keeps within the kit's fanout limit of 8
+# The patch takes a leaf of a register that the logic relates to, which can lie far off and leave a port
+# register late against the mean arrival.
+proc local_clock_nets {names} {
+  set block [ord::get_db_block]
+  set sinks {}
+  set loads {}
+  foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$inst getName] in $names || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set net [[$clock getNet] getName]
+    if {[regexp {^clknet_leaf_\d+_(.*)$} $net -> tree]} {
+      lassign [$inst getLocation] x y
+      dict lappend sinks $tree [list $x $y $net]
+      dict incr loads $net
+    }
+  }
+  foreach name $names {
+    set inst [$block findInst $name]
+    set clock [$inst findITerm CLK]
+    set net [[$clock getNet] getName]
+    if {![regexp {^clknet_leaf_\d+_(.*)$} $net -> tree]} {
+      error "eco: clock of $name is on $net, not on a leaf of the tree"
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance inf
+    foreach sink [dict get $sinks $tree] {
+      lassign $sink sink_x sink_y sink_net
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$distance < $best_distance && [dict get $loads $sink_net] < 8} {
+        set best $sink_net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "eco: no leaf of $tree has room for $name"
+    }
+    if {$best ne $net} {
+      $clock disconnect
+      $clock connect [$block findNet $best]
+    }
+    dict incr loads $best
+    puts [format "eco: clock of %s on %s, %.1f um from its nearest register" $name $best \
+      [ord::dbu_to_microns $best_distance]]
+  }
+}
+
+# Put a buffer between each signal port and the logic that the patch joined to it directly
+proc buffer_bare_ports {state buffer} {
+  lassign $state nets insts
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set index 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {test_se test_mode}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    set pins [lsort [concat [lmap iterm $iterms {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+      [lmap other [$net getBTerms] {$other getName}]]]
+    if {![llength $iterms] || ([dict exists $nets [$net getName]] && [dict get $nets [$net getName]] eq $pins)} {
+      continue
+    }
+    set bare 0
+    foreach iterm $iterms {
+      if {![regexp {^sg13g2_(buf_|dlygate|antenna)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set inst [odb::dbInst_create $block $master eco_port_buffer_$index]
+    set inner [odb::dbNet_create $block eco_port_net_$index]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      $bterm disconnect
+      $bterm connect $inner
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $inner
+    } else {
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $inner
+    }
+    lassign [$bterm getFirstPinLocation] valid x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts "eco: [$inst getName] buffers port [$bterm getName]"
+    incr index
+  }
+}
+
+# Read the frozen routed block
+read_db $::env(START)
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+set block [ord::get_db_block]
+
+# Free the rows, take the state to compare with, and let the global router follow the edits
+# The router must start its incremental mode ahead of the edits, or it keeps the old guides of the changed
+# nets, and the detailed router then runs them across the supply stripes.
+remove_fillers
+check_placement
+set state [layout_state]
+global_route -start_incremental
+
+# Apply the netlist patch
+source $build/5_1_patch.tcl
+
+# Buffer the ports that the patch joined to logic, as the flow buffers every port
+buffer_bare_ports $state sg13g2_buf_4
+
+# Give the new registers their scan twins ahead of placement, and stitch them once they are placed
+source $build/5_1_registers.tcl
+foreach name $new_registers {
+  scan_register [$block findInst $name]
+}
+
+# Place the new cells among their neighbours
+place_new_cells
+legalize_changes $state
+local_clock_nets $new_registers
+
+# Stitch each new register at the end of the chain whose end lies nearest, among the chains of its clock
+# A chain's last flop feeds the first new register that it takes, and the last of them feeds the port's
+# output buffer, which keeps driving the scan output. SCAN_LOG holds the frozen chains, and SCAN_CHAINS the
+# scan output bits of the chains that may take them.
+set chains {}
+set handle [open $::env(SCAN_LOG)]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^scan: chain (\d+) on (\S+), (\d+) flops} $line -> bit clock length]} {
+    dict set chains $bit [list $clock $length]
+  }
+}
+close $handle
+set ends {}
+foreach bit $::env(SCAN_CHAINS) {
+  set port [$block findBTerm scan_out\[$bit\]]
+  set hook $port
+  set driver [[$port getNet] getFirstOutput]
+  if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+    set hook [[$driver getInst] findITerm A]
+  }
+  set end_flop [chain_end_flop [$hook getNet]]
+  dict set ends $bit [list $hook [$hook getNet] $end_flop [$end_flop getName] \
+    [[$end_flop findITerm SCE] getNet] {*}[$end_flop getLocation]]
+}
+set left $new_registers
+while {[llength $left]} {
+  set best ""
+  set best_distance inf
+  foreach name $left {
+    lassign [[$block findInst $name] getLocation] name_x name_y
+    dict for {bit end} $ends {
+      lassign $end hook net flop previous scan_enable x y
+      set distance [expr {abs($name_x - $x) + abs($name_y - $y)}]
+      if {$distance < $best_distance} {
+        set best [list $name $bit]
+        set best_distance $distance
+      }
+    }
+  }
+  lassign $best name bit
+  lassign [dict get $ends $bit] hook net flop previous scan_enable
+  set left [lsearch -all -inline -exact -not $left $name]
+  set inst [$block findInst $name]
+  [$inst findITerm SCE] connect $scan_enable
+  [$inst findITerm SCD] connect $net
+  puts [format "eco: %s stitched into chain %d after %s, %.1f um on" $name $bit $previous \
+    [ord::dbu_to_microns $best_distance]]
+  dict set ends $bit [list $hook [[$inst findITerm Q] getNet] $flop $name $scan_enable {*}[$inst getLocation]]
+  dict set chains $bit [list [lindex [dict get $chains $bit] 0] [expr {[lindex [dict get $chains $bit] 1] + 1}]]
+}
+dict for {bit end} $ends {
+  lassign $end hook net
+  if {[$hook getNet] ne $net} {
+    $hook disconnect
+    $hook connect $net
+  }
+}
+dict for {bit entry} $chains {
+  puts "scan: chain $bit on [lindex $entry 0], [lindex $entry 1] flops"
+}
+
+report_changes $state
+global_connect
+check_placement -verbose
+
+# Route the changed nets again
+route_changes [changed_nets $state] $build/reports/5_1_change_drc.rpt
+
+# Repair the antennas of the new wires, in up to three rounds
+set antennas [check_antennas]
+for {set round 0} {$round < 3 && $antennas} {incr round} {
+  remove_fillers
+  repair_antennas $diode_cell -ratio_margin 10
+  legalize_changes $state
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -verbose 1 -output_drc $build/reports/5_1_change_drc.rpt
+  if {[drt::detailed_route_num_drvs]} {
+    error "detailed routing left [drt::detailed_route_num_drvs] violations after antenna repair"
+  }
+  set antennas [check_antennas]
+}
+if {$antennas} {
+  error "$antennas nets keep antenna violations"
+}
+check_antennas -report_file $build/reports/5_1_change_antennas.txt
+check_placement -verbose
+report_changes $state
+
+write_db $build/5_1_change.odb

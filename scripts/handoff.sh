@@ -1,0 +1,57 @@
+#!/bin/bash
+# Hand-off views of the frozen design and of the late change
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+out=build/handoff
+rm -rf "$out"
+mkdir -p "$out/frozen" "$out/eco"
+
+# Build both levels and both designs to GDS and views
+make final-engine abstract-engine final-top build/hutt_bd/hutt_bd.lef THREADS="$threads"
+make eco-engine eco-top THREADS="$threads"
+
+# Collect one design's views
+# $1: folder of the engine, $2: folder of the top, $3: sign-off run suffix, $4: target folder
+collect() {
+  local engine=$1 top=$2 suffix=$3 target=$4
+  for pair in "hutt_engine:$engine" "hutt_bd:$top"; do
+    local block=${pair%%:*}
+    local folder=${pair#*:}
+    echo "handoff: $block from $folder"
+    cp "$folder/6_final.odb" "$target/$block.odb"
+    cp "$folder/6_final.gds" "$target/$block.gds"
+    cp "$folder/6_final.v" "$target/$block.v"
+    cp "$folder/$block.lef" "$folder/${block}_slow.lib" "$folder/${block}_typ.lib" "$folder/${block}_fast.lib" "$target/"
+    for corner in slow typ fast; do
+      cp "$folder/6_final_$corner.spef" "$target/${block}_$corner.spef"
+    done
+    cp "flow/$block/func.sdc" "$target/${block}_func.sdc"
+    cp "flow/$block/shift.sdc" "$target/${block}_shift.sdc"
+  done
+
+  # Time the engine budgets in all four placements, and both levels flat
+  local run_engine=build/signoff/hutt_engine$suffix
+  local run_top=build/signoff/hutt_bd$suffix
+  for path in "$run_engine/layout/final.v" "$run_top/layout/final.v"; do
+    if [ ! -f "$path" ]; then
+      echo "handoff: $path is missing; run signoff at that level first"
+      return 1
+    fi
+  done
+  LEVEL=top ODB="$top/6_final.odb" SPEF="$top/6_final_slow.spef" ENGINE_LIB="$engine/hutt_engine_slow.lib" \
+    CLOCKS=propagated openroad -no_init -exit scripts/engine_budgets.tcl > "$target/engine_budgets_top.txt"
+  LEVEL=engine ODB="$engine/6_final.odb" SPEF="$engine/6_final_slow.spef" CLOCKS=propagated \
+    openroad -no_init -exit scripts/engine_budgets.tcl > "$target/engine_budgets_engine.txt"
+  python3 scripts/flat_timing.py --engine-netlist "$run_engine/layout/final.v" --top-netlist "$run_top/layout/final.v" \
+    --engine-spef "$run_engine/parasitics/{corner}.spef" --top-spef "$run_top/parasitics/{corner}.spef" \
+    --out "$target/flat_timing"
+}
+
+collect build/hutt_engine build/hutt_bd "" "$out/frozen"
+collect build/eco/hutt_engine build/eco/hutt_bd _eco "$out/eco"
+
+# Add the late change's before-and-after table
+python3 scripts/eco_table.py --out "$out/eco/before_after.rst"
+echo "handoff: views in $out"

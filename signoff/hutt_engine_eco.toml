@@ -1,0 +1,58 @@
+include = "signoff/hutt_engine.limits.toml"
+name = "hutt_engine_eco"
+design = "designs/hutt_engine_eco.json"
+
+[files]
+synth = "build/eco/hutt_engine/1_synth.v"
+odb = "build/eco/hutt_engine/6_final.odb"
+gds = "build/eco/hutt_engine/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/hutt_engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/hutt_engine/shift.sdc"]
+
+# Engine budgets, derived in the specification (Engine budgets) for all four placements
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Scan data at a quarter of the shift period, and the engine budgets on every other pin in shift too
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { test_se = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after global placement"
+
+# Unchanged against the frozen routed engine: ports, pins, outline, placement and clock tree
+[frozen]
+start = "build/hutt_engine/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "the late change adds its registers and their logic and removes the logic that it replaces"

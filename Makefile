@@ -309,9 +309,10 @@ $(2)/1_synth.hash: $(ECO_ROOT)/src.done FORCE
 $(2)/1_synth.v: $(2)/1_synth.hash
 	$$(call eco_session,$(1),$(2),1_synth,$(YOSYS) -c flow/lib/synth.tcl,RTL_DIR=$(ECO_SRC)/rtl)
 
-$(2)/5_1_change.hash: $(2)/1_synth.v $(3)/6_final.odb FORCE
+$(2)/5_1_change.hash: $(2)/1_synth.v $(3)/6_final.odb $(5) FORCE
 	$$(call stamp,$(2)/1_synth.v $(3)/6_final.hash $(3)/6_final.v $$($(1)_SETUP) scripts/eco_patch.py \
-	  flow/lib/eco_apply.tcl flow/lib/eco_change.tcl flow/lib/eco_procs.tcl flow/lib/late_procs.tcl,$(4))
+	  flow/lib/eco_apply.tcl flow/lib/eco_change.tcl flow/lib/eco_procs.tcl flow/lib/late_procs.tcl \
+	  $(wildcard flow/$(1)/eco.tcl) $(5),$(4))
 
 $(2)/5_1_change.odb: $(2)/5_1_change.hash
 	python3 scripts/eco_patch.py --old $(3)/6_final.v --new $(2)/1_synth.v --top $(1) $(addprefix --liberty ,$(ECO_LIBERTY) $(6)) \
@@ -327,7 +328,7 @@ $(2)/5_1_change.odb: $(2)/5_1_change.hash
 $(2)/5_1_extract.hash: $(2)/5_1_change.odb FORCE
 	$$(call stamp,$$< $$($(1)_SETUP) flow/lib/extract.tcl)
 
-$(2)/5_1_change.spef: $(2)/5_1_extract.hash
+$(2)/5_1_change.spef: $(2)/5_1_extract.hash $(2)/5_1_change.odb
 	$$(call eco_session,$(1),$(2),5_1_extract,$(OPENROAD) flow/lib/extract.tcl,SOURCE=5_1_change)
 
 $(2)/5_2_eco.hash: $(2)/5_1_change.odb $(2)/5_1_change.spef $(5) FORCE

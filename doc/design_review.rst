@@ -51,7 +51,7 @@ The plan was reviewed before any design work, from the statement of work and the
      - With the late change, a format 0 in the common space passes with both masks and is reported twice.
      - medium
      - One report for each candidate. The rule is restated by S1.
-     - ECO testbench run (after the late change).
+     - Late-change top testbench ``+test=format0``: format-0 DCIs in the common space, sent with either mask, give one report each, with ``both`` set (``eco-bench-1``). Passes.
    * - R9
      - The top's SRAMs have Metal4 supply pins and the top had no Metal5, so their supplies are open.
      - high
@@ -81,12 +81,12 @@ The plan was reviewed before any design work, from the statement of work and the
      - The frozen engine reads no format flag and drives a constant ``res_data[47]``, which fails the structure check.
      - medium
      - The frozen engine's sign-off configuration allows both, with the late change as the reason. The ECO configuration drops them.
-     - Sign-off structure check at the engine level, frozen and ECO (after routing).
+     - Sign-off structure check at the engine level: frozen with the two entries, and the late change without them, where ``cand_data[19]`` is read and ``res_data[47]`` is driven by a register (``engine-eco-signoff-1``). Passes.
    * - S1
      - With the late change, a format 0 sent to 0x1234 with the port-1 mask (residue 0x1235) at CCE 0, level 4, passes the port-0 test in the common space, so the port-1 test is skipped and the report names 0x1235 on port 0.
      - medium
      - For a flagged format 0 both tests always run. One report is sent. When both pass it carries the residue with ``both`` set, and software takes the residue XOR 1 as the other RNTI. The model follows the same rule.
-     - ECO testbench run with format-0 DCIs in the common and a UE-specific space (after the late change).
+     - Late-change top testbench ``+test=format0``: format 0 at CCE 0, level 4, with the port-1 mask reports the residue with ``both``, a port-1 format 0 in a UE-specific space only reports r XOR 1 with ``port1``, and the engine bench checks bit 47 of every result against the model (``eco-bench-1``). Passes.
    * - S2
      - With registers on both sides of the engine boundary, a plain valid and ready handshake transfers a result twice, and a "room left" ready loses fetch requests under SRAM contention.
      - high

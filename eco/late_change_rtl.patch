@@ -1,7 +1,7 @@
 diff -ru a/rtl/bd_validator.sv b/rtl/bd_validator.sv
 --- a/rtl/bd_validator.sv
 +++ b/rtl/bd_validator.sv
-@@ -41,9 +41,13 @@
+@@ -41,9 +41,14 @@
    logic [18:0]  power_folded;
    logic [17:0]  power_wrapped;
    logic [16:0]  power_reduced;
@@ -9,6 +9,7 @@ diff -ru a/rtl/bd_validator.sv b/rtl/bd_validator.sv
 +  logic [47:0]  power_result;
    logic         power_take;
    logic         power_handoff;
++  logic [16:0]  subframe_weight;
 +  logic [16:0]  power_weight;
 +  logic [17:0]  alternate_sum;
 +  logic [17:0]  alternate_difference;
@@ -16,7 +17,7 @@ diff -ru a/rtl/bd_validator.sv b/rtl/bd_validator.sv
  
    logic         remainder_busy;
    logic [4:0]   remainder_steps;
-@@ -52,7 +56,10 @@
+@@ -52,7 +57,10 @@
    logic [7:0]   remainder_shifted;
    logic [6:0]   remainder_modulus;
    logic [6:0]   remainder_position;
@@ -28,7 +29,7 @@ diff -ru a/rtl/bd_validator.sv b/rtl/bd_validator.sv
    logic         remainder_above;
    logic         remainder_common;
    logic [9:0]   remainder_threshold;
-@@ -62,6 +69,12 @@
+@@ -62,6 +70,12 @@
    logic [6:0]   decision_distance;
    logic         decision_ue;
    logic         decision_accept;
@@ -41,38 +42,39 @@ diff -ru a/rtl/bd_validator.sv b/rtl/bd_validator.sv
    logic         decision_ready;
    logic         decide;
  
-@@ -175,7 +188,7 @@
+@@ -175,7 +189,8 @@
    always_ff @(posedge clk) begin
      if (power_take) begin
        power_y <= {1'b0, selected_result[27:12]};
 -      power_result <= selected_result[46:0];
 +      power_result <= selected_result;
++      power_weight <= subframe_weight;
      end else if (power_busy && power_steps != 5'd0) begin
        case (power_phase)
          2'd0: begin
-@@ -193,8 +206,43 @@
+@@ -193,8 +208,43 @@
      end
    end
  
 +  // Weight of RNTI bit 0 in Y(k), A^(k+1) modulo 2^16 + 1
 +  always_comb begin
 +    case (decode_subframe)
-+      4'd0: power_weight = 17'd39827;
-+      4'd1: power_weight = 17'd63455;
-+      4'd2: power_weight = 17'd50028;
-+      4'd3: power_weight = 17'd9282;
-+      4'd4: power_weight = 17'd45534;
-+      4'd5: power_weight = 17'd8291;
-+      4'd6: power_weight = 17'd30251;
-+      4'd7: power_weight = 17'd39906;
-+      4'd8: power_weight = 17'd64012;
-+      4'd9: power_weight = 17'd16624;
-+      4'd10: power_weight = 17'd29274;
-+      4'd11: power_weight = 17'd57905;
-+      4'd12: power_weight = 17'd942;
-+      4'd13: power_weight = 17'd29870;
-+      4'd14: power_weight = 17'd4866;
-+      default: power_weight = 17'd5273;
++      4'd0: subframe_weight = 17'd39827;
++      4'd1: subframe_weight = 17'd63455;
++      4'd2: subframe_weight = 17'd50028;
++      4'd3: subframe_weight = 17'd9282;
++      4'd4: subframe_weight = 17'd45534;
++      4'd5: subframe_weight = 17'd8291;
++      4'd6: subframe_weight = 17'd30251;
++      4'd7: subframe_weight = 17'd39906;
++      4'd8: subframe_weight = 17'd64012;
++      4'd9: subframe_weight = 17'd16624;
++      4'd10: subframe_weight = 17'd29274;
++      4'd11: subframe_weight = 17'd57905;
++      4'd12: subframe_weight = 17'd942;
++      4'd13: subframe_weight = 17'd29870;
++      4'd14: subframe_weight = 17'd4866;
++      default: subframe_weight = 17'd5273;
 +    endcase
 +  end
 +
@@ -94,7 +96,7 @@ diff -ru a/rtl/bd_validator.sv b/rtl/bd_validator.sv
    assign decide = remainder_busy && remainder_steps == 5'd0 && decision_ready;
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -230,6 +278,21 @@
+@@ -230,6 +280,21 @@
      end
    end
  
@@ -116,7 +118,7 @@ diff -ru a/rtl/bd_validator.sv b/rtl/bd_validator.sv
    // Compare the metric and check the common space while the division runs
    assign remainder_threshold = thresholds[10 * {remainder_result[11:9], remainder_result[8:7]} +: 10];
  
-@@ -246,8 +309,16 @@
+@@ -246,8 +311,16 @@
    assign decision_accept = remainder_above && (decision_ue || remainder_common);
    assign decision_ready = !report_valid || push_ready;
  
@@ -134,7 +136,7 @@ diff -ru a/rtl/bd_validator.sv b/rtl/bd_validator.sv
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -263,7 +334,7 @@
+@@ -263,7 +336,7 @@
  
    always_ff @(posedge clk) begin
      if (report_accepted) begin

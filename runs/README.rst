@@ -169,6 +169,24 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 
      - 
      - engine die 1,379,170 um2, height to width 1.300; subsystem die 10,935,232 um2, width to height 1.700; all goals pass
+   * - ``engine-eco-1``
+     - engine
+     - late change on ``engine-route-3`` to GDS, SIGNOFF PASS
+     - +0.070
+     - 0
+     - +0.107
+     - 0
+     - 0 (580 s)
+     - 367,001 um2 of cells, 1,030 x 1,339 um; 36 cells added, 1 removed, 0 moved
+   * - ``eco-bench-1``
+     - both
+     - patched benches on the patched RTL (``--only bench``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine 12 runs and top 12 runs pass, top ``+test=format0`` included; 76,659 cycles, 1,320 decodes
    * - ``mutants-1``
      - both
      - lock, design, bench and mutants on the frozen RTL with the settled interface
@@ -192,6 +210,7 @@ Records
 - ``top_rebuild.rst``: the top rebuilt on the frozen RTL, the validator band given up, the timing ECO of the routed top and its sign-off runs.
 - ``make_signoff.rst``: ``make signoff`` from a clean checkout, its time, and the two checks added after it.
 - ``goals.rst``: the outline goals of the locked limits on the signed-off layouts.
+- ``eco_engine.rst``: the late change on the routed engine, its patch, before and after, and what failed on the way.
 - ``mutants.rst``: what each surviving mutant changes at the ports, the test that kills it or the reason it survives.
 - ``top_clock_spread.rst``: what spreads the top's register clock arrivals over 1.02 ns at slow.
 

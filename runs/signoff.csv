@@ -27,3 +27,17 @@ hutt_engine,setup_slack_ns,0.257208
 hutt_engine,synth_cells,20589
 hutt_engine,timed_endpoints,9887
 hutt_engine,wire_length_um,1.12231e+06
+hutt_engine_eco,bench_candidate_cycles,279
+hutt_engine_eco,cell_area_um2,367001
+hutt_engine_eco,core_area_um2,1.29325e+06
+hutt_engine_eco,die_area_um2,1.37917e+06
+hutt_engine_eco,die_aspect_height_to_width,1.3
+hutt_engine_eco,excepted_endpoints,0
+hutt_engine_eco,exceptions,4
+hutt_engine_eco,hold_slack_ns,0.107409
+hutt_engine_eco,period_ns,7.5
+hutt_engine_eco,power_mw,41.7886
+hutt_engine_eco,setup_slack_ns,0.069635
+hutt_engine_eco,synth_cells,20558
+hutt_engine_eco,timed_endpoints,9919
+hutt_engine_eco,wire_length_um,1.12924e+06

@@ -47,6 +47,9 @@ step cases regenerated
 step lock signoff lock
 step engine_function signoff_step build/ci/engine_function.log run signoff/hutt_engine.toml -j "$cores" --only lock,design,bench,mutants,coverage --out build/signoff/ci_engine_function
 step top_function signoff_step build/ci/top_function.log run signoff/hutt_bd.toml -j "$cores" --only lock,design,bench,mutants,coverage --out build/signoff/ci_top_function
+step eco_sources make eco-src
+step eco_engine_function signoff_step build/ci/eco_engine_function.log run signoff/hutt_engine_eco.toml -j "$cores" --only lock,design,bench --out build/signoff/ci_eco_engine_function
+step eco_top_function signoff_step build/ci/eco_top_function.log run signoff/hutt_bd_eco.toml -j "$cores" --only lock,design,bench --out build/signoff/ci_eco_top_function
 step engine_flow make ci-flow place-engine
 step top_synthesis make synth-top
 step engine_early signoff_step build/ci/engine_early.log run signoff/hutt_engine.toml -j "$cores" --early build/hutt_engine/3_place.odb --out build/signoff/ci_engine_early

@@ -54,5 +54,27 @@ reason = "scan flops and chains are inserted by the flow after global placement"
 [frozen]
 start = "build/hutt_engine/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the late change adds its registers and their logic and removes the logic that it replaces"
+# The tie cell that held res_data[47] at 0 is removed (placement). The seven registers of the late change
+# join the clock tree as new sinks on existing leaves (clock_tree): the format01a flag through the candidate
+# register, the two queue entries and the two slot descriptors, the first decoded bit, and result bit 47.
+except = ["_36721_", "cand_data_q[19]_reg", "u_ctrl.queue[0][19]_reg", "u_ctrl.queue[1][19]_reg",
+  "u_ctrl.slot_descriptor[0][19]_reg", "u_ctrl.slot_descriptor[1][19]_reg", "u_decoder.first_bit_reg",
+  "u_ctrl.res_data[47]_reg"]
+reason = "the late change removes the tie cell of res_data[47] and adds seven registers on existing clock leaves"
+
+# Targets of the ECO: a small patch that moves no frozen cell
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_removed"
+max = 10
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 300

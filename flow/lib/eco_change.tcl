@@ -9,8 +9,10 @@ source flow/lib/eco_apply.tcl
 set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 
-# Place each unplaced cell at the mean of the placed cells and ports on its nets
-# Cells that reach only other new cells take their place in a later round.
+# Place each unplaced cell at the mean of the drivers of its inputs and the loads of its outputs
+# Only placed cells and ports count. A cell that reaches only other new cells takes its place in a later
+# round. Loads of an input net are left out, or a gate on a net that fans out over the die would go to
+# its middle.
 proc place_new_cells {} {
   set block [ord::get_db_block]
   set pending {}
@@ -24,9 +26,7 @@ proc place_new_cells {} {
     set left {}
     set placed {}
     foreach inst $pending {
-      set x 0
-      set y 0
-      set count 0
+      set points {}
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
@@ -37,22 +37,25 @@ proc place_new_cells {} {
           if {$neighbour eq $inst || [$neighbour getPlacementStatus] in {NONE UNPLACED}} {
             continue
           }
-          lassign [$neighbour getLocation] neighbour_x neighbour_y
-          set x [expr {$x + $neighbour_x}]
-          set y [expr {$y + $neighbour_y}]
-          incr count
+          if {[$iterm isOutputSignal] || [$other isOutputSignal]} {
+            lappend points [$neighbour getLocation]
+          }
         }
         foreach bterm [$net getBTerms] {
           lassign [$bterm getFirstPinLocation] valid pin_x pin_y
           if {$valid} {
-            set x [expr {$x + $pin_x}]
-            set y [expr {$y + $pin_y}]
-            incr count
+            lappend points [list $pin_x $pin_y]
           }
         }
       }
-      if {$count} {
-        lappend placed [list $inst [expr {$x / $count}] [expr {$y / $count}]]
+      if {[llength $points]} {
+        set x 0
+        set y 0
+        foreach point $points {
+          set x [expr {$x + [lindex $point 0]}]
+          set y [expr {$y + [lindex $point 1]}]
+        }
+        lappend placed [list $inst [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
       } else {
         lappend left $inst
       }
@@ -67,6 +70,76 @@ proc place_new_cells {} {
   if {[llength $pending]} {
     error "eco: [llength $pending] new cells reach no placed cell, first [[lindex $pending 0] getName]"
   }
+}
+
+# Relax the new cells towards the mean of their neighbours, new ones included, with the old cells held
+# The first places follow the order in which the cells were reached, which drags a chain of new gates to
+# whichever end was placed first.
+proc relax_new_cells {state rounds} {
+  lassign $state nets insts
+  set block [ord::get_db_block]
+  set movable {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $insts [$inst getName]] && ![[$inst getMaster] isBlock]
+        && ![string match eco_port_buffer_* [$inst getName]]} {
+      dict set movable [$inst getName] [$inst getLocation]
+    }
+  }
+  set neighbours {}
+  dict for {name place} $movable {
+    set inst [$block findInst $name]
+    set list {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst || !([$iterm isOutputSignal] || [$other isOutputSignal])} {
+          continue
+        }
+        if {[dict exists $movable [$neighbour getName]]} {
+          lappend list [list cell [$neighbour getName]]
+        } else {
+          lappend list [list point {*}[$neighbour getLocation]]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] valid pin_x pin_y
+        if {$valid} {
+          lappend list [list point $pin_x $pin_y]
+        }
+      }
+    }
+    dict set neighbours $name $list
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    set next {}
+    dict for {name list} $neighbours {
+      if {![llength $list]} {
+        dict set next $name [dict get $movable $name]
+        continue
+      }
+      set x 0
+      set y 0
+      foreach entry $list {
+        if {[lindex $entry 0] eq "cell"} {
+          lassign [dict get $movable [lindex $entry 1]] entry_x entry_y
+        } else {
+          lassign [lrange $entry 1 2] entry_x entry_y
+        }
+        set x [expr {$x + $entry_x}]
+        set y [expr {$y + $entry_y}]
+      }
+      dict set next $name [list [expr {$x / [llength $list]}] [expr {$y / [llength $list]}]]
+    }
+    set movable $next
+  }
+  dict for {name place} $movable {
+    [$block findInst $name] setLocation {*}$place
+  }
+  puts "eco: [dict size $movable] new cells relaxed in $rounds rounds"
 }
 
 # Return the net that drives a port, through the port's own net
@@ -117,10 +190,13 @@ proc scan_register {inst} {
 }
 
 # Move each new register's clock pin to the leaf net of the nearest register on the same tree, on a leaf
-# that keeps within the kit's fanout limit of 8
+# that keeps within the kit's fanout limit of 8, or hang it on a clock buffer of its own group
 # The patch takes a leaf of a register that the logic relates to, which can lie far off and leave a port
-# register late against the mean arrival.
-proc local_clock_nets {names} {
+# register late against the mean arrival. Where every leaf within reach is full, up to seven new registers
+# share a new buffer at their middle. The buffer takes the place of the nearest old sink on the nearest
+# leaf, and that sink moves under the buffer, so the leaf keeps its fanout and the group arrives about one
+# buffer later than its neighbours.
+proc local_clock_nets {names buffer reach} {
   set block [ord::get_db_block]
   set sinks {}
   set loads {}
@@ -132,39 +208,120 @@ proc local_clock_nets {names} {
     set net [[$clock getNet] getName]
     if {[regexp {^clknet_leaf_\d+_(.*)$} $net -> tree]} {
       lassign [$inst getLocation] x y
-      dict lappend sinks $tree [list $x $y $net]
+      dict lappend sinks $tree [list $x $y $net [$inst getName]]
       dict incr loads $net
     }
   }
+  set limit [ord::microns_to_dbu $reach]
+  set far {}
   foreach name $names {
     set inst [$block findInst $name]
-    set clock [$inst findITerm CLK]
-    set net [[$clock getNet] getName]
+    set net [[[$inst findITerm CLK] getNet] getName]
     if {![regexp {^clknet_leaf_\d+_(.*)$} $net -> tree]} {
       error "eco: clock of $name is on $net, not on a leaf of the tree"
     }
-    lassign [$inst getLocation] x y
-    set best ""
-    set best_distance inf
-    foreach sink [dict get $sinks $tree] {
-      lassign $sink sink_x sink_y sink_net
-      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-      if {$distance < $best_distance && [dict get $loads $sink_net] < 8} {
-        set best $sink_net
-        set best_distance $distance
+    lassign [nearest_leaf $sinks $loads $tree {*}[$inst getLocation] 8] best distance
+    if {$distance > $limit} {
+      dict lappend far $tree $name
+      continue
+    }
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect [$block findNet $best]
+    dict incr loads $best
+    puts [format "eco: clock of %s on %s, %.1f um from its nearest register" $name $best [ord::dbu_to_microns $distance]]
+  }
+  set master [[ord::get_db] findMaster $buffer]
+  set index 0
+  dict for {tree group} $far {
+    while {[llength $group]} {
+      lassign [[$block findInst [lindex $group 0]] getLocation] first_x first_y
+      set ranked [lsort -real -index 1 [lmap name $group {
+        lassign [[$block findInst $name] getLocation] x y
+        list $name [expr {abs($x - $first_x) + abs($y - $first_y)}]
+      }]]
+      set members [lmap entry [lrange $ranked 0 6] {lindex $entry 0}]
+      set group [lmap entry [lrange $ranked 7 end] {lindex $entry 0}]
+      set x 0
+      set y 0
+      foreach name $members {
+        lassign [[$block findInst $name] getLocation] member_x member_y
+        set x [expr {$x + $member_x}]
+        set y [expr {$y + $member_y}]
+      }
+      set x [expr {$x / [llength $members]}]
+      set y [expr {$y / [llength $members]}]
+      set inst [odb::dbInst_create $block $master eco_clock_buffer_$index]
+      set net [odb::dbNet_create $block eco_clock_net_$index]
+      $net setSigType CLOCK
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm X] connect $net
+      foreach name $members {
+        set clock [[$block findInst $name] findITerm CLK]
+        $clock disconnect
+        $clock connect $net
+      }
+      lassign [nearest_leaf $sinks $loads $tree $x $y 9] best distance sink
+      set moved [[$block findInst $sink] findITerm CLK]
+      $moved disconnect
+      $moved connect $net
+      dict set sinks $tree [lsearch -all -inline -not -exact -index 3 [dict get $sinks $tree] $sink]
+      [$inst findITerm A] connect [$block findNet $best]
+      puts [format "eco: eco_clock_buffer_%d on %s in place of %s, %.1f um away, drives %d new registers" \
+        $index $best $sink [ord::dbu_to_microns $distance] [llength $members]]
+      incr index
+    }
+  }
+}
+
+# Return the leaf net of a tree with fewer sinks than a limit nearest to a point, the distance, and the
+# sink that lies nearest
+proc nearest_leaf {sinks loads tree x y limit} {
+  set best ""
+  set best_distance inf
+  set best_sink ""
+  foreach sink [dict get $sinks $tree] {
+    lassign $sink sink_x sink_y sink_net sink_name
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$distance < $best_distance && [dict get $loads $sink_net] < $limit} {
+      set best $sink_net
+      set best_distance $distance
+      set best_sink $sink_name
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no leaf of $tree has room"
+  }
+  return [list $best $best_distance $best_sink]
+}
+
+# Return the place of the port buffer of the port nearest to a port, where rows are free to take another
+# The pins of some ports lie beside a channel that holds no cells.
+proc neighbour_port_buffer {port} {
+  lassign [$port getFirstPinLocation] valid port_x port_y
+  set best ""
+  set best_distance inf
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$bterm eq $port || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$inst getPlacementStatus] ni {NONE UNPLACED}} {
+        lassign [$bterm getFirstPinLocation] valid x y
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$distance < $best_distance} {
+          set best [$inst getLocation]
+          set best_distance $distance
+        }
       }
     }
-    if {$best eq ""} {
-      error "eco: no leaf of $tree has room for $name"
-    }
-    if {$best ne $net} {
-      $clock disconnect
-      $clock connect [$block findNet $best]
-    }
-    dict incr loads $best
-    puts [format "eco: clock of %s on %s, %.1f um from its nearest register" $name $best \
-      [ord::dbu_to_microns $best_distance]]
   }
+  if {$best eq ""} {
+    error "eco: no port buffer near [$port getName]"
+  }
+  return $best
 }
 
 # Put a buffer between each signal port and the logic that the patch joined to it directly
@@ -208,7 +365,7 @@ proc buffer_bare_ports {state buffer} {
       [$inst findITerm A] connect $net
       [$inst findITerm X] connect $inner
     }
-    lassign [$bterm getFirstPinLocation] valid x y
+    lassign [neighbour_port_buffer $bterm] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     puts "eco: [$inst getName] buffers port [$bterm getName]"
@@ -243,8 +400,10 @@ foreach name $new_registers {
 
 # Place the new cells among their neighbours
 place_new_cells
+relax_new_cells $state 50
 legalize_changes $state
-local_clock_nets $new_registers
+local_clock_nets $new_registers sg13g2_buf_4 100
+legalize_changes $state
 
 # Stitch each new register at the end of the chain whose end lies nearest, among the chains of its clock
 # A chain's last flop feeds the first new register that it takes, and the last of them feeds the port's
@@ -305,6 +464,11 @@ dict for {bit end} $ends {
 }
 dict for {bit entry} $chains {
   puts "scan: chain $bit on [lindex $entry 0], [lindex $entry 1] flops"
+}
+
+# Take the level's own steps ahead of routing, where it has any
+if {[file exists flow/$::env(BLOCK)/eco.tcl]} {
+  source flow/$::env(BLOCK)/eco.tcl
 }
 
 report_changes $state

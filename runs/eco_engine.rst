@@ -1,0 +1,91 @@
+Late change on the routed engine (engine-eco-1)
+===============================================
+
+The engine's part of the late change sets result bit 47 for a decoded format 0. ``make eco-engine`` synthesized the patched RTL and applied the difference to the frozen routed engine (``engine-route-3``) as the scripted stage ``5_1_change``, then ran the frozen timing ECO, ``6_final``, the stream and the views. ``signoff run signoff/hutt_engine_eco.toml --record`` gave SIGNOFF PASS (30 checks passed, none failed; ``rebuilt``, ``levels`` and ``faults`` had nothing to judge, and ``record`` wrote the run's first row).
+
+Patch
+-----
+
+``scripts/eco_patch.py`` found one changed endpoint (``res_data[47]``, a tie cell in the frozen engine) and fourteen new ones, the D and reset pins of seven new registers: ``cand_data_q[19]``, the two queue entries and two slot descriptors of bit 19 in ``u_ctrl``, ``u_decoder/first_bit`` and ``u_ctrl/res_data[47]``. It proved every other endpoint of the 5,347 unchanged::
+
+    eco_patch: formal check proven after 1 rounds
+    counts: cells_added 26, cells_removed 1, nets_added 26, nets_reused 12, endpoints_changed 1,
+            endpoints_new 14, registers_new 7, connections 82
+
+The stage buffered ``cand_data[19]`` and ``res_data[47]`` as the flow buffers every port, put each new register on the nearest clock leaf with fewer than eight sinks (at most 78 um away), and appended them to the nearest chain ends::
+
+    eco: u_ctrl\/queue\[1\]\[19\]_reg stitched into chain 0 after u_dematch\/u_response_walk\/group_remaining_ahead\[5\]_reg, 49.9 um on
+    eco: u_decoder\/first_bit_reg stitched into chain 3 after cand_data_q\[19\]_reg, 608.2 um on
+    scan: chain 0 on clk_core, 368 flops
+    scan: chain 3 on clk_core, 365 flops
+
+All seven new registers are stitched: chain 0 takes five and chain 3 two, so the engine's chains hold 361 to 368 flops. The incremental route ended with no violation, and no antenna repair was needed.
+
+Before and after
+----------------
+
+Figures from sign-off, ``engine-signoff-2`` (frozen) against ``engine-eco-1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen
+     - Late change
+   * - Placed cells
+     - 22,998
+     - 23,038
+   * - Cell area (um2)
+     - 366,249
+     - 367,001
+   * - Utilization of the core (cells and macros)
+     - 50.65%
+     - 50.71%
+   * - Cells added, removed, resized, moved (frozen check)
+     - 
+     - 36, 1, 0, 0
+   * - Nets rerouted (frozen check)
+     - 
+     - 105
+   * - Wire length (um)
+     - 1,122,307
+     - 1,129,240
+   * - Setup, ``func``, slow / fast (ns)
+     - +0.257 / +1.814
+     - +0.070 / +1.813
+   * - Hold, ``func``, slow / fast (ns)
+     - +0.228 / +0.107
+     - +0.231 / +0.107
+   * - Setup, ``shift``, slow / fast (ns)
+     - +27.813 / +28.960
+     - +27.811 / +28.959
+   * - Hold, ``shift``, slow / fast (ns)
+     - +0.360 / +0.107
+     - +0.359 / +0.107
+   * - Workload power (mW)
+     - 41.71
+     - 41.79
+   * - Static IR drop, VSS / VDD
+     - 0.100% / 0.068%
+     - 0.100% / 0.069%
+   * - DRC, LVS
+     - clean, clean
+     - clean, clean
+   * - Flow time (s, all stages as last run)
+     - 1,002
+     - 781
+   * - Sign-off time (s, sum of checks, 6 threads)
+     - 2,779
+     - 3,382
+
+TNS is 0 wherever the slack is positive. The setup slack at slow fell from +0.257 to +0.070 ns on a branch-metric path (``u_candidate_buffer/read_data[22]_reg`` to ``u_decoder/u_bmu/branch_metric[53]_reg``) that the ECO does not touch. Its wires were rerouted around the new cells' nets, which the detailed router may do to neighbours. Earlier builds of the same patch, with the new cells placed differently, kept +0.256 ns. The margin is positive and was left as it is.
+
+The [frozen] table of ``signoff/hutt_engine_eco.toml`` lists the removed tie cell and the seven new clock sinks by name. Ports, pins, pin order, outline, placement and the rest of the clock tree are unchanged, so the top takes the ECO engine's views in place of the frozen ones.
+
+What went wrong on the way
+--------------------------
+
+- The first build started the global router's incremental mode after the edits. The router kept the old guides of the changed nets, and the detailed router left 279 Metal5 shorts after 50 iterations, across the supply stripes. Started ahead of the edits, it converged in four iterations.
+- The first stitch moved the scan port onto the last new register's output and left the old port buffer driving the first new register. Sign-off's structure check saw ``scan_out[5]`` driven twice, and the fight made equivalence and gate-level simulation fail on ``first_bit`` and ``res_data[47]``. The stitch now goes between the chain's last flop and the port's own buffer.
+- ``res_data[47]`` reached its port straight from the new register, which ``electrical:port_buffers`` fails. The stage now buffers every port that the patch joins to logic.
+- A new register on the leaf of a related but distant register was 0.5 ns late against the mean arrival of the port registers, and the timing ECO then rehung 46 frozen clock pins. New registers now take the nearest leaf with room.

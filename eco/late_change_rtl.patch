@@ -1,7 +1,7 @@
 diff -ru a/rtl/bd_validator.sv b/rtl/bd_validator.sv
 --- a/rtl/bd_validator.sv
 +++ b/rtl/bd_validator.sv
-@@ -41,9 +41,14 @@
+@@ -41,9 +41,17 @@
    logic [18:0]  power_folded;
    logic [17:0]  power_wrapped;
    logic [16:0]  power_reduced;
@@ -9,15 +9,18 @@ diff -ru a/rtl/bd_validator.sv b/rtl/bd_validator.sv
 +  logic [47:0]  power_result;
    logic         power_take;
    logic         power_handoff;
-+  logic [16:0]  subframe_weight;
-+  logic [16:0]  power_weight;
-+  logic [17:0]  alternate_sum;
-+  logic [17:0]  alternate_difference;
 +  logic [16:0]  alternate_y;
++  logic [31:0]  alternate_y_wide;
++  logic [31:0]  alternate_sum [3];
++  logic [31:0]  alternate_terms [3];
++  logic [18:0]  alternate_fold_sum;
++  logic [18:0]  alternate_folded;
++  logic [17:0]  alternate_wrapped;
++  logic [16:0]  alternate_reduced;
  
    logic         remainder_busy;
    logic [4:0]   remainder_steps;
-@@ -52,7 +57,10 @@
+@@ -52,7 +60,10 @@
    logic [7:0]   remainder_shifted;
    logic [6:0]   remainder_modulus;
    logic [6:0]   remainder_position;
@@ -29,7 +32,7 @@ diff -ru a/rtl/bd_validator.sv b/rtl/bd_validator.sv
    logic         remainder_above;
    logic         remainder_common;
    logic [9:0]   remainder_threshold;
-@@ -62,6 +70,12 @@
+@@ -62,6 +73,12 @@
    logic [6:0]   decision_distance;
    logic         decision_ue;
    logic         decision_accept;
@@ -42,51 +45,45 @@ diff -ru a/rtl/bd_validator.sv b/rtl/bd_validator.sv
    logic         decision_ready;
    logic         decide;
  
-@@ -175,7 +189,8 @@
+@@ -175,7 +192,7 @@
    always_ff @(posedge clk) begin
      if (power_take) begin
        power_y <= {1'b0, selected_result[27:12]};
 -      power_result <= selected_result[46:0];
 +      power_result <= selected_result;
-+      power_weight <= subframe_weight;
      end else if (power_busy && power_steps != 5'd0) begin
        case (power_phase)
          2'd0: begin
-@@ -193,8 +208,43 @@
+@@ -193,8 +210,38 @@
      end
    end
  
-+  // Weight of RNTI bit 0 in Y(k), A^(k+1) modulo 2^16 + 1
-+  always_comb begin
-+    case (decode_subframe)
-+      4'd0: subframe_weight = 17'd39827;
-+      4'd1: subframe_weight = 17'd63455;
-+      4'd2: subframe_weight = 17'd50028;
-+      4'd3: subframe_weight = 17'd9282;
-+      4'd4: subframe_weight = 17'd45534;
-+      4'd5: subframe_weight = 17'd8291;
-+      4'd6: subframe_weight = 17'd30251;
-+      4'd7: subframe_weight = 17'd39906;
-+      4'd8: subframe_weight = 17'd64012;
-+      4'd9: subframe_weight = 17'd16624;
-+      4'd10: subframe_weight = 17'd29274;
-+      4'd11: subframe_weight = 17'd57905;
-+      4'd12: subframe_weight = 17'd942;
-+      4'd13: subframe_weight = 17'd29870;
-+      4'd14: subframe_weight = 17'd4866;
-+      default: subframe_weight = 17'd5273;
-+    endcase
-+  end
++  // Raise r XOR 1 alongside, with the same steps
++  assign alternate_y_wide = {15'd0, alternate_y};
++  assign alternate_sum[0] = (alternate_y_wide << 15) + (alternate_y_wide << 12) + (alternate_y_wide << 11);
++  assign alternate_sum[1] = (alternate_y_wide << 9) + (alternate_y_wide << 8) + (alternate_y_wide << 7);
++  assign alternate_sum[2] = (alternate_y_wide << 4) + (alternate_y_wide << 1) + alternate_y_wide;
++  assign alternate_fold_sum = {3'd0, alternate_terms[0][15:0]} + {3'd0, alternate_terms[1][15:0]} + {3'd0, alternate_terms[2][15:0]} - {3'd0, alternate_terms[0][31:16]} - {3'd0, alternate_terms[1][31:16]} - {3'd0, alternate_terms[2][31:16]};
++  assign alternate_wrapped = {2'd0, alternate_folded[15:0]} - {{15{alternate_folded[18]}}, alternate_folded[18:16]};
++  assign alternate_reduced = alternate_wrapped[17] ? 17'(alternate_wrapped + 18'd65537) : alternate_wrapped[16:0];
 +
-+  // Y(k) of r XOR 1, the hash being linear in the RNTI
-+  assign alternate_sum = {1'b0, power_y} + {1'b0, power_weight};
-+  assign alternate_difference = {1'b0, power_y} - {1'b0, power_weight};
-+
-+  always_comb begin
-+    if (power_result[12]) begin
-+      alternate_y = alternate_difference[17] ? 17'(alternate_difference + 18'd65537) : alternate_difference[16:0];
-+    end else begin
-+      alternate_y = alternate_sum >= 18'd65537 ? 17'(alternate_sum - 18'd65537) : alternate_sum[16:0];
++  always_ff @(posedge clk) begin
++    if (power_take) begin
++      alternate_y <= {1'b0, selected_result[27:13], ~selected_result[12]};
++    end else if (power_busy && power_steps != 5'd0) begin
++      case (power_phase)
++        2'd0: begin
++          for (int part = 0; part < 3; part++) begin
++            alternate_terms[part] <= alternate_sum[part];
++          end
++        end
++        2'd1: begin
++          alternate_folded <= alternate_fold_sum;
++        end
++        default: begin
++          alternate_y <= alternate_reduced;
++        end
++      endcase
 +    end
 +  end
 +
@@ -96,7 +93,7 @@ diff -ru a/rtl/bd_validator.sv b/rtl/bd_validator.sv
    assign decide = remainder_busy && remainder_steps == 5'd0 && decision_ready;
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -230,6 +280,21 @@
+@@ -230,6 +277,21 @@
      end
    end
  
@@ -118,7 +115,7 @@ diff -ru a/rtl/bd_validator.sv b/rtl/bd_validator.sv
    // Compare the metric and check the common space while the division runs
    assign remainder_threshold = thresholds[10 * {remainder_result[11:9], remainder_result[8:7]} +: 10];
  
-@@ -246,8 +311,16 @@
+@@ -246,8 +308,16 @@
    assign decision_accept = remainder_above && (decision_ue || remainder_common);
    assign decision_ready = !report_valid || push_ready;
  
@@ -136,7 +133,7 @@ diff -ru a/rtl/bd_validator.sv b/rtl/bd_validator.sv
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -263,7 +336,7 @@
+@@ -263,7 +333,7 @@
  
    always_ff @(posedge clk) begin
      if (report_accepted) begin

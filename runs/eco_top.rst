@@ -1,4 +1,4 @@
-Late change on the routed top (top-eco-1 to top-eco-4, not closed)
+Late change on the routed top (top-eco-1 to top-eco-5, not closed)
 ===================================================================
 
 The top's part of the late change tests r XOR 1 beside r for every result that an engine flags as format 0, and fills ``port1`` and ``both`` in the report. ``make eco-top`` applies the difference between the frozen routed top (``top-route-6``) and the synthesis of the patched RTL in ``5_1_change``, on the engine ECO's views. None of these runs reached sign-off. Each stopped at placement or global routing with setup far from met, and the next run removed the cause that its paths showed. Timing below is setup at the slow corner, ``func``.
@@ -26,6 +26,8 @@ The top's part of the late change tests r XOR 1 beside r for every result that a
      - second power chain; 1,570 cells added, 137 removed, 150 registers
      - -8.6 before repair, -6.9 after sizing on placement estimates
      - The copied six-operand fold is 24 gates deep at unit drive, and each of its nets carries about 0.04 pF, because legalization spreads the new cells through the crowded validator area. The same logic meets timing in the frozen top only after the flow's buffering and sizing. A trial without held cells, with ``repair_design`` and full ``repair_timing`` on placement estimates, inserted 87 buffers and reached -8.5 ns before its setup repair stopped with GRT-0703 inside the incremental global route.
+
+A fifth trial (``top-eco-5``) left the incremental global route off and ran ``repair_design`` and full ``repair_timing`` on placement estimates after the patch, without holding the frozen cells, and stopped before routing. Repair inserted 385 buffers and sized 246 cells and reached -1.49 ns, but legalizing the 2,062 new cells among the locked frozen ones (up to 138 um of displacement) pulled the repair's buffer chains apart, and the estimate fell back to -5.26 ns, with 30 frozen cells resized. The validator's part of the strip has no room for the patch where its logic sits, so the next step is to make room (let the legalizer move frozen neighbours a little and list them, or shrink the patch) before any repair.
 
 The patched benches pass on the RTL of ``top-eco-3`` and ``top-eco-4`` (``eco-bench-1``, 16 items at the top, the workload at 76,659 cycles). The RTL patch in ``eco/`` is that of ``top-eco-4``.
 

@@ -312,7 +312,7 @@ $(2)/1_synth.v: $(2)/1_synth.hash
 $(2)/5_1_change.hash: $(2)/1_synth.v $(3)/6_final.odb $(5) FORCE
 	$$(call stamp,$(2)/1_synth.v $(3)/6_final.hash $(3)/6_final.v $$($(1)_SETUP) scripts/eco_patch.py \
 	  flow/lib/eco_apply.tcl flow/lib/eco_change.tcl flow/lib/eco_procs.tcl flow/lib/late_procs.tcl \
-	  $(wildcard flow/$(1)/eco.tcl) $(5),$(4))
+	  $(wildcard flow/$(1)/eco.tcl flow/$(1)/eco_place.tcl) $(5),$(4))
 
 $(2)/5_1_change.odb: $(2)/5_1_change.hash
 	python3 scripts/eco_patch.py --old $(3)/6_final.v --new $(2)/1_synth.v --top $(1) $(addprefix --liberty ,$(ECO_LIBERTY) $(6)) \

@@ -1,4 +1,4 @@
-Late change on the routed top (top-eco-1 to top-eco-5, not closed)
+Late change on the routed top (top-eco-1 to top-eco-7, not closed)
 ===================================================================
 
 The top's part of the late change tests r XOR 1 beside r for every result that an engine flags as format 0, and fills ``port1`` and ``both`` in the report. ``make eco-top`` applies the difference between the frozen routed top (``top-route-6``) and the synthesis of the patched RTL in ``5_1_change``, on the engine ECO's views. None of these runs reached sign-off. Each stopped at placement or global routing with setup far from met, and the next run removed the cause that its paths showed. Timing below is setup at the slow corner, ``func``.
@@ -27,7 +27,9 @@ The top's part of the late change tests r XOR 1 beside r for every result that a
      - -8.6 before repair, -6.9 after sizing on placement estimates
      - The copied six-operand fold is 24 gates deep at unit drive, and each of its nets carries about 0.04 pF, because legalization spreads the new cells through the crowded validator area. The same logic meets timing in the frozen top only after the flow's buffering and sizing. A trial without held cells, with ``repair_design`` and full ``repair_timing`` on placement estimates, inserted 87 buffers and reached -8.5 ns before its setup repair stopped with GRT-0703 inside the incremental global route.
 
-A fifth trial (``top-eco-5``) left the incremental global route off and ran ``repair_design`` and full ``repair_timing`` on placement estimates after the patch, without holding the frozen cells, and stopped before routing. Repair inserted 385 buffers and sized 246 cells and reached -1.49 ns, but legalizing the 2,062 new cells among the locked frozen ones (up to 138 um of displacement) pulled the repair's buffer chains apart, and the estimate fell back to -5.26 ns, with 30 frozen cells resized. The validator's part of the strip has no room for the patch where its logic sits, so the next step is to make room (let the legalizer move frozen neighbours a little and list them, or shrink the patch) before any repair.
+A fifth trial (``top-eco-5``) left the incremental global route off and ran ``repair_design`` and full ``repair_timing`` on placement estimates after the patch, without holding the frozen cells, and stopped before routing. Repair inserted 385 buffers and sized 246 cells and reached -1.49 ns, but legalizing the 2,062 new cells among the locked frozen ones (up to 138 um of displacement) pulled the repair's buffer chains apart, and the estimate fell back to -5.26 ns, with 30 frozen cells resized. The validator's part of the strip has no room for the patch where its logic sits.
+
+Two more trials stopped at the same point. ``top-eco-6`` let the legalizer move frozen cells too: repair reached -0.69 ns, and legalization moved 1,612 frozen cells and ended at -6.53 ns. ``top-eco-7`` spread the new cells with the global placer at a density of 0.8, every frozen cell fixed, before any repair. Repair then reached -0.15 ns and, after legalization that moved new cells by at most 69 um and no frozen cell, -0.62 ns, with 46 frozen cells resized. The flow now takes that order at the top (``flow/hutt_bd/eco_place.tcl`` and ``eco.tcl``). Because repair stops with GRT-0703 inside the incremental global route, such a level routes globally anew once its edits are done, and the detailed router then routes only the nets whose wires the stage removed.
 
 The patched benches pass on the RTL of ``top-eco-3`` and ``top-eco-4`` (``eco-bench-1``, 16 items at the top, the workload at 76,659 cycles). The RTL patch in ``eco/`` is that of ``top-eco-4``.
 

@@ -384,7 +384,13 @@ set block [ord::get_db_block]
 remove_fillers
 check_placement
 set state [layout_state]
-global_route -start_incremental
+
+# A level that spreads its new cells with the global placer also repairs them, which stops with GRT-0703
+# inside the incremental mode, so it routes globally anew after all its edits instead
+set full_route [file exists flow/$::env(BLOCK)/eco_place.tcl]
+if {!$full_route} {
+  global_route -start_incremental
+}
 
 # Apply the netlist patch
 source $build/5_1_patch.tcl
@@ -401,6 +407,9 @@ foreach name $new_registers {
 # Place the new cells among their neighbours
 place_new_cells
 relax_new_cells $state 50
+if {[file exists flow/$::env(BLOCK)/eco_place.tcl]} {
+  source flow/$::env(BLOCK)/eco_place.tcl
+}
 legalize_changes $state
 local_clock_nets $new_registers sg13g2_buf_4 100
 legalize_changes $state
@@ -476,7 +485,28 @@ global_connect
 check_placement -verbose
 
 # Route the changed nets again
-route_changes [changed_nets $state] $build/reports/5_1_change_drc.rpt
+if {$full_route} {
+  set changed [changed_nets $state]
+  foreach name $changed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: wires of [llength $changed] changed nets removed"
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_change_congestion.rpt
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -verbose 1 -output_drc $build/reports/5_1_change_drc.rpt
+  if {[drt::detailed_route_num_drvs]} {
+    error "detailed routing left [drt::detailed_route_num_drvs] violations"
+  }
+} else {
+  route_changes [changed_nets $state] $build/reports/5_1_change_drc.rpt
+}
 
 # Repair the antennas of the new wires, in up to three rounds
 set antennas [check_antennas]
@@ -498,5 +528,17 @@ if {$antennas} {
 check_antennas -report_file $build/reports/5_1_change_antennas.txt
 check_placement -verbose
 report_changes $state
+
+# List the frozen cells that the stage resized or moved, for the frozen check's exceptions
+lassign $state frozen_nets frozen_insts
+set handle [open $build/reports/5_1_frozen_changes.txt w]
+dict for {name place} $frozen_insts {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] ne $place
+      && ![string match sg13g2_fill* [lindex $place 0]] && ![string match sg13g2_decap* [lindex $place 0]]} {
+    puts $handle $name
+  }
+}
+close $handle
 
 write_db $build/5_1_change.odb

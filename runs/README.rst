@@ -187,7 +187,7 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 
      - 
      - engine 12 runs and top 12 runs pass, top ``+test=format0`` included; 76,659 cycles, 1,320 decodes
-   * - ``top-eco-1`` to ``top-eco-5``
+   * - ``top-eco-1`` to ``top-eco-7``
      - top
      - late change on ``top-route-6``, placement and global route (not closed)
      - -22.4 to -5.3
@@ -196,6 +196,15 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 
      - 0 router violations where routed
      - 875 to 1,570 cells added; see ``eco_top.rst``
+   * - ``top-eco-8``
+     - top
+     - late change on ``top-route-6``, global placement of the new cells, repair, detailed route
+     - -4.094
+     - -47.561
+     - -0.341 (fast)
+     - 0
+     - 0 router violations
+     - 1,774 cells added, 138 removed, 46 resized, 0 moved
    * - ``mutants-1``
      - both
      - lock, design, bench and mutants on the frozen RTL with the settled interface
@@ -220,7 +229,7 @@ Records
 - ``make_signoff.rst``: ``make signoff`` from a clean checkout, its time, and the two checks added after it.
 - ``goals.rst``: the outline goals of the locked limits on the signed-off layouts.
 - ``eco_engine.rst``: the late change on the routed engine, its patch, before and after, and what failed on the way.
-- ``eco_top.rst``: the late change on the routed top, five runs and what each showed (not closed).
+- ``eco_top.rst``: the late change on the routed top, eight runs and what each showed (not closed).
 - ``mutants.rst``: what each surviving mutant changes at the ports, the test that kills it or the reason it survives.
 - ``top_clock_spread.rst``: what spreads the top's register clock arrivals over 1.02 ns at slow.
 

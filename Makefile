@@ -299,6 +299,9 @@ $(ECO_ROOT)/src.done: $(ECO_ROOT)/src.hash
 	bash scripts/eco_src.sh > $(ECO_ROOT)/logs/src.log
 	@touch $@
 
+# The routed timing ECO of a level: its own script where it has one, else the frozen flow's
+eco_timing = $(or $(wildcard flow/$(1)/eco_timing.tcl),flow/lib/eco_timing.tcl)
+
 # Stages of one ECO level
 # $(1): block, $(2): ECO folder, $(3): frozen folder, $(4): scan output bits of the chains that may take
 # new registers, $(5): extra inputs, $(6): Liberty of hardened blocks
@@ -312,7 +315,8 @@ $(2)/1_synth.v: $(2)/1_synth.hash
 $(2)/5_1_change.hash: $(2)/1_synth.v $(3)/6_final.odb $(5) FORCE
 	$$(call stamp,$(2)/1_synth.v $(3)/6_final.hash $(3)/6_final.v $$($(1)_SETUP) scripts/eco_patch.py \
 	  flow/lib/eco_apply.tcl flow/lib/eco_change.tcl flow/lib/eco_procs.tcl flow/lib/late_procs.tcl \
-	  $(wildcard flow/$(1)/eco.tcl flow/$(1)/eco_place.tcl) $(5),$(4))
+	  $(wildcard flow/$(1)/eco.tcl flow/$(1)/eco_place.tcl flow/$(1)/eco_start.tcl flow/$(1)/eco_leaves.tcl) \
+	  flow/$(1)/clock.tcl flow/$(1)/func.sdc flow/lib/parasitics.tcl $(5),$(4))
 
 $(2)/5_1_change.odb: $(2)/5_1_change.hash
 	python3 scripts/eco_patch.py --old $(3)/6_final.v --new $(2)/1_synth.v --top $(1) $(addprefix --liberty ,$(ECO_LIBERTY) $(6)) \
@@ -332,12 +336,17 @@ $(2)/5_1_change.spef: $(2)/5_1_extract.hash $(2)/5_1_change.odb
 	$$(call eco_session,$(1),$(2),5_1_extract,$(OPENROAD) flow/lib/extract.tcl,SOURCE=5_1_change)
 
 $(2)/5_2_eco.hash: $(2)/5_1_change.odb $(2)/5_1_change.spef $(5) FORCE
-	$$(call stamp,$(2)/5_1_change.hash $(2)/5_1_change.spef $$($(1)_SETUP) flow/$(1)/clock.tcl flow/lib/eco_timing.tcl \
+	$$(call stamp,$(2)/5_1_change.hash $(2)/5_1_change.spef $$($(1)_SETUP) flow/$(1)/clock.tcl $(call eco_timing,$(1)) \
 	  flow/lib/eco_procs.tcl flow/lib/late_procs.tcl flow/lib/parasitics.tcl flow/$(1)/func.sdc $(5))
 
 $(2)/5_2_eco.odb: $(2)/5_2_eco.hash
-	$$(call eco_session,$(1),$(2),5_2_eco,$(OPENROAD) flow/lib/eco_timing.tcl,SOURCE=5_1_change TARGET=5_2_eco)
+	$$(call eco_session,$(1),$(2),5_2_eco,$(OPENROAD) $(call eco_timing,$(1)),SOURCE=5_1_change TARGET=5_2_eco)
 	@grep -E "^eco: (setup|cells|wires|[0-9]+ misses)" $(2)/logs/5_2_eco.log | tail -8
+
+$(2)/frozen_except.toml: $(2)/5_2_eco.odb
+	python3 scripts/eco_frozen_except.py $(2)/reports/5_1_patch.json $(2)/logs/5_1_change.log \
+	  $(2)/reports/5_1_frozen_changes.txt $(if $(wildcard flow/$(1)/eco_timing.tcl),--resized \
+	  $(2)/reports/5_2_eco_resized.txt --frozen-netlist $(3)/6_final.v) > $$@.new && mv $$@.new $$@
 
 $(2)/6_final.hash: $(2)/5_2_eco.odb FORCE
 	$$(call stamp,$(2)/5_2_eco.hash $$($(1)_SETUP) flow/lib/final.tcl flow/lib/late_procs.tcl)
@@ -382,6 +391,6 @@ $(eval $(call eco_stages,hutt_bd,$(TOP_ECO),$(TOP),24 25 26 27 28 29 30 31 32 33
 
 eco-src: $(ECO_ROOT)/src.done
 eco-engine: $(ENGINE_ECO)/6_final.gds $(ENGINE_ECO)/6_report.done $(ENGINE_ECO_VIEWS)
-eco-top: $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_report.done $(TOP_ECO_VIEWS)
+eco-top: $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_report.done $(TOP_ECO_VIEWS) $(TOP_ECO)/frozen_except.toml
 
 .PHONY: eco-src eco-engine eco-top

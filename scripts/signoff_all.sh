@@ -3,9 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-cores=${SIGNOFF_CORES:-8}
+cores=${SIGNOFF_CORES:-7}
 threads=${THREADS:-8}
-side=${SIDE_CORES:-6}
+side=${SIDE_CORES:-7}
 logs=build/signoff_all
 mkdir -p "$logs"
 rm -f "$logs"/*.status
@@ -43,12 +43,15 @@ after() {
   step "$@"
 }
 
-# Build the frozen engine, then its sign-off and the engine's late change beside the frozen top
+# Build the frozen engine, then the engine's late change and both engines' sign-off beside the frozen top
+# Each build keeps the thread count that its recorded runs used, since runs repeat exactly only at a
+# fixed count: 8 for the frozen levels and the top's late change, 7 for the engine's, so that it fits
+# beside the top's build on 15 cores.
 step engine_build make final-engine abstract-engine THREADS="$threads"
 
 (
+  after "engine_build" engine_eco_build make eco-engine THREADS=7
   step engine_signoff signoff run signoff/hutt_engine.toml -j 4
-  after "engine_build" engine_eco_build make eco-engine THREADS=4
   after "engine_eco_build" engine_eco_signoff signoff run signoff/hutt_engine_eco.toml -j 4
 ) &
 engine_side=$!
@@ -57,7 +60,7 @@ wait $engine_side
 
 # Sign off the frozen top beside the top's late change, which needs the engine's ECO views
 (
-  after "top_build engine_eco_build" top_eco_build make eco-top THREADS=$side
+  after "top_build engine_eco_build" top_eco_build make eco-top THREADS=8
   after "top_eco_build engine_eco_signoff" top_eco_signoff signoff run signoff/hutt_bd_eco.toml -j $side
 ) &
 eco_side=$!

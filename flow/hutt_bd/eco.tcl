@@ -1,25 +1,51 @@
 # Top steps of the late change ahead of routing
 
-# Time the top with placement estimates at the slow corner
+# Time the top with placement estimates at both corners
 # The new validator logic comes from synthesis at unit drive and stretches over long wires once placed,
 # so it is sized and buffered here, while the global routes still follow every change. Frozen cells that
-# repair sizes are listed with the stage's other changes for the frozen check.
-read_timing_views {slow}
-set ::clock_tree_built 1
-read_sdc flow/hutt_bd/func.sdc
-source flow/lib/parasitics.tcl
-set_dont_use $dont_use_cells
+# repair sizes are listed with the stage's other changes for the frozen check. The start hook has read the
+# views and the SDC already.
+source flow/$::env(BLOCK)/clock.tcl
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
-# Repair the new logic, legalize it, and repair setup again on the legal places
+# Repair the new logic, and strip the buffer chains that repair strings
+# In top-eco-8 a second repair after legalization strung 29 single buffers in series on the fold of the
+# second power chain, which then lost 5.6 ns once the chain was legalized and routed.
 repair_design
 repair_timing -setup -setup_margin 0.2
 report_worst_slack -max -digits 3
+if {[remove_buffer_chains 4]} {
+  repair_design
+  repair_timing -setup -setup_margin 0.2 -skip_buffering
+  remove_buffer_chains 4
+  report_worst_slack -max -digits 3
+}
+
+# Legalize, and repair setup again on the legal places by sizing alone, so that nothing new needs room
 legalize_changes $state
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.1
 report_worst_slack -max -digits 3
+repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning
 legalize_changes $state
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
+
+# Repair hold with the delay cell alone, then legalize the delay cells
+set plain_buffers {}
+foreach cell [get_lib_cells {*/sg13g2_buf_* */sg13g2_dlygate*}] {
+  if {[get_name $cell] ne $hold_buffer} {
+    lappend plain_buffers $cell
+  }
+}
+set_dont_use $plain_buffers
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $plain_buffers
+set_dont_use $dont_use_cells
+legalize_changes $state
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 5 -digits 3 > $build/reports/5_1_change_placed.setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $build/reports/5_1_change_placed.hold.txt

@@ -12,7 +12,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $firm] frozen cells fixed for global placement"
-global_placement -skip_initial_place -density 0.8
+# In top-eco-9 the cells of the second power chain's fold, 28 gates deep, each drove 0.015 to 0.025 pF
+# (50 to 110 um of wire), and the routed fold missed setup by 0.37 to 0.62 ns. A target density of 0.92
+# lets the bins near the validator, which the frozen cells already fill to 0.7 or more, take the new
+# cells, and timing-driven placement weights the nets of the failing paths.
+global_placement -skip_initial_place -density 0.92 -timing_driven
 foreach inst $firm {
   $inst setPlacementStatus PLACED
 }

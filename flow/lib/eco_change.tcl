@@ -195,7 +195,10 @@ proc scan_register {inst} {
 # register late against the mean arrival. Where every leaf within reach is full, up to seven new registers
 # share a new buffer at their middle. The buffer takes the place of the nearest old sink on the nearest
 # leaf, and that sink moves under the buffer, so the leaf keeps its fanout and the group arrives about one
-# buffer later than its neighbours.
+# buffer later than its neighbours. Where the level measured its leaves' arrivals (::eco_leaf_arrival, leaf
+# net to ns), a register takes only a leaf within ::eco_leaf_band of its tree's median, and a group's buffer,
+# of the leaf driver's size, hangs beside the driver of such a leaf, on its input net, and moves no old
+# sink, so that the new registers are clocked with the bulk of the tree and not on its few late branches.
 proc local_clock_nets {names buffer reach} {
   set block [ord::get_db_block]
   set sinks {}
@@ -212,6 +215,23 @@ proc local_clock_nets {names buffer reach} {
       dict incr loads $net
     }
   }
+  set direct {}
+  if {[info exists ::eco_leaf_arrival] && [dict size $::eco_leaf_arrival]} {
+    set by_tree {}
+    dict for {net arrival} $::eco_leaf_arrival {
+      regexp {^clknet_leaf_\d+_(.*)$} $net -> tree
+      dict lappend by_tree $tree $arrival
+    }
+    dict for {net arrival} $::eco_leaf_arrival {
+      regexp {^clknet_leaf_\d+_(.*)$} $net -> tree
+      set values [lsort -real [dict get $by_tree $tree]]
+      set median [lindex $values [expr {[llength $values] / 2}]]
+      if {abs($arrival - $median) <= $::eco_leaf_band} {
+        dict set direct $net 1
+      }
+    }
+    puts "eco: [dict size $direct] leaves within $::eco_leaf_band ns of their tree's median arrival"
+  }
   set limit [ord::microns_to_dbu $reach]
   set far {}
   foreach name $names {
@@ -220,7 +240,7 @@ proc local_clock_nets {names buffer reach} {
     if {![regexp {^clknet_leaf_\d+_(.*)$} $net -> tree]} {
       error "eco: clock of $name is on $net, not on a leaf of the tree"
     }
-    lassign [nearest_leaf $sinks $loads $tree {*}[$inst getLocation] 8] best distance
+    lassign [nearest_leaf $sinks $loads $tree {*}[$inst getLocation] 8 $direct] best distance
     if {$distance > $limit} {
       dict lappend far $tree $name
       continue
@@ -250,7 +270,12 @@ proc local_clock_nets {names buffer reach} {
       }
       set x [expr {$x / [llength $members]}]
       set y [expr {$y / [llength $members]}]
-      set inst [odb::dbInst_create $block $master eco_clock_buffer_$index]
+      if {[dict size $direct]} {
+        lassign [nearest_parent $sinks $tree $x $y $direct] best distance parent leaf_master
+        set inst [odb::dbInst_create $block $leaf_master eco_clock_buffer_$index]
+      } else {
+        set inst [odb::dbInst_create $block $master eco_clock_buffer_$index]
+      }
       set net [odb::dbNet_create $block eco_clock_net_$index]
       $net setSigType CLOCK
       $inst setLocation $x $y
@@ -261,29 +286,70 @@ proc local_clock_nets {names buffer reach} {
         $clock disconnect
         $clock connect $net
       }
-      lassign [nearest_leaf $sinks $loads $tree $x $y 9] best distance sink
-      set moved [[$block findInst $sink] findITerm CLK]
-      $moved disconnect
-      $moved connect $net
-      dict set sinks $tree [lsearch -all -inline -not -exact -index 3 [dict get $sinks $tree] $sink]
-      [$inst findITerm A] connect [$block findNet $best]
-      puts [format "eco: eco_clock_buffer_%d on %s in place of %s, %.1f um away, drives %d new registers" \
-        $index $best $sink [ord::dbu_to_microns $distance] [llength $members]]
+      if {[dict size $direct]} {
+        [$inst findITerm A] connect $parent
+        puts [format "eco: eco_clock_buffer_%d beside the driver of %s on %s, %.1f um away, drives %d new registers" \
+          $index $best [$parent getName] [ord::dbu_to_microns $distance] [llength $members]]
+      } else {
+        lassign [nearest_leaf $sinks $loads $tree $x $y 9] best distance sink
+        set moved [[$block findInst $sink] findITerm CLK]
+        $moved disconnect
+        $moved connect $net
+        dict set sinks $tree [lsearch -all -inline -not -exact -index 3 [dict get $sinks $tree] $sink]
+        [$inst findITerm A] connect [$block findNet $best]
+        puts [format "eco: eco_clock_buffer_%d on %s in place of %s, %.1f um away, drives %d new registers" \
+          $index $best $sink [ord::dbu_to_microns $distance] [llength $members]]
+      }
       incr index
     }
   }
 }
 
+# Return the leaf net of an allowed set nearest to a point whose driver's input net has room for another
+# load within the kit's fanout limit of 8, the distance, that input net and the leaf driver's master
+# A group's buffer there stands beside the leaf's own driver, one level below the same tree node, and is
+# clocked as the leaf is.
+proc nearest_parent {sinks tree x y allowed} {
+  set block [ord::get_db_block]
+  set ranked {}
+  foreach sink [dict get $sinks $tree] {
+    lassign $sink sink_x sink_y sink_net sink_name
+    if {[dict exists $allowed $sink_net]} {
+      lappend ranked [list $sink_net [expr {abs($sink_x - $x) + abs($sink_y - $y)}]]
+    }
+  }
+  foreach entry [lsort -real -index 1 $ranked] {
+    lassign $entry name distance
+    set driver [[[$block findNet $name] getFirstOutput] getInst]
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set parent [$input getNet]
+    set loads 0
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+        incr loads
+      }
+    }
+    if {$loads < 8} {
+      return [list $name $distance $parent [$driver getMaster]]
+    }
+  }
+  error "eco: no leaf of $tree within reach has a driver whose input net has room"
+}
+
 # Return the leaf net of a tree with fewer sinks than a limit nearest to a point, the distance, and the
-# sink that lies nearest
-proc nearest_leaf {sinks loads tree x y limit} {
+# sink that lies nearest; with a dict of allowed leaf nets, only among those
+proc nearest_leaf {sinks loads tree x y limit {allowed {}}} {
   set best ""
   set best_distance inf
   set best_sink ""
   foreach sink [dict get $sinks $tree] {
     lassign $sink sink_x sink_y sink_net sink_name
     set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-    if {$distance < $best_distance && [dict get $loads $sink_net] < $limit} {
+    if {$distance < $best_distance && [dict get $loads $sink_net] < $limit
+        && (![dict size $allowed] || [dict exists $allowed $sink_net])} {
       set best $sink_net
       set best_distance $distance
       set best_sink $sink_name
@@ -384,6 +450,12 @@ set block [ord::get_db_block]
 remove_fillers
 check_placement
 set state [layout_state]
+
+# Take the level's own steps on the frozen block, where it has any
+set eco_leaf_arrival {}
+if {[file exists flow/$::env(BLOCK)/eco_start.tcl]} {
+  source flow/$::env(BLOCK)/eco_start.tcl
+}
 
 # A level that spreads its new cells with the global placer also repairs them, which stops with GRT-0703
 # inside the incremental mode, so it routes globally anew after all its edits instead
@@ -508,11 +580,12 @@ if {$full_route} {
   route_changes [changed_nets $state] $build/reports/5_1_change_drc.rpt
 }
 
-# Repair the antennas of the new wires, in up to three rounds
+# Repair the antennas of the new wires, in up to six rounds, with a margin of 10 that grows by 10 a round
+# from the fourth on: top-eco-16 kept one net over the limit after three rounds at 10
 set antennas [check_antennas]
-for {set round 0} {$round < 3 && $antennas} {incr round} {
+for {set round 0} {$round < 6 && $antennas} {incr round} {
   remove_fillers
-  repair_antennas $diode_cell -ratio_margin 10
+  repair_antennas $diode_cell -ratio_margin [expr {10 + 10 * max(0, $round - 2)}]
   legalize_changes $state
   filler_placement $fill_cells
   global_connect
@@ -523,7 +596,14 @@ for {set round 0} {$round < 3 && $antennas} {incr round} {
   set antennas [check_antennas]
 }
 if {$antennas} {
-  error "$antennas nets keep antenna violations"
+  check_antennas -verbose -report_file $build/reports/5_1_change_antennas.txt
+  error "$antennas nets keep antenna violations, see $build/reports/5_1_change_antennas.txt"
+}
+
+# Route globally once more where the level routed anew, so that the guides reach the diodes of the antenna
+# rounds, which the timing ECO's incremental global route needs (RSZ-0074 otherwise)
+if {$full_route} {
+  global_route -congestion_iterations 50
 }
 check_antennas -report_file $build/reports/5_1_change_antennas.txt
 check_placement -verbose

@@ -205,6 +205,42 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 0
      - 0 router violations
      - 1,774 cells added, 138 removed, 46 resized, 0 moved
+   * - ``top-eco-9``
+     - top
+     - late change, scratch folder: chains removed, sizing-only second repair, hold before routing, leaves within 0.1 ns of the median arrival; then a sizing ECO on the extraction
+     - -0.620, after sizing -0.395
+     - -21.5, after sizing -1.9
+     - +0.043 (fast)
+     - 
+     - 0 router violations; scan enable nets slew 4.9 ns in shift
+     - see ``eco_top.rst``
+   * - ``top-eco-10`` to ``top-eco-15``
+     - top
+     - late change: repair on a fresh global route (stopped with EST-0104, then RSZ-0074), timing-driven global placement at 0.92 (placement -0.024)
+     - 
+     - 
+     - 
+     - 
+     - stopped before detailed routing
+     - see ``eco_top.rst``
+   * - ``top-eco-16``, ``top-eco-17``
+     - top
+     - late change, the committed flow: scan enable repaired, timing-driven placement, up to six antenna rounds
+     - placement -0.031 and -0.148
+     - 
+     - placement +0.050
+     - 
+     - each stopped with one antenna violation after its last antenna round
+     - 2,228 cells added, 137 removed, 7 resized, 0 moved (``top-eco-17``, placement)
+   * - ``top-eco-18``
+     - top
+     - ``top-eco-17``'s flow in a scratch folder, the antenna stop turned into a message, then extraction and the top's sizing ECO
+     - -0.939
+     - -21.4
+     - +0.028 (fast)
+     - 
+     - one antenna net left; the sizing ECO stopped with RSZ-0074
+     - 2,228 cells added, 137 removed, 7 resized, 0 moved (placement)
    * - ``mutants-1``
      - both
      - lock, design, bench and mutants on the frozen RTL with the settled interface
@@ -229,7 +265,7 @@ Records
 - ``make_signoff.rst``: ``make signoff`` from a clean checkout, its time, and the two checks added after it.
 - ``goals.rst``: the outline goals of the locked limits on the signed-off layouts.
 - ``eco_engine.rst``: the late change on the routed engine, its patch, before and after, and what failed on the way.
-- ``eco_top.rst``: the late change on the routed top, eight runs and what each showed (not closed).
+- ``eco_top.rst``: the late change on the routed top, eighteen runs and what each showed (not closed).
 - ``mutants.rst``: what each surviving mutant changes at the ports, the test that kills it or the reason it survives.
 - ``top_clock_spread.rst``: what spreads the top's register clock arrivals over 1.02 ns at slow.
 

@@ -1,5 +1,5 @@
-Late change on the routed top (top-eco-1 to top-eco-8, not closed)
-===================================================================
+Late change on the routed top (top-eco-1 to top-eco-18, not closed)
+====================================================================
 
 The top's part of the late change tests r XOR 1 beside r for every result that an engine flags as format 0, and fills ``port1`` and ``both`` in the report. ``make eco-top`` applies the difference between the frozen routed top (``top-route-6``) and the synthesis of the patched RTL in ``5_1_change``, on the engine ECO's views. None of these runs reached sign-off. Each stopped at placement or global routing with setup far from met, and the next run removed the cause that its paths showed. Timing below is setup at the slow corner, ``func``.
 
@@ -38,13 +38,53 @@ Two more trials stopped at the same point. ``top-eco-6`` let the legalizer move 
     u_validator/alternate_terms[0][42]_reg -> u_validator/alternate_terms[0][83]_reg  -0.341 (fast, hold)
       launch clock 1.455 ns, capture clock 2.180 ns
 
-Two causes remain. The second repair strung buffer chains that legalization pulled apart, the trap that ``remove_buffer_chains`` of the frozen flow answers. The groups of new registers on their own clock buffers arrive up to 0.7 ns apart, so setup and hold between them both suffer. The next run removes the chains and repairs the second time by sizing only, and balances the groups' clock buffers against their neighbours before repair. The frozen timing ECO stage (``5_2_eco``) has not yet run on a routed top of this flow.
+The run's own extraction, read again in a scratch session, names the two causes. The second repair strung buffer chains that legalization pulled apart, the trap that ``remove_buffer_chains`` of the frozen flow answers. And the nearest leaf with room that took some new registers is one of the few late branches of the top's tree: ``clknet_leaf_189_clk_core_regs`` arrives at 4.08 ns at slow, against a median of 3.26 ns over the top's 487 core leaves, and a group buffer hung on it clocked seven ``alternate_terms`` registers at 4.29 ns.
+
+Runs ``top-eco-9`` to ``top-eco-16`` removed these causes one at a time, each judged at placement or on its own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - ``top-eco-9`` (scratch folder, routed and extracted)
+     - ``remove_buffer_chains`` after the first repair, the second repair by sizing alone, hold repaired with the delay cell before routing; each new register takes only a leaf within 0.1 ns of the median arrival (timed on the frozen extraction), and a group's buffer is a copy of such a leaf's driver on the driver's input net, so that it moves no old sink
+     - placement -0.088 / +0.050 ns; extraction -0.620 ns setup (TNS -21.5 ns), +0.043 ns hold. New registers now arrive within 0.3 ns of each other. The frozen timing ECO stopped with RSZ-0074 on an untouched net. A sizing ECO on the extraction took setup to -0.369 ns, and once legalized and routed to -0.395 ns; the extraction also showed scan enable nets with 30 new registers each, slewing 4.9 ns in shift mode
+   * - ``top-eco-10`` to ``top-eco-13``
+     - repair on a fresh global route of the whole top before detailed routing, as the frozen flow repairs after its global route
+     - stopped: first with EST-0104, since global-route estimates keep the record of nets changed since the last placement estimate (cleared by a placement estimate first), then with RSZ-0074 on the untouched net ``_06393_``, whose route, taken from its wire, reaches one of its three pins. Dropped
+   * - ``top-eco-14``
+     - global placement of the new cells at a target density of 0.92 and timing-driven, since each gate of the copied fold drove 50 to 110 um of wire
+     - placement -0.024 ns after repair (from -0.088), then RSZ-0074 again in the repair on global routes, which was then dropped
+   * - ``top-eco-15``
+     - the global-route repair dropped
+     - stopped by hand at placement, since the scan enable nets were still unrepaired
+   * - ``top-eco-16``
+     - scan enable and test mode freed from case analysis for the stage's repairs, as the frozen flow's repairs do; the top's ``5_2_eco`` sizes the failing paths' cells on the extraction (``flow/hutt_bd/eco_timing.tcl``)
+     - placement -0.031 / +0.050 ns, 2,222 cells added, 137 removed, 13 resized, none moved; routed clean, but one net kept an antenna violation after three rounds of diodes, and the stage stopped
+   * - ``top-eco-17``
+     - up to six antenna rounds, the margin growing from the fourth (commit ``0c2a263``)
+     - placement -0.148 / +0.050 ns (the same flow up to routing as ``top-eco-16``), 2,228 cells added, 137 removed, 7 resized, none moved; the same net (``net7948``, a net that the stage's repairs created, into ``u_engine_port_0/fetch_rsp_data[39]_reg/D``, Metal2 ratio 382 against 200) kept its violation after six rounds, one diode each, and the stage stopped
+   * - ``top-eco-18``
+     - ``top-eco-17`` in a scratch folder, with the antenna stop turned into a message, then extraction and the top's ``5_2_eco``
+     - placement repeated ``top-eco-17`` exactly. On the extraction: setup -0.939 ns (slow, TNS -21.4 ns), hold +0.028 ns (fast, scan enable free). The worst path is ``alternate_y[3]`` to ``alternate_terms[0][31]``, the three-operand sum of the second power chain, 26 gates at 0.15 to 0.47 ns each, most driving 0.02 to 0.03 pF. The sizing stage stopped with RSZ-0074 on ``net8157`` (a repair buffer's net), since with the incremental mode open repair builds trees from global routes too
+
+.. image:: pictures/eco_top_18_validator.png
+   :alt: The validator's part of the strip in top-eco-18: the late change's cells in red among the frozen cells in grey, and the worst path's 26 cells in blue, joined in path order
+
+The picture shows the validator's part of the strip (x 1,550 to 2,150 um, y 760 to 1,160 um) in ``top-eco-18``, made by ``flow/lib/cell_list.tcl`` and ``scripts/eco_picture.py`` from the scratch folder's ``5_1_change.odb`` and its setup report (``--window 1550 760 2150 1160 --scale 1.6``). The late change's cells spread over about 350 by 250 um, and the worst path's gates go back and forth across it.
+
+The copied power chain does not meet 7.5 ns where the flow can put it. Its gates go to free sites scattered among the frozen cells of the validator's part of the strip, and each drives two to three times the wire of a compact placement; the frozen chain meets the same logic depth with its cells together. Sizing on the extraction gained 0.25 ns in ``top-eco-9`` but cannot run reliably at the top, and repair on global routes stops with RSZ-0074. What is left to try is to give the new logic room next to the validator (a placement change that moves frozen cells, which the [frozen] check and the ``cells_moved`` goal would then have to allow), a faster structure of the three-operand sum and the six-operand fold in the RTL patch, or a sizing ECO that runs with no global-route state.
+
 
 The patched benches pass on the RTL of ``top-eco-3`` and ``top-eco-4`` (``eco-bench-1``, 16 items at the top, the workload at 76,659 cycles). The RTL patch in ``eco/`` is that of ``top-eco-4``.
 
 What is open
 ------------
 
-- Timing repair of the new logic that may buffer. The choices are to run the full repair after routing on extracted parasitics (the frozen timing ECO, which stops with RSZ-0074 on a net whose global route no longer reaches its new pin), to end the incremental global route before a full repair ahead of detailed routing, or to place the new cells with the global placer, the frozen cells fixed, so that the copied logic stays as compact as the frozen power stage.
-- Frozen cells that such a repair resizes, and the old sinks moved under new clock buffers, will join the [frozen] exceptions. ``scripts/eco_frozen_except.py`` writes the list from the patch report and the stage log.
-- Sign-off of the top's ECO, flat timing across both ECO levels, and the own checks on the ECO netlists have not run.
+- Setup of the second power chain at the top (``top-eco-18``: -0.939 ns on the extraction), for the reasons above.
+- One antenna violation that six rounds of diodes did not mend (``top-eco-17``).
+- A sizing ECO on the routed top that runs without the global router's state: with it closed, repair stops with a segmentation fault in the router's callback on the first resized cell; with its incremental mode open, with RSZ-0074 on some nets.
+- The [frozen] exceptions in ``signoff/hutt_bd_eco_frozen.toml`` come from the patch report and the stage of ``top-eco-18`` (the scratch folder), since no run of the committed flow finished; the build regenerates them, and sign-off is set to compare the two ([[rebuilt]], not yet run).
+- Sign-off of the top's ECO, flat timing across both ECO levels, and the top's own checks on the ECO netlists have not run.

@@ -1419,8 +1419,11 @@ class Patch:
         for name in self.removed_cells:
             release(name)
         swept = []
+        # Nets in name order, so that the patch lists the swept cells in one order from run to run (the
+        # order of a set of strings changes with Python's hash seed)
         while touched:
-            net = touched.pop()
+            net = min(touched)
+            touched.remove(net)
             if loads.get(net, 0) > 0:
                 continue
             source = old.driver.get(net)

@@ -1,11 +1,11 @@
-# Timing ECO of the top's late change on the routed top: sizing on the extraction
+# Timing ECO of the top's late change on the routed top: sizing and pin swaps on the extraction
 
 # The frozen timing ECO (lib/eco_timing.tcl) estimates the nets that it changes on global routes. On the
 # late change's routed top the global router's routes of some untouched nets miss pins that their wires
 # reach, and repair stops with RSZ-0074 (top-eco-9, top-eco-12 to -14). Sizing needs no new route: here repair
-# only resizes, on the extraction of every net, and the stage then legalizes the resized cells, with every
-# other cell locked, and routes their nets again. The global router's incremental mode is open only so
-# that it follows the resized cells. In top-eco-9 this took setup from -0.620 to -0.369 ns on the
+# sizes cells, swaps their commutative inputs and may clone gates, but inserts no buffer, on the extraction
+# of every net, and the stage then legalizes the changed cells, with every other cell locked, and routes
+# their nets again. The global router's incremental mode is open only so that it follows the changes. In top-eco-9 this took setup from -0.620 to -0.369 ns on the
 # extraction of the unsized top.
 source flow/lib/kit.tcl
 source flow/$::env(BLOCK)/setup.tcl
@@ -35,12 +35,15 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# Size the failing paths' cells up
+# Size the failing paths' cells up and swap their commutative inputs
 remove_fillers
 check_placement
 set state [layout_state]
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_pin_swap
+# Buffer removal crashed in repair (signal 11, top-eco-21). Pin swaps and gate cloning stay on: on the
+# extraction of top-eco-25, sizing with pin swaps took setup from -0.806 to -0.238 ns and TNS from -19.5 to
+# -0.5 ns.
+repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

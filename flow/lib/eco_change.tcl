@@ -259,8 +259,17 @@ proc local_clock_nets {names buffer reach} {
         lassign [[$block findInst $name] getLocation] x y
         list $name [expr {abs($x - $first_x) + abs($y - $first_y)}]
       }]]
-      set members [lmap entry [lrange $ranked 0 6] {lindex $entry 0}]
-      set group [lmap entry [lrange $ranked 7 end] {lindex $entry 0}]
+      # A group takes up to seven registers within reach of its first: in top-eco-21 seven registers
+      # from across the validator loaded their group's buffer with 0.45 pF and were clocked 0.4 ns late
+      set members {}
+      set group {}
+      foreach entry $ranked {
+        if {[llength $members] < 7 && [lindex $entry 1] <= $limit} {
+          lappend members [lindex $entry 0]
+        } else {
+          lappend group [lindex $entry 0]
+        }
+      }
       set x 0
       set y 0
       foreach name $members {
@@ -482,8 +491,19 @@ relax_new_cells $state 50
 if {[file exists flow/$::env(BLOCK)/eco_place.tcl]} {
   source flow/$::env(BLOCK)/eco_place.tcl
 }
+# A scratch run may keep the placed block for inspection
+if {[info exists ::env(ECO_PLACED_DB)]} {
+  write_db $::env(ECO_PLACED_DB)
+}
 legalize_changes $state
-local_clock_nets $new_registers sg13g2_buf_4 100
+# A level's placement step may clock some new registers itself (eco_own_clock)
+set tree_registers {}
+foreach name $new_registers {
+  if {![info exists eco_own_clock] || $name ni $eco_own_clock} {
+    lappend tree_registers $name
+  }
+}
+local_clock_nets $tree_registers sg13g2_buf_4 100
 legalize_changes $state
 
 # Stitch each new register at the end of the chain whose end lies nearest, among the chains of its clock

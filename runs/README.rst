@@ -241,6 +241,78 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 
      - one antenna net left; the sizing ECO stopped with RSZ-0074
      - 2,228 cells added, 137 removed, 7 resized, 0 moved (placement)
+   * - ``top-eco-19``
+     - top
+     - late change, scratch: the copied chain in a region of its own beside the frozen chain; the global placer could not hold it there, replaced by the stage's own relaxation and spreading
+     - placement -5.56
+     - 
+     - 
+     - 
+     - stopped at placement
+     - see ``eco_top.rst``
+   * - ``top-eco-20``
+     - top
+     - late change, scratch: the chain in its region, the other new cells legalized from their relaxed places
+     - -0.505
+     - -11.1
+     - +0.046 (fast)
+     - 
+     - 0 router violations, antennas mended in one round
+     - see ``eco_top.rst``
+   * - ``top-eco-21``
+     - top
+     - late change, scratch: the chain's registers under a clock subtree of their own; then the top's sizing ECO
+     - -0.551, after sizing -0.526
+     - -10.4, after sizing -1.8
+     - +0.016 (fast)
+     - 
+     - 0 router violations
+     - see ``eco_top.rst``
+   * - ``top-eco-22``
+     - top
+     - late change, scratch: nets entering the chain buffered at their loads; an RTL variant of the report count, dropped
+     - -0.600
+     - -14.8
+     - +0.016 (fast)
+     - 
+     - 0 router violations
+     - 1,552 cells added by the patch variant, 149 removed
+   * - ``top-eco-23``
+     - top
+     - late change, scratch: groups of new registers under one clock buffer kept within 100 um; then the top's sizing ECO
+     - -0.457, after sizing -0.310
+     - -7.2, after sizing -0.99
+     - +0.046 (fast)
+     - 
+     - 0 router violations
+     - see ``eco_top.rst``
+   * - ``top-eco-24``
+     - top
+     - ``make eco-top``: the chain held at 0.8 ns of setup uncertainty during the stage's repairs; then the sizing ECO
+     - -0.706, after sizing -0.661
+     - -5.3, after sizing -3.6
+     - +0.044 (fast)
+     - 
+     - 0 router violations
+     - 1,973 cells added, 137 removed, 61 resized, 0 moved
+   * - ``top-eco-25``
+     - top
+     - ``make eco-top``: region at 70%, the fold's registers three clock stages later; stopped in its sizing stage
+     - -0.806
+     - -19.5
+     - +0.018 (fast)
+     - 
+     - 0 router violations
+     - see ``eco_top.rst``
+   * - ``top-eco-26``
+     - top
+     - ``make eco-top``: region at 55%, fold stages, sizing ECO with pin swaps; to ``6_final`` and views
+     - -0.608, after the sizing ECO -0.563 (final -0.562)
+     - -7.9, final -3.31
+     - +0.043 (fast, ``6_final``)
+     - 
+     - 0 router violations, 0 antenna nets; ``fanout1025`` drives 29 loads against 8
+     - 1,943 cells added, 137 removed, 40 + 37 resized, 0 moved
    * - ``mutants-1``
      - both
      - lock, design, bench and mutants on the frozen RTL with the settled interface

@@ -75,7 +75,53 @@ Runs ``top-eco-9`` to ``top-eco-16`` removed these causes one at a time, each ju
 
 The picture shows the validator's part of the strip (x 1,550 to 2,150 um, y 760 to 1,160 um) in ``top-eco-18``, made by ``flow/lib/cell_list.tcl`` and ``scripts/eco_picture.py`` from the scratch folder's ``5_1_change.odb`` and its setup report (``--window 1550 760 2150 1160 --scale 1.6``). The late change's cells spread over about 350 by 250 um, and the worst path's gates go back and forth across it.
 
-The copied power chain does not meet 7.5 ns where the flow can put it. Its gates go to free sites scattered among the frozen cells of the validator's part of the strip, and each drives two to three times the wire of a compact placement; the frozen chain meets the same logic depth with its cells together. Sizing on the extraction gained 0.25 ns in ``top-eco-9`` but cannot run reliably at the top, and repair on global routes stops with RSZ-0074. What is left to try is to give the new logic room next to the validator (a placement change that moves frozen cells, which the [frozen] check and the ``cells_moved`` goal would then have to allow), a faster structure of the three-operand sum and the six-operand fold in the RTL patch, or a sizing ECO that runs with no global-route state.
+Up to ``top-eco-18`` the copied power chain did not meet 7.5 ns where the flow put it: its gates went to free sites scattered among the frozen cells of the validator's part of the strip, and each drove two to three times the wire of a compact placement, while the frozen chain meets the same logic depth with its cells together.
+
+Room of its own for the copied chain (top-eco-19 to top-eco-26)
+----------------------------------------------------------------
+
+The rows left of the frozen power chain hold no cell over about 500 by 250 um (the top's placed density, counted in 50 um bins from the frozen database's cells and rows). The copied chain is bounded by registers on both sides: the result's residue comes in at the take, and the alternate Y leaves through its own remainder shift register, whose top bit alone goes on to the divider. So the chain (the data cones of the ``alternate_*`` and ``remainder_alternate_y`` registers through new cells, 109 registers and about 990 cells) can sit apart from the validator's crowded logic, with only register-to-register paths crossing the gap. The runs below were scratch runs of the stage (``build/eco/t19`` to ``t24``), each judged on its placement reports and, from ``top-eco-20`` on, on its own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - ``top-eco-19``
+     - the chain in a square region beside the frozen chain, placed by the global placer: first as a group with a region of its own, then alone with placement blockages around the region
+     - the group made the placer report a negative free area and diverge (GPL-0302, GPL-0305); with blockages it saw about half of the region's free area, kept the 600 buffers of its timing-driven repair and diverged, and without timing it pushed the chain out over the blockages (HPWL +1.7 mm). Replaced by the stage's own placement: rounds of relaxation to the mean of each cell's neighbours and even spreading over the region's rows, keeping the cells' order (``place_in_region`` in ``flow/hutt_bd/eco_place.tcl``). The other new cells, spread by the global placer as before, then went up to 300 um apart on the decision's paths: -60.8 ns before repair, -5.56 ns after
+   * - ``top-eco-20``
+     - the other new cells legalized from their relaxed places, no global placement
+     - placement -5.83 ns before repair, +0.118 / +0.050 ns after; routed clean after one antenna round; extraction -0.505 ns (TNS -11.1 ns), hold +0.046 ns. Worst path: the fold, whose registers hung under group buffers on five parent nets of the tree
+   * - ``top-eco-21``
+     - the chain's 109 registers under a subtree of their own: 14 leaf buffers, each at the middle of up to eight registers, under two middle buffers on one parent net, all copies of the leaf driver
+     - placement -0.025 / +0.050 ns; extraction -0.551 ns (TNS -10.4 ns), hold +0.016 ns, 76 failing endpoints. The chain's own skew is now small; the worst paths were the decision's (``remainder_alternate`` to ``u_scheduler/reports``), launched by registers whose group buffer drove 0.45 pF to seven registers across the validator, and frozen power and remainder paths through frozen control nets that now also carried their new loads over the region (a unit buffer at 0.30 pF). The top's sizing ECO on this extraction crashed (signal 11 in repair's buffer removal); with buffer removal off it took TNS to -1.8 ns, worst -0.526 ns
+   * - ``top-eco-22``
+     - each net that enters the chain buffered at the middle of its chain loads (138 nets); an RTL patch variant that made the report count's acceptance select an increment instead of adding it
+     - extraction -0.600 ns (TNS -14.8 ns): frozen power and remainder paths improved to -0.11 ns and better; the count's carry chain kept the acceptance at its start (synthesis restores the ripple from either form), so the variant was dropped and the RTL patch is unchanged
+   * - ``top-eco-23``
+     - a group of new registers under one buffer takes only registers within 100 um of its first
+     - placement +0.080 / +0.050 ns; extraction -0.457 ns (TNS -7.2 ns), hold +0.046 ns, worst the fold; the decision's paths at -0.30 ns. The top's sizing ECO took setup to -0.310 ns, TNS -0.99 ns, 7 endpoints left, all on the fold; the chain lost 0.54 ns from placement to extraction
+   * - ``top-eco-24``
+     - ``make eco-top``, with the chain's registers held at 0.8 ns of setup uncertainty (0.55 ns above the clock's) during the stage's setup repairs, which may still buffer
+     - worse: the repairs strung buffer chains on the fold that ``remove_buffer_chains`` then took out (-0.185 to -0.535 ns at the tightened constraint), placement -0.051 / +0.050 ns; extraction -0.706 ns (TNS -5.3 ns), after the sizing ECO -0.661 ns (TNS -3.6 ns), hold +0.044 ns. The fold (``alternate_terms`` to ``alternate_folded``) missed by 0.661 ns while the chain's next phase (``alternate_folded`` to ``alternate_y``) kept +0.508 ns and the one after (``alternate_y`` to ``alternate_terms``) +0.358 ns: the chain's loop of three phases has 0.2 ns to spare in all. The extra uncertainty was dropped
+   * - ``top-eco-25``
+     - ``make eco-top``: the chain's region sized for 70% of its sites (from 55%), and the fold's registers under three more copies of the leaf driver in series in the chain's clock subtree, about 0.3 ns of skew within the loop
+     - worse: with the frozen cells that the region holds (18%), its rows were 88% full; placement +0.010 / +0.050 ns, but on the extraction every phase of the chain missed (-0.806 ns on the fold, -0.660 ns from ``alternate_y`` to ``alternate_terms``, -0.365 ns to ``alternate_y``; TNS -19.5 ns), with unit cells driving 0.04 to 0.05 pF. The make run was stopped in its sizing stage. A scratch run of that stage with pin swaps allowed (``build/eco/t26``) took its repair estimate from -0.806 to -0.238 ns (TNS -0.5 ns), and the stage now keeps pin swaps and gate cloning on
+   * - ``top-eco-26``
+     - ``make eco-top``: ``top-eco-25`` with the region back at 55%; the sizing stage with pin swaps (flow of the commit that records this run)
+     - placement +0.023 / +0.050 ns; 1,943 cells added, 137 removed, 40 resized, 0 moved; routed with no router violation and no antenna left. Extraction: -0.608 ns (TNS -7.9 ns); the chain's phases -0.608 (fold), -0.311 and -0.036 ns, so the three fold stages did not buy the fold 0.3 ns against ``top-eco-24``'s phases, and the decision's paths to the report count -0.504 ns. The sizing stage's repair (37 resized, 64 pin swaps) estimated -0.028 ns, but once the changed nets were routed again its own extraction gave -0.563 ns (``remainder_alternate[0]`` to ``u_scheduler/reports[15]``) and -0.538 ns on the fold; ``6_final``'s reports give -0.562 ns (TNS -3.31 ns) and hold +0.043 ns at fast; and one frozen buffer (``fanout1025``) drives 29 loads against the fanout limit of 8. ``6_final`` and the views were built; sign-off of this layout is recorded below
+
+.. image:: pictures/eco_top_26_validator.png
+   :alt: The validator's part of the strip in top-eco-26: the copied chain packed in its region at the left, the decision's new cells at the right, and the fold's worst path in blue inside the region
+
+The picture shows ``top-eco-26`` from x 1,100 to 2,900 um and y 760 to 1,160 um (``6_final.odb``, ``--window 1100 760 2900 1160 --scale 0.5``): the copied chain in its region of 155 um left of the frozen chain, and the decision's and report's new cells round the remainder stage at the right. The fold's worst path (blue) now stays inside the region.
+
+What the runs show: with the chain in a region of its own, its clock skew small and the nets entering it buffered, the routed top misses by 0.46 to 0.61 ns before sizing, on two sets of paths, the chain's fold and the decision's paths into the report count, which the patch resynthesized at unit drive. Placement estimates put both near zero; the extraction costs them 0.5 to 0.6 ns, with unit cells driving 0.02 to 0.05 pF. The sizing stage gains 0.15 ns when it only sizes, and its repair estimates a gain of 0.58 ns with pin swaps, which routing the swapped nets again takes back, since the repair estimates changed nets on global routes. The chain's three phases together kept 0.2 ns in ``top-eco-24`` and lost 0.95 ns in ``top-eco-26`` on the same region size, so the chain's timing also varies by run more than the skew of one buffer stage can move.
+
+The placement of the patch is also now the same from run to run: the patch listed the cells that it sweeps in the order of a Python set of net names, which changes with Python's hash seed, so two patches of one netlist removed the same cells in different orders (``scripts/eco_patch.py`` now takes the nets in name order). This fits the difference between ``top-eco-16`` and ``top-eco-17`` at placement with the same flow, each with a patch of its own, while ``top-eco-18``, which reused ``top-eco-17``'s patch file, repeated it exactly. The engine's late change, rebuilt with the changed patch and stage scripts, gives the same databases byte for byte (``5_1_change.odb`` and ``6_final.odb``), so ``engine-eco-1`` stands for them.
+
 
 
 The patched benches pass on the RTL of ``top-eco-3`` and ``top-eco-4`` (``eco-bench-1``, 16 items at the top, the workload at 76,659 cycles). The RTL patch in ``eco/`` is that of ``top-eco-4``.
@@ -83,8 +129,6 @@ The patched benches pass on the RTL of ``top-eco-3`` and ``top-eco-4`` (``eco-be
 What is open
 ------------
 
-- Setup of the second power chain at the top (``top-eco-18``: -0.939 ns on the extraction), for the reasons above.
-- One antenna violation that six rounds of diodes did not mend (``top-eco-17``).
-- A sizing ECO on the routed top that runs without the global router's state: with it closed, repair stops with a segmentation fault in the router's callback on the first resized cell; with its incremental mode open, with RSZ-0074 on some nets.
-- The [frozen] exceptions in ``signoff/hutt_bd_eco_frozen.toml`` come from the patch report and the stage of ``top-eco-18`` (the scratch folder), since no run of the committed flow finished; the build regenerates them, and sign-off is set to compare the two ([[rebuilt]], not yet run).
-- Sign-off of the top's ECO, flat timing across both ECO levels, and the top's own checks on the ECO netlists have not run.
+- Setup of the top's late change: ``top-eco-26`` misses by 0.562 ns on its final extraction (TNS -3.31 ns) (``remainder_alternate`` to ``u_scheduler/reports``, and the fold at -0.538 ns), and its frozen buffer ``fanout1025`` drives 29 loads against 8. Next steps from these runs: repair the new logic on estimates closer to the extraction (placement estimates are 0.5 ns optimistic on these paths), buffer the decision's long nets before routing, repair the frozen nets that gain loads (``repair_design`` left ``fanout1025``), and judge the sizing stage only on its routed extraction.
+- The [frozen] exceptions in ``signoff/hutt_bd_eco_frozen.toml`` are generated by ``top-eco-26``'s build; sign-off compares them with the build ([[rebuilt]]).
+- Flat timing across both ECO levels and the top's own checks on the ECO netlists have not run on a layout that meets timing.

@@ -40,5 +40,10 @@ if empty:
     print(f"stream: no layout for {', '.join(sorted(empty))}")
     sys.exit(1)
 
-layout.write(output)
+# Write no timestamps, so that a block rebuilt from the same database streams the same bytes: sign-off
+# proves a hardened block clean for the bytes of its GDS, and a rebuilt engine whose database was equal byte
+# for byte lost that proof through the GDS header's time alone
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(output, save)
 print(f"stream: wrote {output}, top cell {top.name}, {top.child_instances()} instances")

@@ -111,14 +111,14 @@ The rows left of the frozen power chain hold no cell over about 500 by 250 um (t
      - worse: with the frozen cells that the region holds (18%), its rows were 88% full; placement +0.010 / +0.050 ns, but on the extraction every phase of the chain missed (-0.806 ns on the fold, -0.660 ns from ``alternate_y`` to ``alternate_terms``, -0.365 ns to ``alternate_y``; TNS -19.5 ns), with unit cells driving 0.04 to 0.05 pF. The make run was stopped in its sizing stage. A scratch run of that stage with pin swaps allowed (``build/eco/t26``) took its repair estimate from -0.806 to -0.238 ns (TNS -0.5 ns), and the stage now keeps pin swaps and gate cloning on
    * - ``top-eco-26``
      - ``make eco-top``: ``top-eco-25`` with the region back at 55%; the sizing stage with pin swaps (flow of the commit that records this run)
-     - placement +0.023 / +0.050 ns; 1,943 cells added, 137 removed, 40 resized, 0 moved; routed with no router violation and no antenna left. Extraction: -0.608 ns (TNS -7.9 ns); the chain's phases -0.608 (fold), -0.311 and -0.036 ns, so the three fold stages did not buy the fold 0.3 ns against ``top-eco-24``'s phases, and the decision's paths to the report count -0.504 ns. The sizing stage's repair (37 resized, 64 pin swaps) estimated -0.028 ns, but once the changed nets were routed again its own extraction gave -0.563 ns (``remainder_alternate[0]`` to ``u_scheduler/reports[15]``) and -0.538 ns on the fold; ``6_final``'s reports give -0.562 ns (TNS -3.31 ns) and hold +0.043 ns at fast; and one frozen buffer (``fanout1025``) drives 29 loads against the fanout limit of 8. ``6_final`` and the views were built; sign-off of this layout is recorded below
+     - placement +0.023 / +0.050 ns; 1,943 cells added, 137 removed, 40 resized, 0 moved; routed with no router violation and no antenna left. Extraction: -0.608 ns (TNS -7.9 ns); the decision's paths to the report count -0.504 ns. After the sizing stage the chain's phases are -0.538 ns (fold), +0.117 ns (to ``alternate_y``) and -0.031 ns (to ``alternate_terms``), against ``top-eco-24``'s -0.661, +0.508 and +0.358 ns: the fold stages moved about 0.4 ns from the next phase to the fold, as meant, but the phase after lost 0.39 ns with no change of its clocks, so the chain's loop as a whole came out 0.66 ns worse in this run. The sizing stage's repair (37 resized, 64 pin swaps) estimated -0.028 ns, but once the changed nets were routed again its own extraction gave -0.563 ns (``remainder_alternate[0]`` to ``u_scheduler/reports[15]``) and -0.538 ns on the fold; ``6_final``'s reports give -0.562 ns (TNS -3.31 ns) and hold +0.043 ns at fast; and one frozen buffer (``fanout1025``) drives 29 loads against the fanout limit of 8. ``6_final`` and the views were built; sign-off of this layout is recorded below
 
 .. image:: pictures/eco_top_26_validator.png
    :alt: The validator's part of the strip in top-eco-26: the copied chain packed in its region at the left, the decision's new cells at the right, and the fold's worst path in blue inside the region
 
 The picture shows ``top-eco-26`` from x 1,100 to 2,900 um and y 760 to 1,160 um (``6_final.odb``, ``--window 1100 760 2900 1160 --scale 0.5``): the copied chain in its region of 155 um left of the frozen chain, and the decision's and report's new cells round the remainder stage at the right. The fold's worst path (blue) now stays inside the region.
 
-What the runs show: with the chain in a region of its own, its clock skew small and the nets entering it buffered, the routed top misses by 0.46 to 0.61 ns before sizing, on two sets of paths, the chain's fold and the decision's paths into the report count, which the patch resynthesized at unit drive. Placement estimates put both near zero; the extraction costs them 0.5 to 0.6 ns, with unit cells driving 0.02 to 0.05 pF. The sizing stage gains 0.15 ns when it only sizes, and its repair estimates a gain of 0.58 ns with pin swaps, which routing the swapped nets again takes back, since the repair estimates changed nets on global routes. The chain's three phases together kept 0.2 ns in ``top-eco-24`` and lost 0.95 ns in ``top-eco-26`` on the same region size, so the chain's timing also varies by run more than the skew of one buffer stage can move.
+What the runs show: with the chain in a region of its own, its clock skew small and the nets entering it buffered, the routed top misses by 0.46 to 0.61 ns before sizing, on two sets of paths, the chain's fold and the decision's paths into the report count, which the patch resynthesized at unit drive. Placement estimates put both near zero; the extraction costs them 0.5 to 0.6 ns, with unit cells driving 0.02 to 0.05 pF. The sizing stage gains 0.15 ns when it only sizes, and its repair estimates a gain of 0.58 ns with pin swaps, which routing the swapped nets again takes back, since the repair estimates changed nets on global routes. The chain's three phases together kept 0.2 ns in ``top-eco-24`` and lost 0.45 ns in ``top-eco-26`` (both after sizing, on the same region size), so the chain's timing also varies between these flows by more than the skew of the fold stages moves.
 
 The placement of the patch is also now the same from run to run: the patch listed the cells that it sweeps in the order of a Python set of net names, which changes with Python's hash seed, so two patches of one netlist removed the same cells in different orders (``scripts/eco_patch.py`` now takes the nets in name order). This fits the difference between ``top-eco-16`` and ``top-eco-17`` at placement with the same flow, each with a patch of its own, while ``top-eco-18``, which reused ``top-eco-17``'s patch file, repeated it exactly. The engine's late change, rebuilt with the changed patch and stage scripts, gives the same databases byte for byte (``5_1_change.odb`` and ``6_final.odb``), so ``engine-eco-1`` stands for them.
 

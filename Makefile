@@ -343,10 +343,11 @@ $(2)/5_2_eco.odb: $(2)/5_2_eco.hash
 	$$(call eco_session,$(1),$(2),5_2_eco,$(OPENROAD) $(call eco_timing,$(1)),SOURCE=5_1_change TARGET=5_2_eco)
 	@grep -E "^eco: (setup|cells|wires|[0-9]+ misses)" $(2)/logs/5_2_eco.log | tail -8
 
-$(2)/frozen_except.toml: $(2)/5_2_eco.odb
+$(2)/frozen_except.toml: $(2)/5_2_eco.odb $(2)/6_final.odb scripts/eco_frozen_except.py
 	python3 scripts/eco_frozen_except.py $(2)/reports/5_1_patch.json $(2)/logs/5_1_change.log \
 	  $(2)/reports/5_1_frozen_changes.txt $(if $(wildcard flow/$(1)/eco_timing.tcl),--resized \
-	  $(2)/reports/5_2_eco_resized.txt --frozen-netlist $(3)/6_final.v) > $$@.new && mv $$@.new $$@
+	  $(2)/reports/5_2_eco_resized.txt --frozen-netlist $(3)/6_final.v) \
+	  --frozen-def $(3)/6_final.def --final-def $(2)/6_final.def > $$@.new && mv $$@.new $$@
 
 $(2)/6_final.hash: $(2)/5_2_eco.odb FORCE
 	$$(call stamp,$(2)/5_2_eco.hash $$($(1)_SETUP) flow/lib/final.tcl flow/lib/late_procs.tcl)

@@ -313,6 +313,24 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 
      - 0 router violations, 0 antenna nets; ``fanout1025`` drives 29 loads against 8
      - 1,943 cells added, 137 removed, 40 + 37 resized, 0 moved
+   * - ``top-eco-27``
+     - top
+     - late change, scratch at 4 threads: the stage's repairs on wire values 1.25 times the plain ones
+     - -0.151
+     - -0.415
+     - -0.016 (fast)
+     - 
+     - 0 router violations; 4 nets over the fanout limit
+     - 313 frozen cells resized, 0 moved
+   * - ``top-eco-28``
+     - top
+     - ``make eco-top``: raised wire values for setup and design-rule repair, ``repair_design`` after the last chain removal, hold on plain values; to ``6_final`` and views
+     - -0.122 (``6_final``)
+     - -0.328
+     - +0.017 (fast, ``6_final``)
+     - 
+     - 0 router violations, 0 antenna nets, no fanout or load violation in the stage's reports
+     - 2,088 cells added, 141 removed, 313 + 1 resized, 0 moved
    * - ``mutants-1``
      - both
      - lock, design, bench and mutants on the frozen RTL with the settled interface

@@ -77,7 +77,7 @@ The picture shows the validator's part of the strip (x 1,550 to 2,150 um, y 760 
 
 Up to ``top-eco-18`` the copied power chain did not meet 7.5 ns where the flow put it: its gates went to free sites scattered among the frozen cells of the validator's part of the strip, and each drove two to three times the wire of a compact placement, while the frozen chain meets the same logic depth with its cells together.
 
-Room of its own for the copied chain (top-eco-19 to top-eco-26)
+Room of its own for the copied chain (top-eco-19 to top-eco-28)
 ----------------------------------------------------------------
 
 The rows left of the frozen power chain hold no cell over about 500 by 250 um (the top's placed density, counted in 50 um bins from the frozen database's cells and rows). The copied chain is bounded by registers on both sides: the result's residue comes in at the take, and the alternate Y leaves through its own remainder shift register, whose top bit alone goes on to the divider. So the chain (the data cones of the ``alternate_*`` and ``remainder_alternate_y`` registers through new cells, 109 registers and about 990 cells) can sit apart from the validator's crowded logic, with only register-to-register paths crossing the gap. The runs below were scratch runs of the stage (``build/eco/t19`` to ``t24``), each judged on its placement reports and, from ``top-eco-20`` on, on its own extraction:
@@ -112,6 +112,12 @@ The rows left of the frozen power chain hold no cell over about 500 by 250 um (t
    * - ``top-eco-26``
      - ``make eco-top``: ``top-eco-25`` with the region back at 55%; the sizing stage with pin swaps (flow of the commit that records this run)
      - placement +0.023 / +0.050 ns; 1,943 cells added, 137 removed, 40 resized, 0 moved; routed with no router violation and no antenna left. Extraction: -0.608 ns (TNS -7.9 ns); the decision's paths to the report count -0.504 ns. After the sizing stage the chain's phases are -0.538 ns (fold), +0.117 ns (to ``alternate_y``) and -0.031 ns (to ``alternate_terms``), against ``top-eco-24``'s -0.661, +0.508 and +0.358 ns: the fold stages moved about 0.4 ns from the next phase to the fold, as meant, but the phase after lost 0.39 ns with no change of its clocks, so the chain's loop as a whole came out 0.66 ns worse in this run. The sizing stage's repair (37 resized, 64 pin swaps) estimated -0.028 ns, but once the changed nets were routed again its own extraction gave -0.563 ns (``remainder_alternate[0]`` to ``u_scheduler/reports[15]``) and -0.538 ns on the fold; ``6_final``'s reports give -0.562 ns (TNS -3.31 ns) and hold +0.043 ns at fast; and one frozen buffer (``fanout1025``) drives 29 loads against the fanout limit of 8. ``6_final`` and the views were built; sign-off of this layout is recorded below
+   * - ``top-eco-27``
+     - scratch run of the stage (``build/eco/t27``, 4 threads): the stage's repairs on wire values 1.25 times the plain ones, since the new nets' placement estimates read 1.23 times low against ``top-eco-26``'s slow extraction (median 1.21, 90th percentile 1.45, over 278 new nets)
+     - placement -0.253 ns on the raised values; 141 cells removed (4 frozen buffers taken out of buffer chains), 313 frozen cells resized, none moved. Extraction, before the sizing stage: -0.151 ns (TNS -0.415 ns); the chain's phases -0.151 (fold), +0.233 and +0.191 ns; the decision's paths -0.102 ns; but hold -0.016 ns, and four nets over the fanout limit (10 to 17 loads), all drivers of chains that ``remove_buffer_chains`` took out after the last ``repair_design``
+   * - ``top-eco-28``
+     - ``make eco-top``: ``top-eco-27``'s raised wire values for the setup and design-rule repairs, ``repair_design`` once more after the last chain removal, and hold repaired on the plain wire values
+     - placement -0.253 ns on the raised wire values, +0.192 / +0.050 ns on the plain ones after the hold repair; 2,088 cells added, 141 removed (4 frozen hold buffers taken out with buffer chains), 313 frozen cells resized, none moved; no net over its fanout or load limit; routed with no router violation and no antenna left. Extraction: -0.155 ns (TNS -0.33 ns); after the sizing stage (1 resized, 11 pin swaps) ``6_final``'s reports give setup -0.122 ns (TNS -0.328 ns, ``alternate_terms[0][19]`` to ``alternate_folded[17]``, then ``remainder_alternate[1]`` to ``u_scheduler/reports[15]`` at -0.075 ns), hold +0.017 ns at fast and +0.076 ns at slow, ``shift`` +0.515 ns. Scan chains of up to 559 flops. Not yet signed off
 
 .. image:: pictures/eco_top_26_validator.png
    :alt: The validator's part of the strip in top-eco-26: the copied chain packed in its region at the left, the decision's new cells at the right, and the fold's worst path in blue inside the region
@@ -119,6 +125,17 @@ The rows left of the frozen power chain hold no cell over about 500 by 250 um (t
 The picture shows ``top-eco-26`` from x 1,100 to 2,900 um and y 760 to 1,160 um (``6_final.odb``, ``--window 1100 760 2900 1160 --scale 0.5``): the copied chain in its region of 155 um left of the frozen chain, and the decision's and report's new cells round the remainder stage at the right. The fold's worst path (blue) now stays inside the region.
 
 What the runs show: with the chain in a region of its own, its clock skew small and the nets entering it buffered, the routed top misses by 0.46 to 0.61 ns before sizing, on two sets of paths, the chain's fold and the decision's paths into the report count, which the patch resynthesized at unit drive. Placement estimates put both near zero; the extraction costs them 0.5 to 0.6 ns, with unit cells driving 0.02 to 0.05 pF. The sizing stage gains 0.15 ns when it only sizes, and its repair estimates a gain of 0.58 ns with pin swaps, which routing the swapped nets again takes back, since the repair estimates changed nets on global routes. The chain's three phases together kept 0.2 ns in ``top-eco-24`` and lost 0.45 ns in ``top-eco-26`` (both after sizing, on the same region size), so the chain's timing also varies between these flows by more than the skew of the fold stages moves.
+
+Sign-off of ``top-eco-26``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/hutt_bd_eco.toml -j 10 --record`` on ``top-eco-26``'s layout (not signed off): lock, rebuilt, design, size, structure, placement, equiv, antenna, grid, parasitics, corners, crossings, bench, coverage, clocks, constrained, sdc, exceptions, macros, routing, gatesim, power, rtl, ir and mutants pass. Open or failed:
+
+- slack: setup -0.377 ns at slow in ``func`` (``remainder_alternate[0]`` to ``u_scheduler/reports[15]``), 6 of 11,928 endpoints, 1.381 ns in all; the pending row ``hutt_bd_eco:slack`` stands.
+- electrical: ``u_validator/remainder_result[47]_reg/Q`` drives 321.1 fF against 300 fF, in both modes at slow.
+- frozen: 29 exceptions matched no change. They were frozen cells that repair resized in their place, which the placement check does not count as a change; ``scripts/eco_frozen_except.py`` now keeps only cells whose place or orientation differs in the final DEF (28 of 57 here).
+- lvs: error on the engine macro, since nothing showed it clean: the engine's ECO had been rebuilt this session from databases equal byte for byte to ``engine-eco-1``'s, but its GDS header carried the new time, so ``engine-eco-1``'s proof named other GDS bytes. The stream now writes no timestamps; the engine's ECO needs signing off again.
+- drc: still running after 80 minutes when these records were written; its verdict is not known here.
 
 The placement of the patch is also now the same from run to run: the patch listed the cells that it sweeps in the order of a Python set of net names, which changes with Python's hash seed, so two patches of one netlist removed the same cells in different orders (``scripts/eco_patch.py`` now takes the nets in name order). This fits the difference between ``top-eco-16`` and ``top-eco-17`` at placement with the same flow, each with a patch of its own, while ``top-eco-18``, which reused ``top-eco-17``'s patch file, repeated it exactly. The engine's late change, rebuilt with the changed patch and stage scripts, gives the same databases byte for byte (``5_1_change.odb`` and ``6_final.odb``), so ``engine-eco-1`` stands for them.
 
@@ -129,6 +146,6 @@ The patched benches pass on the RTL of ``top-eco-3`` and ``top-eco-4`` (``eco-be
 What is open
 ------------
 
-- Setup of the top's late change: ``top-eco-26`` misses by 0.562 ns on its final extraction (TNS -3.31 ns) (``remainder_alternate`` to ``u_scheduler/reports``, and the fold at -0.538 ns), and its frozen buffer ``fanout1025`` drives 29 loads against 8. Next steps from these runs: repair the new logic on estimates closer to the extraction (placement estimates are 0.5 ns optimistic on these paths), buffer the decision's long nets before routing, repair the frozen nets that gain loads (``repair_design`` left ``fanout1025``), and judge the sizing stage only on its routed extraction.
-- The [frozen] exceptions in ``signoff/hutt_bd_eco_frozen.toml`` are generated by ``top-eco-26``'s build; sign-off compares them with the build ([[rebuilt]]).
+- Setup of the top's late change: ``top-eco-28`` misses by 0.122 ns on its final extraction (TNS -0.328 ns, three endpoints: the fold and the decision's path into the report count). Before it, ``top-eco-26`` missed by 0.562 ns (0.377 ns in sign-off). What is left to try: more margin on the fold and the decision's paths in the stage's repairs, and hold repair in the sizing stage (hold on the extraction came to -0.016 ns on one input port path while scan enable is free, +0.017 ns with the constraints as given).
+- Sign-off of ``top-eco-28``, after the engine's late change is signed off again on its timestamp-free GDS. Its [frozen] exceptions (``signoff/hutt_bd_eco_frozen.toml``) are generated from ``top-eco-28``'s final DEF: the patch's removals, the new registers and clock buffers, and 186 frozen cells that the stage moved or removed; sign-off compares them with the build ([[rebuilt]]).
 - Flat timing across both ECO levels and the top's own checks on the ECO netlists have not run on a layout that meets timing.

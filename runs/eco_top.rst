@@ -137,7 +137,7 @@ Sign-off of ``top-eco-26``
 - lvs: error on the engine macro, since nothing showed it clean: the engine's ECO had been rebuilt this session from databases equal byte for byte to ``engine-eco-1``'s, but its GDS header carried the new time, so ``engine-eco-1``'s proof named other GDS bytes. The stream now writes no timestamps; the engine's ECO needs signing off again.
 - drc: still running after 80 minutes when these records were written; its verdict is not known here.
 
-The placement of the patch is also now the same from run to run: the patch listed the cells that it sweeps in the order of a Python set of net names, which changes with Python's hash seed, so two patches of one netlist removed the same cells in different orders (``scripts/eco_patch.py`` now takes the nets in name order). This fits the difference between ``top-eco-16`` and ``top-eco-17`` at placement with the same flow, each with a patch of its own, while ``top-eco-18``, which reused ``top-eco-17``'s patch file, repeated it exactly. The engine's late change, rebuilt with the changed patch and stage scripts, gives the same databases byte for byte (``5_1_change.odb`` and ``6_final.odb``), so ``engine-eco-1`` stands for them.
+The placement of the patch is also now the same from run to run: the patch listed the cells that it sweeps in the order of a Python set of net names, which changes with Python's hash seed, so two patches of one netlist removed the same cells in different orders (``scripts/eco_patch.py`` now takes the nets in name order). This fits the difference between ``top-eco-16`` and ``top-eco-17`` at placement with the same flow, each with a patch of its own, while ``top-eco-18``, which reused ``top-eco-17``'s patch file, repeated it exactly. The engine's late change, rebuilt with the changed patch and stage scripts, gives the same databases byte for byte (``5_1_change.odb`` and ``6_final.odb``), but its GDS was streamed with a new header time, so ``engine-eco-1``'s sign-off no longer names its GDS bytes (see the sign-off of ``top-eco-26`` above).
 
 
 

@@ -346,7 +346,7 @@ $(2)/5_2_eco.odb: $(2)/5_2_eco.hash
 $(2)/frozen_except.toml: $(2)/5_2_eco.odb $(2)/6_final.odb scripts/eco_frozen_except.py
 	python3 scripts/eco_frozen_except.py $(2)/reports/5_1_patch.json $(2)/logs/5_1_change.log \
 	  $(2)/reports/5_1_frozen_changes.txt $(if $(wildcard flow/$(1)/eco_timing.tcl),--resized \
-	  $(2)/reports/5_2_eco_resized.txt --frozen-netlist $(3)/6_final.v) \
+	  $(2)/reports/5_2_eco_resized.txt --frozen-netlist $(3)/6_final.v --timing-log $(2)/logs/5_2_eco.log) \
 	  --frozen-def $(3)/6_final.def --final-def $(2)/6_final.def > $$@.new && mv $$@.new $$@
 
 $(2)/6_final.hash: $(2)/5_2_eco.odb FORCE

@@ -337,7 +337,7 @@ $(2)/5_1_change.spef: $(2)/5_1_extract.hash $(2)/5_1_change.odb
 
 $(2)/5_2_eco.hash: $(2)/5_1_change.odb $(2)/5_1_change.spef $(5) FORCE
 	$$(call stamp,$(2)/5_1_change.hash $(2)/5_1_change.spef $$($(1)_SETUP) flow/$(1)/clock.tcl $(call eco_timing,$(1)) \
-	  flow/lib/eco_procs.tcl flow/lib/late_procs.tcl flow/lib/parasitics.tcl flow/$(1)/func.sdc $(5))
+	  flow/lib/eco_timing.tcl flow/lib/eco_procs.tcl flow/lib/late_procs.tcl flow/lib/parasitics.tcl flow/$(1)/func.sdc $(5))
 
 $(2)/5_2_eco.odb: $(2)/5_2_eco.hash
 	$$(call eco_session,$(1),$(2),5_2_eco,$(OPENROAD) $(call eco_timing,$(1)),SOURCE=5_1_change TARGET=5_2_eco)

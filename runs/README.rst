@@ -331,6 +331,33 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 
      - 0 router violations, 0 antenna nets, no fanout or load violation in the stage's reports
      - 2,088 cells added, 141 removed, 313 + 1 resized, 0 moved
+   * - ``engine-eco-2``
+     - engine
+     - ``engine-eco-1``'s databases streamed without timestamps, sign-off again, SIGNOFF PASS
+     - +0.070
+     - 0
+     - +0.107 (fast)
+     - 0
+     - 0
+     - as ``engine-eco-1``; GDS ``b38d30a9…``
+   * - ``top-eco-29``
+     - top
+     - ``make eco-top``: the routed timing stage with useful skew (two more fold stages, later clocks for short registers, the decision's clock buffers one level up), sizing without pin swaps, hold repair; to ``6_final`` and views
+     - +0.056 (``6_final``)
+     - 0
+     - +0.011 (fast, ``6_final``)
+     - 
+     - 0 router violations, 0 antenna nets
+     - 22 cells added in ``5_2_eco`` (``5_1_change`` as ``top-eco-28``), 1 resized
+   * - ``engine-eco-3``
+     - engine
+     - late change with the engine's own timing stage (antenna diodes left out of ``repair_design``'s fanout count), SIGNOFF PASS
+     - +0.257
+     - 0
+     - +0.107 (fast)
+     - 0
+     - 0
+     - 366,968 um2 of cells; 32 cells added, 1 removed, 0 resized, 0 moved, 97 nets rerouted
    * - ``mutants-1``
      - both
      - lock, design, bench and mutants on the frozen RTL with the settled interface
@@ -355,7 +382,7 @@ Records
 - ``make_signoff.rst``: ``make signoff`` from a clean checkout, its time, and the two checks added after it.
 - ``goals.rst``: the outline goals of the locked limits on the signed-off layouts.
 - ``eco_engine.rst``: the late change on the routed engine, its patch, before and after, and what failed on the way.
-- ``eco_top.rst``: the late change on the routed top, eighteen runs and what each showed (not closed).
+- ``eco_top.rst``: the late change on the routed top, its runs and what each showed, the routed timing stage's useful skew and the sign-off runs.
 - ``mutants.rst``: what each surviving mutant changes at the ports, the test that kills it or the reason it survives.
 - ``top_clock_spread.rst``: what spreads the top's register clock arrivals over 1.02 ns at slow.
 

@@ -82,6 +82,20 @@ TNS is 0 wherever the slack is positive. The setup slack at slow fell from +0.25
 
 The [frozen] table of ``signoff/hutt_engine_eco.toml`` lists the removed tie cell and the seven new clock sinks by name. Ports, pins, pin order, outline, placement and the rest of the clock tree are unchanged, so the top takes the ECO engine's views in place of the frozen ones.
 
+Sign-off on the timestamp-free GDS (engine-eco-2)
+-------------------------------------------------
+
+``engine-eco-1``'s proof named a GDS whose header carried the time it was written, so the engine's late change, rebuilt with equal databases, streamed other bytes, and the top's LVS stopped on the macro. With ``flow/lib/stream.py`` writing no timestamps, ``make eco-engine`` (nothing to rebuild but the stream) gave ``6_final.gds`` with SHA-256 ``b38d30a9…``, and ``signoff run signoff/hutt_engine_eco.toml -j 4 --record`` gave SIGNOFF PASS again (``engine-eco-2``): 30 checks passed, ``rebuilt``, ``levels``, ``faults`` and ``record`` had nothing to judge; ``6_final.odb`` is ``8ec897c8…`` as before. Setup +0.0696 ns at slow and hold +0.1074 ns at fast in ``func``, DRC and LVS clean, the other figures as in the table above. The checks took 7,896 s of check time in all (4 at a time, beside scratch runs of the top).
+
+Fanout buffers on a diode-loaded net (engine-eco-3)
+---------------------------------------------------
+
+Flat timing across both late-change levels (``scripts/flat_timing.py`` on the sign-off outputs of ``engine-eco-2`` and ``top-eco-29``) failed: setup -0.112 ns at slow inside each of the four engines, on the branch-metric path ``u_candidate_buffer/read_data[22]`` to ``u_decoder/u_bmu/branch_metric[53]``. The engine's own flow extraction gives the same -0.112 ns (sign-off's own timing of the engine gave +0.070 ns, see the sign-off of ``top-eco-29`` for the same gap at the top). Against the frozen engine (+0.519 ns on that path on the flow's extraction), the late change had put ``fanout2810`` (``sg13g2_buf_2``) between the register and eight of its loads, 0.63 ns. The late change adds no load to that net: it carries eight loads and four antenna diodes, which the frozen flow's antenna repair put there after its last ``repair_design``. The frozen timing stage, run on the late change, calls ``repair_design``, which counts the diodes as loads (12 against the limit of 8; sign-off leaves diodes aside) and split the net behind two fanout buffers; the other two of its five fanout repairs were of the same kind.
+
+The engine's late change now has a timing stage of its own (``flow/hutt_engine/eco_timing.tcl``): the frozen one, with every net that is over the fanout limit only by its diodes held dont-touch while ``repair_design`` runs (three nets). ``make eco-engine`` (``engine-eco-3``, flow of the commit that records it): ``5_1_change`` as before, ``6_final`` setup +0.160 ns at slow and hold +0.087 ns at fast in ``func`` on the flow's extraction (``engine-eco-2``: -0.112 ns and +0.087 ns).
+
+``signoff run signoff/hutt_engine_eco.toml -j 3 --record`` gave SIGNOFF PASS (30 checks passed; ``rebuilt``, ``levels``, ``faults`` and ``record`` had nothing to judge, ``record`` writing the run's row): 32 cells added, 1 removed, none resized or moved, 97 nets rerouted; setup +0.257 ns at slow (the frozen engine's +0.257 ns) and hold +0.107 ns at fast in ``func``; ``shift`` +27.811 ns and +0.107 ns; 366,968 um2 of cells (50.71% of the core), 1,128,300 um of wire, 41.78 mW on the workload, IR drop 0.10%, DRC and LVS clean; GDS SHA-256 ``0f6aff1f…``. The checks took 8,613 s of check time in all, three at a time beside the frozen levels' sign-off runs and the top's build.
+
 What went wrong on the way
 --------------------------
 

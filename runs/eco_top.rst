@@ -141,6 +141,47 @@ The placement of the patch is also now the same from run to run: the patch liste
 
 
 
+Useful skew in the routed timing stage (top-eco-29)
+---------------------------------------------------
+
+``top-eco-28``'s sizing stage estimated +0.039 ns after eleven pin swaps and one resize, and routed at -0.122 ns. The runs below are scratch runs of that stage (``build/eco/a2`` to ``a7``, each from ``top-eco-28``'s ``5_1_change.odb`` and its extraction but ``a2``), judged on their own extraction after routing the changed nets again. The chain's loop has three phases: the fold (``alternate_terms`` to ``alternate_folded``), ``alternate_folded`` to ``alternate_y``, and ``alternate_y`` to ``alternate_terms``; the decision's paths run from ``remainder_alternate`` and ``remainder_position`` into the report count ``u_scheduler/reports``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - ``a2``
+     - the stage again on ``top-eco-28``'s own result
+     - 3 resized, 17 pin swaps; estimated +0.055 ns, routed at -0.222 ns (``remainder_alternate[2]`` to ``reports[15]``). Pin swaps estimated on the extraction do not hold once the swapped nets are routed again
+   * - ``a3``
+     - sizing only (no pin swap, no cloning), setup margin 0.1 ns
+     - 2 resized; estimated -0.110 ns, routed at -0.109 ns. Phases -0.097 (fold), +0.195 and +0.133 ns; decision -0.109 ns. Sizing has little left to give: the fold's and the decision's paths run through ``xor2``, ``xnor2`` and ``a221oi`` cells of which the library has one size only, and ``and2_2``/``and4_2`` at their largest
+   * - ``a4``
+     - ``a3`` with one more copy of the leaf driver behind the fold's three delay stages
+     - -0.107 ns; fold 0.000, +0.088, +0.133 ns: the stage moved 0.097 ns from the second phase to the fold, as expected from the loop's 0.22 ns in all
+   * - ``a5``
+     - two more fold stages; ``alternate_y`` registers whose capture keeps less than 0.05 ns, with 0.3 ns of launch to spare, clocked behind a copy of the leaf driver of their own (two registers); the clock buffers of the decision's ``remainder_alternate`` registers, which clock only new registers, moved up one level of the tree; sizing with a 0.05 ns margin; hold repair with a 0.03 ns margin and scan enable free
+     - -0.058 ns; fold +0.096, +0.055, +0.155 ns; ``remainder_alternate`` to ``reports`` +0.066 ns. The one endpoint left, ``reports[15]``, was now launched by the frozen ``remainder_position[2]``
+   * - ``a6``
+     - ``a5`` and, after sizing, the same later clock for every register still under the margin
+     - stopped: the step found ``reports[15]`` but did nothing, since its slack routine took the first path group (the reset's recovery, +2.49 ns) for the register's slack; it now takes the worst over all groups
+   * - ``a7``
+     - ``a6`` with that fixed: ``reports[15]`` (launch slack +5.3 ns) behind two copies of the leaf driver
+     - estimated +0.071 ns; routed at +0.056 ns, hold +0.011 ns with both corners loaded; 22 cells added (4 clock buffers of the fold and the later clocks, 2 more for ``reports[15]``, 16 hold buffers), 1 resized, 24 reconnected
+   * - ``top-eco-29``
+     - ``make eco-top`` on the flow of the commit that records this run: ``5_1_change`` is ``top-eco-28``'s (its inputs did not change), ``5_2_eco`` is ``a7``'s stage
+     - ``5_2_eco`` equal to ``a7`` (+0.056 ns, hold +0.011 ns, 22 cells added, 1 resized). ``6_final``'s reports, one corner a session: ``func`` setup +0.056 ns at slow (``alternate_folded[18]`` to ``alternate_y[13]``), hold +0.011 ns at fast (the scan path ``u_report/queue_memory[7][15]`` to ``reports[15]/SCD``) and +0.076 ns at slow; ``shift`` +0.515 ns and +0.011 ns. The [frozen] exceptions (``signoff/hutt_bd_eco_frozen.toml``) add ``u_scheduler/reports[15]_reg`` as a frozen clock sink moved under a new clock buffer
+
+``reports[15]`` is a frozen register; its capture now comes about 0.17 ns later at slow than its leaf's (the stage measured -0.051, +0.031 and +0.119 ns of capture slack behind none, one and two buffers), and the paths that it launches keep +5.16 ns. Hold into it is repaired by the stage. The own checks on ``top-eco-29``'s netlists pass (run beside its sign-off, logs in ``build/own_checks/eco29``): the capture stages (stage 1 at 30.5 to 35.9% and stage 2 at 63.9 to 69.3% of the die width), the scan shift through the engine's six chains (361 to 367 flops) and the top's 36 chains (361 to 559 flops) with the ECO engines inside, the four-state reset check on the patched RTL, and the engine budgets at both levels (top side worst ``cand_data[14]`` of ``u_engine_3``, 2.186 of 4.50 ns; engine side ``fetch_rsp_data[1]``, 2.417 of 2.75 ns).
+
+.. image:: pictures/eco_top_29_validator.png
+   :alt: The validator's part of the strip in top-eco-29: the copied chain in its region at the left with its worst path in blue, and the decision's and report's new cells at the right
+
+The picture shows ``top-eco-29`` from x 1,100 to 2,900 um and y 760 to 1,160 um (``6_final.odb``, ``--window 1100 760 2900 1160 --scale 0.5``), with its worst path (``alternate_folded[18]`` to ``alternate_y[13]``, +0.056 ns) in blue inside the chain's region.
+
+
 The patched benches pass on the RTL of ``top-eco-3`` and ``top-eco-4`` (``eco-bench-1``, 16 items at the top, the workload at 76,659 cycles). The RTL patch in ``eco/`` is that of ``top-eco-4``.
 
 What is open

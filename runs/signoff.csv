@@ -14,10 +14,27 @@ hutt_bd,setup_slack_ns,0.192749
 hutt_bd,synth_cells,20112
 hutt_bd,timed_endpoints,25113
 hutt_bd,wire_length_um,4.33041e+06
+hutt_bd_eco,bench_decodes,1320
+hutt_bd_eco,bench_subframe_cycles,76659
+hutt_bd_eco,cell_area_um2,652364
+hutt_bd_eco,core_area_um2,1.06847e+07
+hutt_bd_eco,die_area_um2,1.09352e+07
+hutt_bd_eco,die_aspect_width_to_height,1.70032
+hutt_bd_eco,excepted_endpoints,1718
+hutt_bd_eco,exceptions,26
+hutt_bd_eco,hold_slack_ns,0.03666
+hutt_bd_eco,max_delays_ns,7.5
+hutt_bd_eco,period_ns,7.5
+hutt_bd_eco,power_mw,229.966
+hutt_bd_eco,setup_slack_ns,0.271372
+hutt_bd_eco,synth_cells,21443
+hutt_bd_eco,timed_endpoints,25729
+hutt_bd_eco,wire_length_um,4.53702e+06
 hutt_engine,bench_candidate_cycles,279
 hutt_engine,cell_area_um2,366249
 hutt_engine,core_area_um2,1.29325e+06
 hutt_engine,die_area_um2,1.37917e+06
+hutt_engine,die_aspect_height_to_width,1.3
 hutt_engine,excepted_endpoints,0
 hutt_engine,exceptions,4
 hutt_engine,hold_slack_ns,0.107467
@@ -28,7 +45,7 @@ hutt_engine,synth_cells,20589
 hutt_engine,timed_endpoints,9887
 hutt_engine,wire_length_um,1.12231e+06
 hutt_engine_eco,bench_candidate_cycles,279
-hutt_engine_eco,cell_area_um2,367001
+hutt_engine_eco,cell_area_um2,366968
 hutt_engine_eco,core_area_um2,1.29325e+06
 hutt_engine_eco,die_area_um2,1.37917e+06
 hutt_engine_eco,die_aspect_height_to_width,1.3
@@ -36,8 +53,8 @@ hutt_engine_eco,excepted_endpoints,0
 hutt_engine_eco,exceptions,4
 hutt_engine_eco,hold_slack_ns,0.107409
 hutt_engine_eco,period_ns,7.5
-hutt_engine_eco,power_mw,41.7886
-hutt_engine_eco,setup_slack_ns,0.069635
+hutt_engine_eco,power_mw,41.7839
+hutt_engine_eco,setup_slack_ns,0.256838
 hutt_engine_eco,synth_cells,20558
 hutt_engine_eco,timed_endpoints,9919
-hutt_engine_eco,wire_length_um,1.12924e+06
+hutt_engine_eco,wire_length_um,1.1283e+06

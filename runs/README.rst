@@ -358,6 +358,33 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 0
      - 0
      - 366,968 um2 of cells; 32 cells added, 1 removed, 0 resized, 0 moved, 97 nets rerouted
+   * - ``engine-signoff-3``
+     - engine
+     - frozen engine signed off again with ``--record``, for the aspect figure that ``runs/signoff.csv`` lacked
+     - +0.257
+     - 0
+     - +0.107 (fast)
+     - 0
+     - 0
+     - as ``engine-signoff-2``; SIGNOFF PASS
+   * - ``top-signoff-4``
+     - top
+     - frozen top signed off again with ``--record`` beside ``engine-signoff-3`` and the top's ECO runs (not a verdict on the layout)
+     - +0.193
+     - 0
+     - +0.068 (fast)
+     - 0
+     - error
+     - SIGNOFF FAIL: LVS and ``levels`` found no proof of the engine macro (its run had emptied the folder), and DRC's KLayout was killed for memory
+   * - ``top-eco-30``
+     - top
+     - ``make eco-top`` on ``engine-eco-3``'s views; sign-off with ``--record``
+     - +0.271 (sign-off), +0.056 (flow)
+     - 0
+     - +0.037 (fast, sign-off)
+     - 
+     - 0 (DRC and LVS clean)
+     - SIGNOFF OPEN: 31 checks pass; goals open (182 frozen cells moved against 0, 3,830 nets rerouted against 3,000); 2,110 added, 141 removed, 313 resized
    * - ``mutants-1``
      - both
      - lock, design, bench and mutants on the frozen RTL with the settled interface

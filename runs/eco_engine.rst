@@ -94,7 +94,7 @@ Flat timing across both late-change levels (``scripts/flat_timing.py`` on the si
 
 The engine's late change now has a timing stage of its own (``flow/hutt_engine/eco_timing.tcl``): the frozen one, with every net that is over the fanout limit only by its diodes held dont-touch while ``repair_design`` runs (three nets). ``make eco-engine`` (``engine-eco-3``, flow of the commit that records it): ``5_1_change`` as before, ``6_final`` setup +0.160 ns at slow and hold +0.087 ns at fast in ``func`` on the flow's extraction (``engine-eco-2``: -0.112 ns and +0.087 ns).
 
-``signoff run signoff/hutt_engine_eco.toml -j 3 --record`` gave SIGNOFF PASS (30 checks passed; ``rebuilt``, ``levels``, ``faults`` and ``record`` had nothing to judge, ``record`` writing the run's row): 32 cells added, 1 removed, none resized or moved, 97 nets rerouted; setup +0.257 ns at slow (the frozen engine's +0.257 ns) and hold +0.107 ns at fast in ``func``; ``shift`` +27.811 ns and +0.107 ns; 366,968 um2 of cells (50.71% of the core), 1,128,300 um of wire, 41.78 mW on the workload, IR drop 0.10%, DRC and LVS clean; GDS SHA-256 ``0f6aff1f…``. The checks took 8,613 s of check time in all, three at a time beside the frozen levels' sign-off runs and the top's build.
+``signoff run signoff/hutt_engine_eco.toml -j 3 --record`` gave SIGNOFF PASS (30 checks passed; ``rebuilt``, ``levels``, ``faults`` and ``record`` had nothing to judge, ``record`` writing the run's row): 32 cells added, 1 removed, none resized or moved, 97 nets rerouted; setup +0.257 ns at slow (the frozen engine's +0.257 ns) and hold +0.107 ns at fast in ``func``; ``shift`` +27.811 ns and +0.107 ns; 366,968 um2 of cells (50.71% of the core), 1,128,300 um of wire, 41.78 mW on the workload, IR drop 0.10%, DRC and LVS clean; GDS SHA-256 ``0f6aff1f…``. In this build (the patch's sweep now in name order) the seven new registers are stitched into chains 0 and 1 (366 and 367 flops; the six chains hold 361 to 367), and the scan shift check passes through all six on its netlist. The checks took 8,613 s of check time in all, three at a time beside the frozen levels' sign-off runs and the top's build.
 
 What went wrong on the way
 --------------------------

@@ -182,11 +182,25 @@ Useful skew in the routed timing stage (top-eco-29)
 The picture shows ``top-eco-29`` from x 1,100 to 2,900 um and y 760 to 1,160 um (``6_final.odb``, ``--window 1100 760 2900 1160 --scale 0.5``), with its worst path (``alternate_folded[18]`` to ``alternate_y[13]``, +0.056 ns) in blue inside the chain's region.
 
 
+Sign-off of ``top-eco-29`` and the engine's diode fix (top-eco-30)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/hutt_bd_eco.toml -j 12 --record`` on ``top-eco-29`` (``engine-eco-2``'s engine) ran with the four pending rows of ``top-eco-28`` still in place. Every check item passed (setup +0.271 ns at slow and hold +0.037 ns at fast in ``func``, the electrical limits, the [frozen] exceptions, LVS with the engine's macro proved by ``engine-eco-2``, and DRC after 3,388 s), so each of those rows failed as one under which nothing fails, and the rows were cleared. Two of the ECO's own goals in ``signoff/hutt_bd_eco.toml`` failed: ``cells_moved`` 182 against 0, and ``nets_rerouted`` 3,830 against 3,000. They now stand as pending rows (``signoff/pending``).
+
+- The 182 moved cells are all frozen cells that the stage's repairs resized (313 in all, since the repairs took wire values 1.25 times the plain ones in ``top-eco-27``), which legalization then moved by 4.5 um at the median and 57 um at most (``fanout2259``, ``sg13g2_buf_4`` to ``sg13g2_buf_16``). Each is listed by name in the [frozen] exceptions. A scratch run that held every frozen cell dont-touch through the repairs (``build/eco/b1``) stopped in ``repair_design`` (RSZ-3006: a dont-touch load pin blocks a buffer in front of the loads), and was reverted. What is left to try: after the repairs, keep each resized frozen cell at its place where its new size fits there, and give it back a size that fits elsewhere, before the legalization of the new cells.
+- The 3,000 rerouted nets were set as a goal for a patch of about 1,600 cells; the built change adds 2,110.
+
+Sign-off's setup reading is 0.2 ns better than the flow's extraction at both levels (``top-eco-29``: +0.271 against +0.056 ns; ``engine-eco-2``: +0.070 against -0.112 ns); flat timing, which reads sign-off's parasitics with the project's constraints, agrees with the flow's figures.
+
+Flat timing on ``engine-eco-2`` and ``top-eco-29`` failed inside every engine (-0.112 ns, see ``eco_engine.rst``, engine-eco-3): the engine's timing stage had split a net with four antenna diodes behind fanout buffers. With that fixed (``engine-eco-3``), ``make eco-top`` on the new engine views (``top-eco-30``) gave the same top as ``top-eco-29``: 5_1 with 141 removed, 313 resized, 0 moved by its own count, 363 reconnected; 5_2 with 22 added, 1 resized; ``6_final`` setup +0.056 ns at slow, hold +0.011 ns at fast, ``shift`` +0.515 and +0.011 ns; the same [frozen] exceptions. On ``top-eco-30`` the own checks pass: flat timing across both levels (``scripts/flat_timing.py`` on the sign-off outputs of ``engine-eco-3`` and ``top-eco-30``: setup +0.056 ns at slow and hold +0.011 ns at fast in both modes, inside each engine +0.164 ns and +0.079 ns), the capture stages, the scan shift through the engine's six chains (361 to 367 flops) and the top's 36 (361 to 559 flops), the four-state reset check, and the engine budgets (top side ``cand_data[14]`` of ``u_engine_3`` 2.186 of 4.50 ns, engine side ``fetch_rsp_data[1]`` 2.416 of 2.75 ns).
+
+``signoff run signoff/hutt_bd_eco.toml -j 10 --record`` on ``top-eco-30`` gave SIGNOFF OPEN: 31 checks passed, among them slack (setup +0.271 ns at slow, hold +0.037 ns at fast, ``func``; ``shift`` +0.532 and +0.037 ns), electrical, frozen (ports, pins, pin order, outline, placement and clock tree, with the generated exceptions), LVS (the engine macro proved by ``engine-eco-3``), DRC, equivalence, gate-level simulation, coverage and mutants; only ``goals`` is open, on the two pending rows above. Its figures: 29,220 cells placed, 652,364 um2 of cells (63.04% of the core), 4,537,025 um of wire, IR drop 0.106% (VDD) and 0.123% (VSS), 229.95 mW on the workload. That power counts the four engines from their own run (the configuration names the engine's report); the frozen top's configuration did not until now, and its 60.76 mW is the top's own cells and memories. The checks took 10,848 s of check time in all.
+
+
 The patched benches pass on the RTL of ``top-eco-3`` and ``top-eco-4`` (``eco-bench-1``, 16 items at the top, the workload at 76,659 cycles). The RTL patch in ``eco/`` is that of ``top-eco-4``.
 
 What is open
 ------------
 
-- Setup of the top's late change: ``top-eco-28`` misses by 0.122 ns on its final extraction (TNS -0.328 ns, three endpoints: the fold and the decision's path into the report count). Before it, ``top-eco-26`` missed by 0.562 ns (0.377 ns in sign-off). What is left to try: more margin on the fold and the decision's paths in the stage's repairs, and hold repair in the sizing stage (hold on the extraction came to -0.016 ns on one input port path while scan enable is free, +0.017 ns with the constraints as given).
-- Sign-off of ``top-eco-28``, after the engine's late change is signed off again on its timestamp-free GDS. Its [frozen] exceptions (``signoff/hutt_bd_eco_frozen.toml``) are generated from ``top-eco-28``'s final DEF: the patch's removals, the new registers and clock buffers, and 186 frozen cells that the stage moved or removed; sign-off compares them with the build ([[rebuilt]]).
-- Flat timing across both ECO levels and the top's own checks on the ECO netlists have not run on a layout that meets timing.
+- The ECO's own goals on ``top-eco-30``: 182 frozen cells moved (goal 0) and 3,830 nets rerouted (goal 3,000), pending rows in ``signoff/pending``. Next to try: keep each frozen cell that repair resizes at its place where its new size fits, and give it back a size that fits otherwise, ahead of the new cells' legalization; then judge the timing on the extraction.
+- ``make signoff`` and ``make handoff`` of both designs from a clean checkout, and release 1.0.

@@ -4,12 +4,13 @@ hutt_bd,bench_subframe_cycles,76659
 hutt_bd,cell_area_um2,619382
 hutt_bd,core_area_um2,1.06847e+07
 hutt_bd,die_area_um2,1.09352e+07
+hutt_bd,die_aspect_width_to_height,1.70032
 hutt_bd,excepted_endpoints,1718
 hutt_bd,exceptions,26
 hutt_bd,hold_slack_ns,0.068229
 hutt_bd,max_delays_ns,7.5
 hutt_bd,period_ns,7.5
-hutt_bd,power_mw,227.615
+hutt_bd,power_mw,60.7649
 hutt_bd,setup_slack_ns,0.192749
 hutt_bd,synth_cells,20112
 hutt_bd,timed_endpoints,25113
@@ -25,7 +26,7 @@ hutt_bd_eco,exceptions,26
 hutt_bd_eco,hold_slack_ns,0.03666
 hutt_bd_eco,max_delays_ns,7.5
 hutt_bd_eco,period_ns,7.5
-hutt_bd_eco,power_mw,229.966
+hutt_bd_eco,power_mw,229.947
 hutt_bd_eco,setup_slack_ns,0.271372
 hutt_bd_eco,synth_cells,21443
 hutt_bd_eco,timed_endpoints,25729

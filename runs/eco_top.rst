@@ -194,7 +194,7 @@ Sign-off's setup reading is 0.2 ns better than the flow's extraction at both lev
 
 Flat timing on ``engine-eco-2`` and ``top-eco-29`` failed inside every engine (-0.112 ns, see ``eco_engine.rst``, engine-eco-3): the engine's timing stage had split a net with four antenna diodes behind fanout buffers. With that fixed (``engine-eco-3``), ``make eco-top`` on the new engine views (``top-eco-30``) gave the same top as ``top-eco-29``: 5_1 with 141 removed, 313 resized, 0 moved by its own count, 363 reconnected; 5_2 with 22 added, 1 resized; ``6_final`` setup +0.056 ns at slow, hold +0.011 ns at fast, ``shift`` +0.515 and +0.011 ns; the same [frozen] exceptions. On ``top-eco-30`` the own checks pass: flat timing across both levels (``scripts/flat_timing.py`` on the sign-off outputs of ``engine-eco-3`` and ``top-eco-30``: setup +0.056 ns at slow and hold +0.011 ns at fast in both modes, inside each engine +0.164 ns and +0.079 ns), the capture stages, the scan shift through the engine's six chains (361 to 367 flops) and the top's 36 (361 to 559 flops), the four-state reset check, and the engine budgets (top side ``cand_data[14]`` of ``u_engine_3`` 2.186 of 4.50 ns, engine side ``fetch_rsp_data[1]`` 2.416 of 2.75 ns).
 
-``signoff run signoff/hutt_bd_eco.toml -j 10 --record`` on ``top-eco-30`` gave SIGNOFF OPEN: 31 checks passed, among them slack (setup +0.271 ns at slow, hold +0.037 ns at fast, ``func``; ``shift`` +0.532 and +0.037 ns), electrical, frozen (ports, pins, pin order, outline, placement and clock tree, with the generated exceptions), LVS (the engine macro proved by ``engine-eco-3``), DRC, equivalence, gate-level simulation, coverage and mutants; only ``goals`` is open, on the two pending rows above. Its figures: 29,220 cells placed, 652,364 um2 of cells (63.04% of the core), 4,537,025 um of wire, IR drop 0.106% (VDD) and 0.123% (VSS), 229.95 mW on the workload. That power counts the four engines from their own run (the configuration names the engine's report); the frozen top's configuration did not until now, and its 60.76 mW is the top's own cells and memories. The checks took 10,848 s of check time in all.
+``signoff run signoff/hutt_bd_eco.toml -j 10 --record`` on ``top-eco-30`` gave SIGNOFF OPEN: 31 checks passed, among them slack (setup +0.271 ns at slow, hold +0.037 ns at fast, ``func``; ``shift`` +0.532 and +0.037 ns), electrical, frozen (ports, pins, pin order, outline, placement and clock tree, with the generated exceptions), LVS (the engine macro proved by ``engine-eco-3``), DRC, equivalence, gate-level simulation, coverage and mutants; only ``goals`` is open, on the two pending rows above. Its figures: 29,220 cells placed, 652,364 um2 of cells (63.04% of the core), 4,537,025 um of wire, IR drop 0.106% (VDD) and 0.123% (VSS), 229.95 mW on the workload. That power counts the four engines from their own run's report, as the frozen top's ``top-signoff-3`` did (227.6 mW); ``top-signoff-4``, which found no engine report, gave 60.76 mW without them. The frozen top's configuration now names the engine's report, as the late change's does. The checks took 10,848 s of check time in all.
 
 
 The patched benches pass on the RTL of ``top-eco-3`` and ``top-eco-4`` (``eco-bench-1``, 16 items at the top, the workload at 76,659 cycles). The RTL patch in ``eco/`` is that of ``top-eco-4``.

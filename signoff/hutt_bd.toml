@@ -17,6 +17,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "hutt_engine"
 lef = "build/hutt_engine/hutt_engine.lef"
 gds = "build/hutt_engine/6_final.gds"
+report = "build/signoff/hutt_engine/report.json"
 lib = { slow = "build/hutt_engine/hutt_engine_slow.lib", typical = "build/hutt_engine/hutt_engine_typ.lib", fast = "build/hutt_engine/hutt_engine_fast.lib" }
 
 [[mode]]

@@ -204,3 +204,8 @@ What is open
 
 - The ECO's own goals on ``top-eco-30``: 182 frozen cells moved (goal 0) and 3,830 nets rerouted (goal 3,000), pending rows in ``signoff/pending``. Next to try: keep each frozen cell that repair resizes at its place where its new size fits, and give it back a size that fits otherwise, ahead of the new cells' legalization; then judge the timing on the extraction.
 - ``make signoff`` and ``make handoff`` of both designs from a clean checkout, and release 1.0.
+
+Trials towards no frozen cell moved (scratch runs of the stages on ``top-eco-30``'s patch, not in the flow):
+
+- ``b1``: every frozen cell held dont-touch through ``5_1_change``'s repairs. ``repair_design`` stopped with RSZ-3006 (ODB-1211: a dont-touch load pin blocks a buffer in front of the loads).
+- ``b2`` to ``b4``: ``flow/hutt_bd/eco_keep.tcl`` in place of ``legalize_changes`` at ``5_1_change``'s three legalizations: each resized frozen cell goes back to its frozen place, keeping its new size where that fits between the other frozen cells of its row segment and taking back its frozen size where it does not, and the frozen cells are locked while the new cells are legalized. ``b2`` and ``b3`` stopped in the placement check on a resized frozen buffer that crossed the end of a row segment (rows are cut around the memories; the first version knew one segment a row, and ``b3``'s property marking of the frozen cells did not change that). ``b4``, with every segment: 164 frozen cells resized in place and none moved after ``5_1_change`` (157 sizes given back at the first legalization, 114 at the second, none at the last), routed with no violation and no antenna; its extraction -0.140 ns (``top-eco-30``'s -0.155 ns), the fold -0.115 ns and the decision's paths -0.140 ns. Its ``5_2_eco`` then gave six frozen resizes back and, since it locked only frozen cells, let the legalizer move 40 of ``5_1_change``'s routed new cells: -0.125 ns on its extraction and two overloaded nets. The procedure now also locks every cell unchanged since the stage's start; it is not yet run, and the sizing in ``5_2_eco`` still has to be kept from frozen cells that cannot grow in place.

@@ -208,4 +208,5 @@ What is open
 Trials towards no frozen cell moved (scratch runs of the stages on ``top-eco-30``'s patch, not in the flow):
 
 - ``b1``: every frozen cell held dont-touch through ``5_1_change``'s repairs. ``repair_design`` stopped with RSZ-3006 (ODB-1211: a dont-touch load pin blocks a buffer in front of the loads).
-- ``b2`` to ``b4``: ``flow/hutt_bd/eco_keep.tcl`` in place of ``legalize_changes`` at ``5_1_change``'s three legalizations: each resized frozen cell goes back to its frozen place, keeping its new size where that fits between the other frozen cells of its row segment and taking back its frozen size where it does not, and the frozen cells are locked while the new cells are legalized. ``b2`` and ``b3`` stopped in the placement check on a resized frozen buffer that crossed the end of a row segment (rows are cut around the memories; the first version knew one segment a row, and ``b3``'s property marking of the frozen cells did not change that). ``b4``, with every segment: 164 frozen cells resized in place and none moved after ``5_1_change`` (157 sizes given back at the first legalization, 114 at the second, none at the last), routed with no violation and no antenna; its extraction -0.140 ns (``top-eco-30``'s -0.155 ns), the fold -0.115 ns and the decision's paths -0.140 ns. Its ``5_2_eco`` then gave six frozen resizes back and, since it locked only frozen cells, let the legalizer move 40 of ``5_1_change``'s routed new cells: -0.125 ns on its extraction and two overloaded nets. The procedure now also locks every cell unchanged since the stage's start; it is not yet run, and the sizing in ``5_2_eco`` still has to be kept from frozen cells that cannot grow in place.
+- ``b2`` to ``b4``: ``flow/hutt_bd/eco_keep.tcl`` in place of ``legalize_changes`` at ``5_1_change``'s three legalizations: each resized frozen cell goes back to its frozen place, keeping its new size where that fits between the other frozen cells of its row segment and taking back its frozen size where it does not, and the frozen cells are locked while the new cells are legalized. ``b2`` and ``b3`` stopped in the placement check on a resized frozen buffer that crossed the end of a row segment (rows are cut around the memories; the first version knew one segment a row, and ``b3``'s property marking of the frozen cells did not change that). ``b4``, with every segment: 164 frozen cells resized in place and none moved after ``5_1_change`` (157 sizes given back at the first legalization, 114 at the second, none at the last), routed with no violation and no antenna; its extraction -0.140 ns (``top-eco-30``'s -0.155 ns), the fold -0.115 ns and the decision's paths -0.140 ns. Its ``5_2_eco`` then gave six frozen resizes back and, since it locked only frozen cells, let the legalizer move 40 of ``5_1_change``'s routed new cells: -0.125 ns on its extraction and two overloaded nets. The procedure now also locks every cell unchanged since the stage's start.
+- ``b5``: ``b4``'s ``5_1_change`` with a trial copy of ``5_2_eco`` (``build/eco/var_timing2.tcl``: that procedure, and the frozen cells held dont-touch through the sizing repair, which inserts no buffer). No frozen cell moved and none given back; sizing reached -0.021 ns, eleven registers were then under the 0.05 ns margin (the report count, five ``u_report/queue_memory[2]`` bits and three ``u_validator/remainder_y`` bits), nine took later clocks; extraction -0.019 ns (``u_report/push_ready``), and the stage's reports show ``u_validator/remainder_result[47]_reg/Q`` at 0.32 pF against 0.30 pF (the pin that failed ``top-eco-26``'s sign-off, whose driver's resize was given back) and two frozen fanout buffers over 8 loads (13 and 12; whether diodes are among them was not looked at). Not yet closed.

@@ -385,6 +385,15 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 
      - 0 (DRC and LVS clean)
      - SIGNOFF OPEN: 31 checks pass; goals open (182 frozen cells moved against 0, 3,830 nets rerouted against 3,000); 2,110 added, 141 removed, 313 resized
+   * - ``top-signoff-5``
+     - top
+     - frozen top signed off again with ``--record``, alone, its configuration naming the engine's report
+     - +0.193
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, as ``top-signoff-3``; workload power 227.62 mW with the four engines
    * - ``mutants-1``
      - both
      - lock, design, bench and mutants on the frozen RTL with the settled interface

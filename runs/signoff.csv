@@ -10,7 +10,7 @@ hutt_bd,exceptions,26
 hutt_bd,hold_slack_ns,0.068229
 hutt_bd,max_delays_ns,7.5
 hutt_bd,period_ns,7.5
-hutt_bd,power_mw,60.7649
+hutt_bd,power_mw,227.615
 hutt_bd,setup_slack_ns,0.192749
 hutt_bd,synth_cells,20112
 hutt_bd,timed_endpoints,25113

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 cores=${SIGNOFF_CORES:-7}
 threads=${THREADS:-8}
 side=${SIDE_CORES:-7}
+flags=${SIGNOFF_FLAGS:-}
 logs=build/signoff_all
 mkdir -p "$logs"
 rm -f "$logs"/*.status
@@ -51,8 +52,8 @@ step engine_build make final-engine abstract-engine THREADS="$threads"
 
 (
   after "engine_build" engine_eco_build make eco-engine THREADS=7
-  step engine_signoff signoff run signoff/hutt_engine.toml -j 4
-  after "engine_eco_build" engine_eco_signoff signoff run signoff/hutt_engine_eco.toml -j 4
+  step engine_signoff signoff run signoff/hutt_engine.toml -j 4 $flags
+  after "engine_eco_build" engine_eco_signoff signoff run signoff/hutt_engine_eco.toml -j 4 $flags
 ) &
 engine_side=$!
 after "engine_build" top_build make final-top THREADS=$threads
@@ -61,10 +62,10 @@ wait $engine_side
 # Sign off the frozen top beside the top's late change, which needs the engine's ECO views
 (
   after "top_build engine_eco_build" top_eco_build make eco-top THREADS=8
-  after "top_eco_build engine_eco_signoff" top_eco_signoff signoff run signoff/hutt_bd_eco.toml -j $side
+  after "top_eco_build engine_eco_signoff" top_eco_signoff signoff run signoff/hutt_bd_eco.toml -j $side $flags
 ) &
 eco_side=$!
-after "top_build" top_signoff signoff run signoff/hutt_bd.toml -j $cores
+after "top_build" top_signoff signoff run signoff/hutt_bd.toml -j $cores $flags
 
 # Check the targets that sign-off does not measure, on the frozen levels
 step floorplan make check-floorplan

@@ -315,7 +315,8 @@ $(2)/1_synth.v: $(2)/1_synth.hash
 $(2)/5_1_change.hash: $(2)/1_synth.v $(3)/6_final.odb $(5) FORCE
 	$$(call stamp,$(2)/1_synth.v $(3)/6_final.hash $(3)/6_final.v $$($(1)_SETUP) scripts/eco_patch.py \
 	  flow/lib/eco_apply.tcl flow/lib/eco_change.tcl flow/lib/eco_procs.tcl flow/lib/late_procs.tcl \
-	  $(wildcard flow/$(1)/eco.tcl flow/$(1)/eco_place.tcl flow/$(1)/eco_start.tcl flow/$(1)/eco_leaves.tcl) \
+	  $(wildcard flow/$(1)/eco.tcl flow/$(1)/eco_place.tcl flow/$(1)/eco_start.tcl flow/$(1)/eco_leaves.tcl \
+	    flow/$(1)/eco_keep.tcl) \
 	  flow/$(1)/clock.tcl flow/$(1)/func.sdc flow/lib/parasitics.tcl $(5),$(4))
 
 $(2)/5_1_change.odb: $(2)/5_1_change.hash
@@ -337,7 +338,8 @@ $(2)/5_1_change.spef: $(2)/5_1_extract.hash $(2)/5_1_change.odb
 
 $(2)/5_2_eco.hash: $(2)/5_1_change.odb $(2)/5_1_change.spef $(5) FORCE
 	$$(call stamp,$(2)/5_1_change.hash $(2)/5_1_change.spef $$($(1)_SETUP) flow/$(1)/clock.tcl $(call eco_timing,$(1)) \
-	  flow/lib/eco_timing.tcl flow/lib/eco_procs.tcl flow/lib/late_procs.tcl flow/lib/parasitics.tcl flow/$(1)/func.sdc $(5))
+	  flow/lib/eco_timing.tcl flow/lib/eco_procs.tcl flow/lib/late_procs.tcl flow/lib/parasitics.tcl flow/$(1)/func.sdc \
+	  $(wildcard flow/$(1)/eco_keep.tcl) $(5))
 
 $(2)/5_2_eco.odb: $(2)/5_2_eco.hash
 	$$(call eco_session,$(1),$(2),5_2_eco,$(OPENROAD) $(call eco_timing,$(1)),SOURCE=5_1_change TARGET=5_2_eco)

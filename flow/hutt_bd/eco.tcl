@@ -6,6 +6,10 @@
 # repair sizes are listed with the stage's other changes for the frozen check. The start hook has read the
 # views and the SDC already.
 source flow/$::env(BLOCK)/clock.tcl
+source flow/$::env(BLOCK)/eco_keep.tcl
+
+# Mark the frozen cells, which every legalization from here on keeps in place
+keep_mark_frozen $state
 # Placement estimates of the new nets' wire load read 1.23 times low against the slow extraction of
 # top-eco-26 (median 1.21, 90th percentile 1.45, over 278 new nets with estimates above 2 fF), which
 # includes sign-off's 1.12 at slow, and the routed top then missed by 0.5 ns on paths that placement
@@ -33,11 +37,12 @@ repair_design
 report_check_types -max_fanout -max_capacitance -max_slew -violators
 
 # Legalize, and repair setup again on the legal places by sizing alone, so that nothing new needs room
-legalize_changes $state
+# A frozen cell that has no room for the size that repair gives it is held at the size that fits.
+legalize_keeping_frozen $state
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
-repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning
-legalize_changes $state
+repair_setup_keeping_frozen $state -setup_margin 0.1 -skip_buffering -skip_gate_cloning
+legalize_keeping_frozen $state
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 
@@ -57,7 +62,7 @@ set_dont_use $plain_buffers
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_use $plain_buffers
 set_dont_use $dont_use_cells
-legalize_changes $state
+legalize_keeping_frozen $state
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -19,6 +19,7 @@ source flow/$::env(BLOCK)/clock.tcl
 source flow/lib/procs.tcl
 source flow/lib/late_procs.tcl
 source flow/lib/eco_procs.tcl
+source flow/$::env(BLOCK)/eco_keep.tcl
 set build $::env(BUILD)
 set source $::env(SOURCE)
 set target $::env(TARGET)
@@ -151,9 +152,21 @@ if {![llength $moved]} {
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Size the failing paths' cells up, with a margin
+# Buffer the drivers of nets over their load limits
+# A frozen register that repair upsized in top-eco-30 keeps its former size where the larger one has no room,
+# and drives its new loads over the capacitance limit (u_validator/remainder_result[47]_reg/Q, 0.32 pF
+# against 0.30 pF in build/eco/b5).
+set overloaded {}
+foreach name [overloaded_nets] {
+  if {[[sta::sta_to_db_net [get_nets $name]] getSigType] ne "CLOCK"} {
+    lappend overloaded $name
+  }
+}
+buffer_drivers $overloaded sg13g2_buf_4 eco_timing
+
+# Size the failing paths' cells up, with a margin, each frozen one only as far as its place allows
 # Buffer removal crashed in repair (signal 11, top-eco-21).
-repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+repair_setup_keeping_frozen $state -setup_margin 0.05 -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 report_worst_slack -max -digits 3
 report_tns -digits 3
 
@@ -180,8 +193,8 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# Legalize the new and resized cells and route their nets again
-legalize_changes $state
+# Legalize the new and resized cells around the frozen ones and route their nets again
+legalize_keeping_frozen $state
 report_changes $state
 route_changes [changed_nets $state] $build/reports/${target}_drc.rpt
 

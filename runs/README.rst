@@ -394,6 +394,24 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 0
      - 0
      - SIGNOFF PASS, as ``top-signoff-3``; workload power 227.62 mW with the four engines
+   * - ``top-eco-31``
+     - top
+     - ``make eco-top`` with every frozen cell kept in place (scratch twin ``c1``, equal byte for byte); sign-off with ``--record``
+     - +0.241 (sign-off), +0.023 (flow)
+     - 0
+     - +0.042 (fast, sign-off)
+     - 
+     - 0 (DRC and LVS clean)
+     - SIGNOFF OPEN: 32 checks pass; goal open: 3,610 nets rerouted against 3,000; 2,122 added, 144 removed, 170 resized in place, 0 moved
+   * - ``make-signoff-2``
+     - both
+     - clean checkout to GDS of both designs, sign-off with the release bars at four configurations, own checks
+     - +0.193 (frozen top), +0.241 (top late change)
+     - 0
+     - +0.068, +0.042 (fast)
+     - 0
+     - 0
+     - 22 of 23 steps in 6,954 s; SIGNOFF PASS under the release bars for the frozen engine, frozen top and engine late change; the top late change fails only its goal on rerouted nets
    * - ``mutants-1``
      - both
      - lock, design, bench and mutants on the frozen RTL with the settled interface

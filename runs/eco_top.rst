@@ -174,7 +174,7 @@ Useful skew in the routed timing stage (top-eco-29)
      - ``make eco-top`` on the flow of the commit that records this run: ``5_1_change`` is ``top-eco-28``'s (its inputs did not change), ``5_2_eco`` is ``a7``'s stage
      - ``5_2_eco`` equal to ``a7`` (+0.056 ns, hold +0.011 ns, 22 cells added, 1 resized). ``6_final``'s reports, one corner a session: ``func`` setup +0.056 ns at slow (``alternate_folded[18]`` to ``alternate_y[13]``), hold +0.011 ns at fast (the scan path ``u_report/queue_memory[7][15]`` to ``reports[15]/SCD``) and +0.076 ns at slow; ``shift`` +0.515 ns and +0.011 ns. The [frozen] exceptions (``signoff/hutt_bd_eco_frozen.toml``) add ``u_scheduler/reports[15]_reg`` as a frozen clock sink moved under a new clock buffer
 
-``reports[15]`` is a frozen register; its capture now comes about 0.17 ns later at slow than its leaf's (the stage measured -0.051, +0.031 and +0.119 ns of capture slack behind none, one and two buffers), and the paths that it launches keep +5.16 ns. Hold into it is repaired by the stage. The own checks on ``top-eco-29``'s netlists pass (run beside its sign-off, logs in ``build/own_checks/eco29``): the capture stages (stage 1 at 30.5 to 35.9% and stage 2 at 63.9 to 69.3% of the die width), the scan shift through the engine's six chains (361 to 367 flops) and the top's 36 chains (361 to 559 flops) with the ECO engines inside, the four-state reset check on the patched RTL, and the engine budgets at both levels (top side worst ``cand_data[14]`` of ``u_engine_3``, 2.186 of 4.50 ns; engine side ``fetch_rsp_data[1]``, 2.417 of 2.75 ns).
+``reports[15]`` is a frozen register; its capture now comes about 0.17 ns later at slow than its leaf's (the stage measured -0.051, +0.031 and +0.119 ns of capture slack behind none, one and two buffers), and the paths that it launches keep +5.16 ns. Hold into it is repaired by the stage. The own checks on ``top-eco-29``'s netlists pass (run beside its sign-off, logs in ``build/own_checks/eco29``): the capture stages (stage 1 at 30.5 to 35.9% and stage 2 at 63.9 to 69.3% of the die width), the scan shift through the engine's six chains (361 to 367 flops) and the top's 36 chains (361 to 559 flops) with the ECO engines inside, the four-state reset check on the patched RTL, and the engine budgets at both levels (top side worst ``rst_core_n`` of ``u_engine_0``, 2.996 of 4.50 ns, and ``cand_data[14]`` of ``u_engine_3`` at 2.186 ns, which an earlier version of this record gave as the worst; engine side ``fetch_rsp_data[1]``, 2.417 of 2.75 ns).
 
 .. image:: pictures/eco_top_29_validator.png
    :alt: The validator's part of the strip in top-eco-29: the copied chain in its region at the left with its worst path in blue, and the decision's and report's new cells at the right
@@ -192,21 +192,64 @@ Sign-off of ``top-eco-29`` and the engine's diode fix (top-eco-30)
 
 Sign-off's setup reading is 0.2 ns better than the flow's extraction at both levels (``top-eco-29``: +0.271 against +0.056 ns; ``engine-eco-2``: +0.070 against -0.112 ns); flat timing, which reads sign-off's parasitics with the project's constraints, agrees with the flow's figures.
 
-Flat timing on ``engine-eco-2`` and ``top-eco-29`` failed inside every engine (-0.112 ns, see ``eco_engine.rst``, engine-eco-3): the engine's timing stage had split a net with four antenna diodes behind fanout buffers. With that fixed (``engine-eco-3``), ``make eco-top`` on the new engine views (``top-eco-30``) gave the same top as ``top-eco-29``: 5_1 with 141 removed, 313 resized, 0 moved by its own count, 363 reconnected; 5_2 with 22 added, 1 resized; ``6_final`` setup +0.056 ns at slow, hold +0.011 ns at fast, ``shift`` +0.515 and +0.011 ns; the same [frozen] exceptions. On ``top-eco-30`` the own checks pass: flat timing across both levels (``scripts/flat_timing.py`` on the sign-off outputs of ``engine-eco-3`` and ``top-eco-30``: setup +0.056 ns at slow and hold +0.011 ns at fast in both modes, inside each engine +0.164 ns and +0.079 ns), the capture stages, the scan shift through the engine's six chains (361 to 367 flops) and the top's 36 (361 to 559 flops), the four-state reset check, and the engine budgets (top side ``cand_data[14]`` of ``u_engine_3`` 2.186 of 4.50 ns, engine side ``fetch_rsp_data[1]`` 2.416 of 2.75 ns).
+Flat timing on ``engine-eco-2`` and ``top-eco-29`` failed inside every engine (-0.112 ns, see ``eco_engine.rst``, engine-eco-3): the engine's timing stage had split a net with four antenna diodes behind fanout buffers. With that fixed (``engine-eco-3``), ``make eco-top`` on the new engine views (``top-eco-30``) gave the same top as ``top-eco-29``: 5_1 with 141 removed, 313 resized, 0 moved by its own count, 363 reconnected; 5_2 with 22 added, 1 resized; ``6_final`` setup +0.056 ns at slow, hold +0.011 ns at fast, ``shift`` +0.515 and +0.011 ns; the same [frozen] exceptions. On ``top-eco-30`` the own checks pass: flat timing across both levels (``scripts/flat_timing.py`` on the sign-off outputs of ``engine-eco-3`` and ``top-eco-30``: setup +0.056 ns at slow and hold +0.011 ns at fast in both modes, inside each engine +0.164 ns and +0.079 ns), the capture stages, the scan shift through the engine's six chains (361 to 367 flops) and the top's 36 (361 to 559 flops), the four-state reset check, and the engine budgets (top side worst ``rst_core_n`` of ``u_engine_0`` 2.996 of 4.50 ns, engine side ``fetch_rsp_data[1]`` 2.416 of 2.75 ns).
 
 ``signoff run signoff/hutt_bd_eco.toml -j 10 --record`` on ``top-eco-30`` gave SIGNOFF OPEN: 31 checks passed, among them slack (setup +0.271 ns at slow, hold +0.037 ns at fast, ``func``; ``shift`` +0.532 and +0.037 ns), electrical, frozen (ports, pins, pin order, outline, placement and clock tree, with the generated exceptions), LVS (the engine macro proved by ``engine-eco-3``), DRC, equivalence, gate-level simulation, coverage and mutants; only ``goals`` is open, on the two pending rows above. Its figures: 29,220 cells placed, 652,364 um2 of cells (63.04% of the core), 4,537,025 um of wire, IR drop 0.106% (VDD) and 0.123% (VSS), 229.95 mW on the workload. That power counts the four engines from their own run's report, as the frozen top's ``top-signoff-3`` did (227.6 mW); ``top-signoff-4``, which found no engine report, gave 60.76 mW without them. The frozen top's configuration now names the engine's report, as the late change's does. The checks took 10,848 s of check time in all.
 
 
 The patched benches pass on the RTL of ``top-eco-3`` and ``top-eco-4`` (``eco-bench-1``, 16 items at the top, the workload at 76,659 cycles). The RTL patch in ``eco/`` is that of ``top-eco-4``.
 
-What is open
-------------
+No frozen cell moved (top-eco-31)
+--------------------------------
 
-- The ECO's own goals on ``top-eco-30``: 182 frozen cells moved (goal 0) and 3,830 nets rerouted (goal 3,000), pending rows in ``signoff/pending``. Next to try: keep each frozen cell that repair resizes at its place where its new size fits, and give it back a size that fits otherwise, ahead of the new cells' legalization; then judge the timing on the extraction.
-- ``make signoff`` and ``make handoff`` of both designs from a clean checkout, and release 1.0.
-
-Trials towards no frozen cell moved (scratch runs of the stages on ``top-eco-30``'s patch, not in the flow):
+``top-eco-29`` and ``-30`` moved 182 frozen cells, each one that the stage's repairs had resized, since legalization let resized cells move. The trials below kept the frozen cells in place (scratch runs of the stages on ``top-eco-30``'s patch):
 
 - ``b1``: every frozen cell held dont-touch through ``5_1_change``'s repairs. ``repair_design`` stopped with RSZ-3006 (ODB-1211: a dont-touch load pin blocks a buffer in front of the loads).
 - ``b2`` to ``b4``: ``flow/hutt_bd/eco_keep.tcl`` in place of ``legalize_changes`` at ``5_1_change``'s three legalizations: each resized frozen cell goes back to its frozen place, keeping its new size where that fits between the other frozen cells of its row segment and taking back its frozen size where it does not, and the frozen cells are locked while the new cells are legalized. ``b2`` and ``b3`` stopped in the placement check on a resized frozen buffer that crossed the end of a row segment (rows are cut around the memories; the first version knew one segment a row, and ``b3``'s property marking of the frozen cells did not change that). ``b4``, with every segment: 164 frozen cells resized in place and none moved after ``5_1_change`` (157 sizes given back at the first legalization, 114 at the second, none at the last), routed with no violation and no antenna; its extraction -0.140 ns (``top-eco-30``'s -0.155 ns), the fold -0.115 ns and the decision's paths -0.140 ns. Its ``5_2_eco`` then gave six frozen resizes back and, since it locked only frozen cells, let the legalizer move 40 of ``5_1_change``'s routed new cells: -0.125 ns on its extraction and two overloaded nets. The procedure now also locks every cell unchanged since the stage's start.
 - ``b5``: ``b4``'s ``5_1_change`` with a trial copy of ``5_2_eco`` (``build/eco/var_timing2.tcl``: that procedure, and the frozen cells held dont-touch through the sizing repair, which inserts no buffer). No frozen cell moved and none given back; sizing reached -0.021 ns, eleven registers were then under the 0.05 ns margin (the report count, five ``u_report/queue_memory[2]`` bits and three ``u_validator/remainder_y`` bits), nine took later clocks; extraction -0.019 ns (``u_report/push_ready``), and the stage's reports show ``u_validator/remainder_result[47]_reg/Q`` at 0.32 pF against 0.30 pF (the pin that failed ``top-eco-26``'s sign-off, whose driver's resize was given back) and two frozen fanout buffers over 8 loads (13 and 12; whether diodes are among them was not looked at). Not yet closed.
+- ``c1``: the flow of ``f589dfc``. Each resized frozen cell stays at its frozen place with the widest size of its family, up to repair's, that fits between the locked cells of its row segment (frozen cells and cells unchanged since the stage's start), and with its former size where none fits. Every later legalization of either stage, the antenna rounds' too, keeps the frozen cells so. The sizing repairs of both stages run up to three rounds, and a frozen cell that could not keep repair's size is held dont-touch at the size that fits for the next round. ``5_2_eco`` also puts a buffer beside the driver of each signal net over its slew or capacitance limit, ahead of sizing. In ``5_1_change`` 168 frozen cells kept a larger size in place, 117 were held at the size that fits,, and five took an intermediate size of their family. The extraction of ``5_1_change`` read -0.097 ns; ``5_2_eco`` buffered three drivers (two frozen gates, ``_18023_`` and ``_17587_``, and ``u_validator/remainder_result[47]_reg``), resized two frozen fanout buffers in place (``fanout778``, ``fanout788``) and one new cell, and moved six ``remainder_y`` registers and ``u_scheduler/reports[15]`` under later capture clocks. Its extraction: setup +0.023 ns, hold +0.028 ns, no overloaded net, no miss left.
+
+``top-eco-31`` is ``make eco-top`` on that flow (commit ``f589dfc``). Its ``5_2_eco.odb`` equals ``c1``'s byte for byte. ``6_final``, one corner a session: ``func`` setup +0.023 ns at slow (``alternate_folded[17]`` to ``alternate_y[11]``, inside the copied chain), hold +0.028 ns at fast and +0.064 ns at slow; ``shift`` +0.509 and +0.028 ns. Cells: 2,088 added in ``5_1_change`` and 34 in ``5_2_eco``, 144 removed (137 by the patch, 7 frozen buffers by repair), 168 frozen cells resized in place, none moved. The [frozen] exceptions (``signoff/hutt_bd_eco_frozen.toml``, regenerated) now list seven frozen clock sinks moved under new clock buffers, all by the routed timing stage.
+
+.. image:: pictures/eco_top_31_validator.png
+   :alt: The validator's part of the strip in top-eco-31: the copied chain in its region at the left with its worst path in blue, and the decision's and report's new cells at the right
+
+The picture shows ``top-eco-31`` from x 1,100 to 2,900 um and y 760 to 1,160 um (``6_final.odb``, ``--window 1100 760 2900 1160 --scale 0.5``), with its worst ``clk_core`` path in blue.
+
+``signoff run signoff/hutt_bd_eco.toml -j 4 --record`` on ``top-eco-31`` (beside the two top sign-offs of ``make-signoff-2``) gave SIGNOFF OPEN: 31 checks pass, among them slack (setup +0.241 ns at slow, ``u_validator/remainder_result[7]`` to ``remainder_above``; hold +0.042 ns at fast, a scan path into ``alternate_folded[11]``; ``shift`` +0.532 and +0.042 ns), electrical (worst load 299.7 fF on ``_17808_/Y`` against 300 fF), frozen (placement with 144 listed changes, all cells that the patch or repair removed; clock tree with 198), LVS, DRC with the kit's extra rules (4,393 s), equivalence, gate-level simulation, coverage and mutants. Only ``goals`` is open: ``cells_moved`` is 0 and passes, ``nets_rerouted`` is 3,610 against 3,000. Its figures: 29,207 cells placed, 651,201 um2 of cells (63.03% of the core), 4,537,129 um of wire, IR drop 0.106% (VDD) and 0.123% (VSS), 230.05 mW on the workload. ``make-signoff-2`` signed off the same layout again under the release bars, with the same figures, and failed it on that goal alone (``make_signoff.rst``).
+
+The own checks on ``top-eco-31`` pass inside ``make-signoff-2``, and the capture stages, the top's scan shift, the top-side budgets and flat timing also alone in the working build: flat timing across both levels (setup +0.023 ns at slow and hold +0.015 ns at fast, both modes; inside each engine +0.163 ns and +0.079 ns), the capture stages (30.5 to 35.9% and 63.9 to 69.3% of the die width), the scan shift through the top's 36 chains (361 to 559 flops) and the engine's six (361 to 367), the four-state reset check, and the engine budgets (top side worst ``rst_core_n`` of ``u_engine_0``, 2.863 of 4.50 ns).
+
+Rerouted nets
+~~~~~~~~~~~~~
+
+``scripts/eco_net_changes.py`` compares the frozen and the late change's routed DEF net by net. It counts 3,832 nets for ``top-eco-30`` (sign-off: 3,830) and 3,612 for ``top-eco-31``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - ``top-eco-30``
+     - ``top-eco-31``
+   * - New
+     - 2,110
+     - 2,122
+   * - Removed
+     - 141
+     - 144
+   * - Frozen, with new pins
+     - 466
+     - 473
+   * - Frozen, same pins, on a resized cell
+     - 527
+     - 316
+   * - Frozen, same pins, no cell changed
+     - 588
+     - 557
+
+The first three rows come from the patch itself (2,739 nets in ``top-eco-31``), so the goal of 3,000 leaves 261 nets for everything else. The last row is untouched nets that the detailed router took up and routed again while it cleared violations beside the new wires (a sample net, ``_00015_``, runs the same pins on a new Metal2 jog). A stage that kept the wires of nets whose pins on a resized frozen cell keep their shapes would save at most 78 nets: on ``top-eco-31``'s 170 resized frozen cells, 112 signal pins keep their shapes in the new size and 453 do not, and only 78 nets touch nothing but unchanged shapes (a session on ``6_final.odb`` comparing each pin's boxes in the frozen and the new master). With the router's reroutes beside the new wires, which no stage setting here controls, the goal cannot be met by this patch; the pending row stands with these figures.
+
+What is open
+------------
+
+- The ECO's own goal on rerouted nets (3,610 against 3,000 on ``top-eco-31``), a pending row in ``signoff/pending``, and with it release 1.0, whose bars accept no open item.

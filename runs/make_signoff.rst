@@ -47,3 +47,84 @@ Two checks were added to ``make signoff`` after this run, and each was run alone
 With both added, ``make signoff`` is expected to take about 25 minutes longer, since the antenna deck is single-threaded and runs after the other checks.
 
 The strict antenna script was later taken out of ``make test`` and ``make signoff``, because antennas are judged by sign-off alone. Its three observations are kept in the README's known weaknesses.
+
+Both designs with the release bars (make-signoff-2)
+----------------------------------------------------
+
+``make signoff`` ran on a fresh clone of commit ``fdb11b8`` with ``THREADS=8 SIGNOFF_CORES=6 SIDE_CORES=5 SIGNOFF_FLAGS=--release``, in a build folder of its own, beside the working build's scratch runs of the top's late change. While its frozen top was being built, the clone was brought forward to commit ``5a6bd32``, whose flow for the top's late change keeps every frozen cell in place (``eco_top.rst``, top-eco-31). The commits between changed only that stage's scripts, its [frozen] exceptions and the pending rows; the frozen builds had read none of them. The top's late change was built after the update, on the new flow.
+
+It passed 22 of its 23 steps in 6,954 s (1 h 56 min)::
+
+    === engine_build passed in 694 s
+    === engine_eco_build passed in 713 s
+    === engine_signoff passed in 447 s
+    === engine_eco_signoff passed in 452 s
+    === top_build passed in 3013 s
+    === top_signoff passed in 1043 s
+    === floorplan passed in 2 s
+    === capture_stages passed in 3 s
+    === scan_shift passed in 131 s
+    === reset_unknowns passed in 2 s
+    === flat_timing passed in 254 s
+    === engine_budgets_top passed in 15 s
+    === engine_budgets_engine passed in 9 s
+    === top_eco_build passed in 1676 s
+    === top_eco_signoff FAILED in 1158 s
+    === eco_capture_stages passed in 3 s
+    === eco_scan_shift_engine passed in 16 s
+    === eco_scan_shift_top passed in 118 s
+    === eco_reset_unknowns passed in 2 s
+    === eco_flat_timing passed in 245 s
+    === eco_engine_budgets_top passed in 17 s
+    === eco_engine_budgets_engine passed in 11 s
+    === eco_table passed in 0 s
+    22 passed, 1 failed in 6954 s
+
+The verdicts, each under the release bars::
+
+    SIGNOFF PASS hutt_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS hutt_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS hutt_bd: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF FAIL hutt_bd_eco (not signed off): 32 passed; failed: goals; not applicable: faults
+            fail nets_rerouted: 3610 (at most 3000) [open: ...]
+
+The top's late change fails only its own goal on rerouted nets, which stands as a pending row and which the release bars do not accept. The ``record`` check passed at every configuration against ``runs/signoff.csv``.
+
+The clean checkout rebuilt the working build's databases: the frozen top's and the late change's routed DEF files, the top late change's ``5_2_eco.odb`` and its generated [frozen] exceptions are equal byte for byte, and the late-change engine's GDS too. The frozen engine's GDS differs from the working build's in its header time only, because the working build's was streamed before the stream stopped writing timestamps; its DEF, netlist, database and Liberty are equal byte for byte.
+
+The figures equal the recorded runs: engine setup +0.257 ns and hold +0.107 ns (frozen and late change), frozen top +0.193 ns and +0.068 ns, top late change +0.241 ns and +0.042 ns (``top-eco-31``). Flat timing, setup and hold over the whole subsystem:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ns)
+     - func slow
+     - func fast
+     - shift slow
+     - shift fast
+   * - Frozen, setup
+     - +0.056
+     - +1.670
+     - +0.520
+     - +1.670
+   * - Frozen, hold
+     - +0.116
+     - +0.035
+     - +0.116
+     - +0.035
+   * - Late change, setup
+     - +0.023
+     - +1.668
+     - +0.509
+     - +1.668
+   * - Late change, hold
+     - +0.104
+     - +0.015
+     - +0.105
+     - +0.015
+
+The scan shift passed on the routed netlists of both designs (frozen: engine 6 chains of 361 to 363 flops, top 36 chains of 361 to 463; late change: engine 361 to 367, top 361 to 559), inside this run for the first time.
+
+Under ``--release``, sign-off's DRC left out the kit's extra rules (its note: "the kit's extra rules were not run: this is a release of over 10,000 cells"), so the top's runs took 1,043 s and 1,158 s, against 5,153 s for the frozen top in ``make-signoff-1``. The run's time is therefore not comparable with ``make-signoff-1``'s; a run without the release bars would add about an hour to each top sign-off, and the two run side by side.
+
+``make handoff`` then ran in the same checkout (about 9 minutes, since every stage's inputs were unchanged and nothing was rebuilt but the frozen top's abstract views, which ``make signoff`` does not build). It collected the frozen and the late change's views of both levels (database, GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, SDC of both modes) into ``build/handoff/frozen`` and ``build/handoff/eco``, with the engine budgets at both levels (all four pass), flat timing of each design (both pass, with the figures above) and the before-and-after table.

@@ -402,7 +402,7 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - +0.042 (fast, sign-off)
      - 
      - 0 (DRC and LVS clean)
-     - SIGNOFF OPEN: 32 checks pass; goal open: 3,610 nets rerouted against 3,000; 2,122 added, 144 removed, 170 resized in place, 0 moved
+     - SIGNOFF OPEN: 31 checks pass, ``record`` written; goal open: 3,610 nets rerouted against 3,000; 2,122 added, 144 removed, 170 resized in place, 0 moved
    * - ``make-signoff-2``
      - both
      - clean checkout to GDS of both designs, sign-off with the release bars at four configurations, own checks

@@ -207,9 +207,9 @@ No frozen cell moved (top-eco-31)
 - ``b1``: every frozen cell held dont-touch through ``5_1_change``'s repairs. ``repair_design`` stopped with RSZ-3006 (ODB-1211: a dont-touch load pin blocks a buffer in front of the loads).
 - ``b2`` to ``b4``: ``flow/hutt_bd/eco_keep.tcl`` in place of ``legalize_changes`` at ``5_1_change``'s three legalizations: each resized frozen cell goes back to its frozen place, keeping its new size where that fits between the other frozen cells of its row segment and taking back its frozen size where it does not, and the frozen cells are locked while the new cells are legalized. ``b2`` and ``b3`` stopped in the placement check on a resized frozen buffer that crossed the end of a row segment (rows are cut around the memories; the first version knew one segment a row, and ``b3``'s property marking of the frozen cells did not change that). ``b4``, with every segment: 164 frozen cells resized in place and none moved after ``5_1_change`` (157 sizes given back at the first legalization, 114 at the second, none at the last), routed with no violation and no antenna; its extraction -0.140 ns (``top-eco-30``'s -0.155 ns), the fold -0.115 ns and the decision's paths -0.140 ns. Its ``5_2_eco`` then gave six frozen resizes back and, since it locked only frozen cells, let the legalizer move 40 of ``5_1_change``'s routed new cells: -0.125 ns on its extraction and two overloaded nets. The procedure now also locks every cell unchanged since the stage's start.
 - ``b5``: ``b4``'s ``5_1_change`` with a trial copy of ``5_2_eco`` (``build/eco/var_timing2.tcl``: that procedure, and the frozen cells held dont-touch through the sizing repair, which inserts no buffer). No frozen cell moved and none given back; sizing reached -0.021 ns, eleven registers were then under the 0.05 ns margin (the report count, five ``u_report/queue_memory[2]`` bits and three ``u_validator/remainder_y`` bits), nine took later clocks; extraction -0.019 ns (``u_report/push_ready``), and the stage's reports show ``u_validator/remainder_result[47]_reg/Q`` at 0.32 pF against 0.30 pF (the pin that failed ``top-eco-26``'s sign-off, whose driver's resize was given back) and two frozen fanout buffers over 8 loads (13 and 12; whether diodes are among them was not looked at). Not yet closed.
-- ``c1``: the flow of ``f589dfc``. Each resized frozen cell stays at its frozen place with the widest size of its family, up to repair's, that fits between the locked cells of its row segment (frozen cells and cells unchanged since the stage's start), and with its former size where none fits. Every later legalization of either stage, the antenna rounds' too, keeps the frozen cells so. The sizing repairs of both stages run up to three rounds, and a frozen cell that could not keep repair's size is held dont-touch at the size that fits for the next round. ``5_2_eco`` also puts a buffer beside the driver of each signal net over its slew or capacitance limit, ahead of sizing. In ``5_1_change`` 168 frozen cells kept a larger size in place, 117 were held at the size that fits,, and five took an intermediate size of their family. The extraction of ``5_1_change`` read -0.097 ns; ``5_2_eco`` buffered three drivers (two frozen gates, ``_18023_`` and ``_17587_``, and ``u_validator/remainder_result[47]_reg``), resized two frozen fanout buffers in place (``fanout778``, ``fanout788``) and one new cell, and moved six ``remainder_y`` registers and ``u_scheduler/reports[15]`` under later capture clocks. Its extraction: setup +0.023 ns, hold +0.028 ns, no overloaded net, no miss left.
+- ``c1``: the flow of ``f589dfc``. Each resized frozen cell stays at its frozen place with the widest size of its family, up to repair's, that fits between the locked cells of its row segment (frozen cells and cells unchanged since the stage's start), and with its former size where none fits. Every later legalization of either stage, the antenna rounds' too, keeps the frozen cells so. The sizing repairs of both stages run up to three rounds, and a frozen cell that could not keep repair's size is held dont-touch at the size that fits for the next round. ``5_2_eco`` also puts a buffer beside the driver of each signal net over its slew or capacitance limit, ahead of sizing. In ``5_1_change`` 168 frozen cells kept a larger size in place, 117 were held at the size that fits, and five took an intermediate size of their family. The extraction of ``5_1_change`` read -0.097 ns; ``5_2_eco`` buffered three drivers (two frozen gates, ``_18023_`` and ``_17587_``, and ``u_validator/remainder_result[47]_reg``), resized two frozen fanout buffers in place (``fanout778``, ``fanout788``) and one new cell, and moved six ``remainder_y`` registers and ``u_scheduler/reports[15]`` under later capture clocks. Its extraction: setup +0.023 ns, hold +0.028 ns, no overloaded net, no miss left.
 
-``top-eco-31`` is ``make eco-top`` on that flow (commit ``f589dfc``). Its ``5_2_eco.odb`` equals ``c1``'s byte for byte. ``6_final``, one corner a session: ``func`` setup +0.023 ns at slow (``alternate_folded[17]`` to ``alternate_y[11]``, inside the copied chain), hold +0.028 ns at fast and +0.064 ns at slow; ``shift`` +0.509 and +0.028 ns. Cells: 2,088 added in ``5_1_change`` and 34 in ``5_2_eco``, 144 removed (137 by the patch, 7 frozen buffers by repair), 168 frozen cells resized in place, none moved. The [frozen] exceptions (``signoff/hutt_bd_eco_frozen.toml``, regenerated) now list seven frozen clock sinks moved under new clock buffers, all by the routed timing stage.
+``top-eco-31`` is ``make eco-top`` on that flow (commit ``f589dfc``). Its ``5_2_eco.odb`` equals ``c1``'s byte for byte. ``6_final``, one corner a session: ``func`` setup +0.023 ns at slow (``alternate_folded[17]`` to ``alternate_y[11]``, inside the copied chain), hold +0.028 ns at fast and +0.064 ns at slow; ``shift`` +0.509 and +0.028 ns. Cells: 2,088 added in ``5_1_change`` and 34 in ``5_2_eco``, 144 removed (137 by the patch, 7 frozen cells by repair), 168 frozen cells resized in place, none moved. The [frozen] exceptions (``signoff/hutt_bd_eco_frozen.toml``, regenerated) now list seven frozen clock sinks moved under new clock buffers, all by the routed timing stage.
 
 .. image:: pictures/eco_top_31_validator.png
    :alt: The validator's part of the strip in top-eco-31: the copied chain in its region at the left with its worst path in blue, and the decision's and report's new cells at the right
@@ -247,7 +247,7 @@ Rerouted nets
      - 588
      - 557
 
-The first three rows come from the patch itself (2,739 nets in ``top-eco-31``), so the goal of 3,000 leaves 261 nets for everything else. The last row is untouched nets that the detailed router took up and routed again while it cleared violations beside the new wires (a sample net, ``_00015_``, runs the same pins on a new Metal2 jog). A stage that kept the wires of nets whose pins on a resized frozen cell keep their shapes would save at most 78 nets: on ``top-eco-31``'s 170 resized frozen cells, 112 signal pins keep their shapes in the new size and 453 do not, and only 78 nets touch nothing but unchanged shapes (a session on ``6_final.odb`` comparing each pin's boxes in the frozen and the new master). With the router's reroutes beside the new wires, which no stage setting here controls, the goal cannot be met by this patch; the pending row stands with these figures.
+The first three rows come from the patch itself (2,739 nets in ``top-eco-31``), so the goal of 3,000 leaves 261 nets for everything else. The last row is untouched nets that the detailed router took up and routed again while it cleared violations beside the new wires (a sample net, ``_00015_``, runs the same pins on a new Metal2 jog). A stage that kept the wires of nets whose pins on a resized frozen cell keep their shapes would save at most 78 nets: on ``top-eco-31``'s 170 resized frozen cells, 112 signal pins keep their shapes in the new size and 453 do not, and only 78 nets touch nothing but unchanged shapes (a session on ``6_final.odb`` comparing each pin's boxes in the frozen and the new master). The detailed router leaves a net's wires alone only where they are marked fixed, which the stage does not do. Even with those 78 nets kept, the patch and the resized cells alone come to about 2,977 nets, so the goal could be met only if, in addition, the router rerouted no untouched net at all, and the patch cannot meet it as it stands. The pending row stands with these figures.
 
 What is open
 ------------

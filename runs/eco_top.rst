@@ -247,7 +247,7 @@ Rerouted nets
      - 588
      - 557
 
-The first three rows come from the patch itself (2,739 nets in ``top-eco-31``), so the goal of 3,000 leaves 261 nets for everything else. The last row is untouched nets that the detailed router took up and routed again while it cleared violations beside the new wires (a sample net, ``_00015_``, runs the same pins on a new Metal2 jog). A stage that kept the wires of nets whose pins on a resized frozen cell keep their shapes would save at most 78 nets: on ``top-eco-31``'s 170 resized frozen cells, 112 signal pins keep their shapes in the new size and 453 do not, and only 78 nets touch nothing but unchanged shapes (a session on ``6_final.odb`` comparing each pin's boxes in the frozen and the new master). The detailed router leaves a net's wires alone only where they are marked fixed, which the stage does not do. Even with those 78 nets kept, the patch and the resized cells alone come to about 2,977 nets, so the goal could be met only if, in addition, the router rerouted no untouched net at all, and the patch cannot meet it as it stands. The pending row stands with these figures.
+The first three rows come from the patch itself (2,739 nets in ``top-eco-31``), so the goal of 3,000 leaves 261 nets for everything else. The last row is untouched nets that the detailed router took up and routed again while it cleared violations beside the new wires (a sample net, ``_00015_``, runs the same pins on a new Metal2 jog). A stage that kept the wires of nets whose pins on a resized frozen cell keep their shapes would save at most 78 nets: on ``top-eco-31``'s 170 resized frozen cells, 112 signal pins keep their shapes in the new size and 453 do not, and only 78 nets touch nothing but unchanged shapes (a session on ``6_final.odb`` comparing each pin's boxes in the frozen and the new master). The detailed router leaves a net's wires alone only where they are marked fixed, which the stage does not do. Marking them so needs each untouched net's wire encoded again with the fixed type. A trial session decoded and re-encoded wires through OpenROAD's Tcl binding of the wire decoder, but neither that binding nor the Python one returns a patch rectangle (``getRect`` takes output references that they do not map), and routed nets carry such patches (``_00015_`` has one), so this was not pursued further. Even with those 78 nets kept, the patch and the resized cells alone come to about 2,977 nets, so the goal could be met only if, in addition, the router rerouted no untouched net at all, and the patch cannot meet it as it stands. The pending row stands with these figures.
 
 What is open
 ------------

@@ -6,7 +6,7 @@ Hutt-BD is seen from outside through four interfaces on the core clock (the LLR 
 Top ports
 ---------
 
-All signals are active high unless the name ends in ``_n`` or is ``ahb_hresetn``. Budgets are the external input and output delays of the specification's targets, measured against the mean clock arrival at the port registers.
+All signals are active high unless the name ends in ``_n`` or is ``ahb_hresetn``. Budgets are the external input and output delays of the specification's targets, measured against the mean clock arrival at the top's own registers (Hutt-BD specification, Clocks, resets and modes).
 
 .. list-table::
    :header-rows: 1

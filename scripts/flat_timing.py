@@ -10,7 +10,7 @@ import time
 
 ENGINES = ["u_engine_0", "u_engine_1", "u_engine_2", "u_engine_3"]
 SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C", "typ": "typ_1p20V_25C"}
-CLASSES = ["overall", "top"] + [f"{engine} inside" for engine in ENGINES] \
+CLASSES = ["overall", "top", "inputs", "outputs"] + [f"{engine} inside" for engine in ENGINES] \
     + [f"top to {engine}" for engine in ENGINES] + [f"{engine} to top" for engine in ENGINES]
 
 # Write the netlist and the placement estimate of parasitics of one level, with the flow's wire values
@@ -36,13 +36,16 @@ def parse_arguments():
     parser.add_argument("--top-netlist")
     parser.add_argument("--engine-spef", help="path with {corner} for the sign-off corner or {short} for slow or fast")
     parser.add_argument("--top-spef", help="path with {corner} or {short}")
+    parser.add_argument("--top-sdc", help="the top level's applied constraints, with {mode} and {corner} or {short}, "
+                        "whose reference pins the port budgets must share")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--clocks", choices=["propagated", "ideal"], default="propagated",
                         help="ideal for databases without a clock tree")
     parser.add_argument("--out", default="build/flat")
     parser.add_argument("--selftest", action="store_true",
-                        help="check that a shortened period, a missing SPEF and a missing engine netlist all fail")
+                        help="check that a shortened period, a missing SPEF, a missing engine netlist and port budgets "
+                        "referred to every register's clock all fail")
     return parser.parse_args()
 
 
@@ -80,6 +83,8 @@ def resolve_inputs(arguments):
         top_netlist = "build/signoff/hutt_bd/layout/final.v"
         engine_spef = "build/signoff/hutt_engine/parasitics/{corner}.spef"
         top_spef = "build/signoff/hutt_bd/parasitics/{corner}.spef"
+        if arguments.top_sdc is None:
+            arguments.top_sdc = "build/signoff/hutt_bd/timing/{mode}/{corner}/effective.sdc"
     elif arguments.engine_odb or arguments.top_odb:
         if not (arguments.engine_odb and arguments.top_odb):
             sys.exit("flat: give both --engine-odb and --top-odb")
@@ -103,11 +108,20 @@ def resolve_inputs(arguments):
     return engine_netlist, top_netlist, spefs
 
 
-def run_session(mode, corner, netlists, spefs, clocks, out, extra=None):
+def top_constraints(pattern, mode, corner):
+    """Return the top level's constraints file of one mode and corner, or an empty string."""
+    if not pattern:
+        return ""
+    return pattern.format(mode=mode, corner=SIGNOFF_CORNERS[corner], short=corner)
+
+
+def run_session(mode, corner, netlists, spefs, clocks, out, extra=None, top_sdc=""):
     """Run one flat session and return its exit code and summary lines."""
     env = dict(os.environ)
+    env.pop("FLAT_REFERENCE", None)
     env.update({"ENGINE_NETLIST": netlists[0], "TOP_NETLIST": netlists[1], "ENGINE_SPEF": spefs[0],
-                "TOP_SPEF": spefs[1], "MODE": mode, "CORNER": corner, "CLOCKS": clocks, "OUT": out})
+                "TOP_SPEF": spefs[1], "MODE": mode, "CORNER": corner, "CLOCKS": clocks, "OUT": out,
+                "TOP_SDC": top_sdc})
     env.update(extra or {})
     os.makedirs(os.path.join(out, "logs"), exist_ok=True)
     summary = os.path.join(out, f"{mode}_{corner}.summary.txt")
@@ -163,11 +177,16 @@ def selftest(arguments, netlists, spefs):
          r"FAIL setup slack -([4-9]|\d\d+)\.\d+ ns on overall"),
         ("missing SPEF", netlists, (spefs[corner][0] + ".missing", spefs[corner][1]), {}, "missing input"),
         ("missing engine netlist", (stub, netlists[1]), spefs[corner], {}, "unlinked instance u_engine_0"),
+        ("reference over every register", netlists, spefs[corner], {"FLAT_REFERENCE": "all"},
+         r"FAIL reference of clk_core differs from the top level's"),
     ]
+    top_sdc = top_constraints(arguments.top_sdc, "func", corner)
+    if not top_sdc:
+        sys.exit("flat selftest: give --top-sdc, which the last case needs")
     passed = True
     for name, case_netlists, case_spefs, extra, expected in cases:
         case_out = os.path.join(out, name.replace(" ", "_"))
-        status, _ = run_session("func", corner, case_netlists, case_spefs, arguments.clocks, case_out, extra)
+        status, _ = run_session("func", corner, case_netlists, case_spefs, arguments.clocks, case_out, extra, top_sdc)
         with open(os.path.join(case_out, "logs", f"func_{corner}.log")) as handle:
             found = re.search(expected, handle.read()) is not None
         if status != 0 and found:
@@ -192,13 +211,16 @@ def main():
     failed = []
     for mode in arguments.modes:
         for corner in arguments.corners:
-            status, lines = run_session(mode, corner, netlists, spefs[corner], arguments.clocks, arguments.out)
+            status, lines = run_session(mode, corner, netlists, spefs[corner], arguments.clocks, arguments.out,
+                                        top_sdc=top_constraints(arguments.top_sdc, mode, corner))
             results[(mode, corner)] = lines
             if status != 0:
                 failed.append(f"{mode} {corner}")
     print_tables(results, arguments.corners)
     if arguments.clocks == "ideal":
         print("\nclocks are ideal, so latency and skew are not measured")
+    if not arguments.top_sdc:
+        print("\nno --top-sdc: the port budgets' reference pins were not compared with the top level's")
     if failed:
         print(f"\nflat: FAIL in {', '.join(failed)} (details in {arguments.out}/logs)")
         return 1

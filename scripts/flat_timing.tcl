@@ -118,12 +118,89 @@ proc ::sta::get_cells {args} {
 }
 interp alias {} ::get_cells {} ::sta::get_cells
 
+# Read the reference pins of the top level's port budgets
+set top_references {}
+set top_sdc [expr {[info exists ::env(TOP_SDC)] ? $::env(TOP_SDC) : ""}]
+if {$top_sdc ne ""} {
+  if {[file readable $top_sdc]} {
+    set handle [open $top_sdc]
+    foreach line [split [read $handle] \n] {
+      if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin_name]} {
+        dict set top_references $clock $pin_name 1
+      }
+    }
+    close $handle
+  }
+  if {![dict size $top_references]} {
+    lappend failures "no reference pin read from $top_sdc"
+  }
+  dict for {clock names} $top_references {
+    if {[dict size $names] != 1} {
+      lappend failures "$clock has [dict size $names] reference pins in $top_sdc"
+    }
+    dict set top_references $clock [lindex [dict keys $names] 0]
+  }
+}
+
+# Refer the port budgets to the top level's clock reference
+# At the top level the engines and the memories are macros, which the SDC's clock helper leaves out of
+# the mean arrival. Flat, their registers would join the mean and move the reference of every port
+# budget, so the top level's reference pin is taken where it is given, and else the mean is taken over
+# the top's own registers. FLAT_REFERENCE=all keeps the helper as it is, for the self-test only.
+set ::top_reference [expr {!([info exists ::env(FLAT_REFERENCE)] && $::env(FLAT_REFERENCE) eq "all")}]
+set ::top_references $top_references
+proc top_registers {pins} {
+  dict filter $pins script {pin corners} {
+    expr {![regexp {^u_engine_\d/} [get_full_name $pin]] && ![string match RM_IHPSG13_* [[[$pin instance] cell] name]]}
+  }
+}
+proc wrap_clock_helper {command code result operation} {
+  if {!$::top_reference || $code != 0 || ![string match *sdc.tcl [lindex $command end]] ||
+      [info commands ::clock_arrival::latencies] eq ""} {
+    return
+  }
+  if {[info commands ::clock_arrival::all_latencies] ne ""} {
+    rename ::clock_arrival::all_latencies {}
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found [all_latencies $skip]
+    if {$::reading_constraints} {
+      set found [dict map {clock pins} $found {::top_registers $pins}]
+    }
+    return $found
+  }
+  if {![dict size $::top_references] || !$::clock_tree_built} {
+    return
+  }
+  proc ::at_mean_arrival {clock} {
+    set name [sta::get_name [sta::get_clock_error clock $clock]]
+    if {![dict exists $::top_references $name]} {
+      error "the top level's constraints give $name no reference pin"
+    }
+    set label [dict get $::top_references $name]
+    set pin [sta::find_pin $label]
+    if {$pin eq "NULL"} {
+      error "the top level's reference pin $label of $name is not found"
+    }
+    set ::clock_arrival::chosen($name,$label) $pin
+    return [list -clock $name -reference_pin $pin]
+  }
+}
+trace add execution source leave wrap_clock_helper
+
 # Read the top's constraints of the mode, and fail on a pattern that matches nothing
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
+set ::reading_constraints 1
 sta::redirect_string_begin
-read_sdc flow/hutt_bd/$mode.sdc
+set code [catch {read_sdc flow/hutt_bd/$mode.sdc} message]
 set messages [sta::redirect_string_end]
+set ::reading_constraints 0
 puts -nonewline $messages
+if {$code} {
+  puts "flat $label: the constraints failed: $message"
+  exit 1
+}
 foreach line [split $messages \n] {
   if {[regexp {not found|no valid objects} $line]} {
     lappend failures "constraint matches nothing: [string trim $line]"
@@ -137,6 +214,49 @@ if {$clocks eq "propagated"} {
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
+
+# Compare the reference pins with the top level's, and give their clock arrival
+proc clock_arrival_at {pin clock} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times $clock]} {
+    return ""
+  }
+  return [sta::time_sta_ui [lindex [dict values [dict get $times $clock]] 0]]
+}
+set references {}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  regexp {^([^,]+),(.*)$} $key -> clock pin_name
+  dict set references $clock [list $pin_name $::clock_arrival::chosen($key)]
+}
+if {![dict size $references] && $clocks eq "propagated"} {
+  lappend failures "no port budget has a reference pin"
+}
+dict for {clock reference} $references {
+  lassign $reference flat_name flat_pin
+  set flat_time [clock_arrival_at $flat_pin $clock]
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [sta::time_sta_ui [lindex [dict values $means] 0]]
+  set top_times [lmap corners [dict values [top_registers $pins]] {lindex [dict values $corners] 0}]
+  set top_mean [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$top_times] / max(1, [llength $top_times])}]]
+  puts [format "flat %s: reference of %s %s, clock arrival %.3f ns; mean %.3f ns at the top's registers, %.3f ns at all" \
+    $label $clock $flat_name $flat_time $top_mean $mean]
+  if {![dict size $top_references]} {
+    puts "flat $label: reference of $clock not compared with the top level"
+  } elseif {![dict exists $top_references $clock]} {
+    lappend failures "$clock has a reference pin here, and none at the top level"
+  } elseif {[dict get $top_references $clock] ne $flat_name} {
+    set top_name [dict get $top_references $clock]
+    set top_time [clock_arrival_at [sta::find_pin $top_name] $clock]
+    lappend failures [format "reference of %s differs from the top level's, %s at %.3f ns against %s at %.3f ns" \
+      $clock $flat_name $flat_time $top_name $top_time]
+  }
+}
+dict for {clock top_name} $top_references {
+  if {![dict exists $references $clock]} {
+    lappend failures "$clock has no reference pin here, and $top_name at the top level"
+  }
+}
 
 # Shorten the period for the self-test by taking the cut from the setup uncertainty
 if {$period_cut > 0} {
@@ -249,7 +369,8 @@ set top_to [concat $groups(top) [all_outputs]]
 set results {}
 foreach side {max min} {
   set check [dict get {max setup min hold} $side]
-  set classes [list overall {} top [list -from $top_from -to $top_to]]
+  set classes [list overall {} top [list -from $top_from -to $top_to] \
+    inputs [list -from [all_inputs -no_clocks]] outputs [list -to [all_outputs]]]
   foreach engine $engines {
     lappend classes "$engine inside" [list -from $groups($engine) -to $groups($engine)]
     lappend classes "top to $engine" [list -through $pins_in($engine)]

@@ -46,7 +46,7 @@ collect() {
     openroad -no_init -exit scripts/engine_budgets.tcl > "$target/engine_budgets_engine.txt"
   python3 scripts/flat_timing.py --engine-netlist "$run_engine/layout/final.v" --top-netlist "$run_top/layout/final.v" \
     --engine-spef "$run_engine/parasitics/{corner}.spef" --top-spef "$run_top/parasitics/{corner}.spef" \
-    --out "$target/flat_timing"
+    --top-sdc "$run_top/timing/{mode}/{corner}/effective.sdc" --out "$target/flat_timing"
 }
 
 collect build/hutt_engine build/hutt_bd "" "$out/frozen"

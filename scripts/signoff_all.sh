@@ -91,7 +91,8 @@ step eco_reset_unknowns python3 scripts/reset_xcheck.py --rtl build/eco/src/rtl 
 step eco_flat_timing python3 scripts/flat_timing.py --engine-netlist build/signoff/hutt_engine_eco/layout/final.v \
   --top-netlist build/signoff/hutt_bd_eco/layout/final.v \
   --engine-spef "build/signoff/hutt_engine_eco/parasitics/{corner}.spef" \
-  --top-spef "build/signoff/hutt_bd_eco/parasitics/{corner}.spef" --out build/flat/eco
+  --top-spef "build/signoff/hutt_bd_eco/parasitics/{corner}.spef" \
+  --top-sdc "build/signoff/hutt_bd_eco/timing/{mode}/{corner}/effective.sdc" --out build/flat/eco
 step eco_engine_budgets_top env LEVEL=top ODB=build/eco/hutt_bd/6_final.odb SPEF=build/eco/hutt_bd/6_final_slow.spef \
   ENGINE_LIB=build/eco/hutt_engine/hutt_engine_slow.lib CLOCKS=propagated openroad -no_init -exit scripts/engine_budgets.tcl
 step eco_engine_budgets_engine env LEVEL=engine ODB=build/eco/hutt_engine/6_final.odb \

@@ -132,7 +132,7 @@ Under ``--release``, sign-off's DRC left out the kit's extra rules (its note: "t
 Release 1.0 (make-signoff-3)
 ----------------------------
 
-``make signoff`` ran on a fresh clone of commit ``9ffe7a5`` with ``THREADS=8 SIGNOFF_CORES=6 SIDE_CORES=5 SIGNOFF_FLAGS=--release``, in a build folder of its own (``/var/cache/hutt-ms7``). A first start of the same clone with ``SIGNOFF_FLAGS="--release --record"`` was stopped after its engine sign-offs refused the pair ("CI and releases compare figures with the record; write it in a run of your own"). While the frozen top was being built, the clone was brought forward to commit ``c496662``, whose restore stage gives the router's wires back to restored nets on tight paths (``eco_top.rst``, top-eco-33); the commits between changed only that stage's scripts, the ``Makefile`` lines of that stage and the records, none of which the frozen builds or the engine's late change read. The top's late change was built after the update.
+``make signoff`` ran on a fresh clone of commit ``9ffe7a5`` with ``THREADS=8 SIGNOFF_CORES=6 SIDE_CORES=5 SIGNOFF_FLAGS=--release``, in an empty build folder of its own (``build/`` of the clone). A first start of the same clone with ``SIGNOFF_FLAGS="--release --record"`` was stopped after its engine sign-offs refused the pair ("CI and releases compare figures with the record; write it in a run of your own"). While the frozen top was being built, the clone was brought forward to commit ``c496662``, whose restore stage gives the router's wires back to restored nets on tight paths (``eco_top.rst``, top-eco-33); the commits between changed only that stage's scripts, the ``Makefile`` lines of that stage and the records, none of which the frozen builds or the engine's late change read. The top's late change was built after the update.
 
 It passed all 23 steps in 7,816 s (2 h 10 min)::
 

@@ -60,6 +60,8 @@ step scan_shift python3 scripts/scan_shift_check.py hutt_engine
 step scan_shift_fails python3 scripts/scan_shift_check.py --selftest
 step reset_unknowns python3 scripts/reset_xcheck.py
 step reset_unknowns_fails python3 scripts/reset_xcheck.py --selftest
+step machine_paths python3 scripts/check_paths.py
+step machine_paths_fails python3 scripts/check_paths.py --selftest
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -46,7 +46,53 @@ The LLR stream and the capture-bus inputs are on the west edge, the capture-bus 
 Clocks and resets
 -----------------
 
-``clk_core`` (133 MHz) and ``clk_fabric`` (100 MHz) are asynchronous. The port budgets are counted from the mean clock arrival at the port registers, so the chip's tree must balance the insertion delay that the timing views give for ``clk_core`` and ``clk_fabric``. ``rst_core_n`` may be asserted and released at any time, because it is synchronized inside, and must stay low for 4 ``clk_core`` cycles. ``ahb_hresetn`` must be released synchronously to ``clk_fabric`` and stay low for 3 ``clk_fabric`` cycles. In scan shift, hold ``test_se`` and ``test_mode`` at 1 and run both clocks at 25 MHz.
+``clk_core`` (133 MHz) and ``clk_fabric`` (100 MHz) are asynchronous. The port budgets are counted from the mean clock arrival at the top's own registers, with the engines' and the memories' registers left out (Hutt-BD specification, Clocks, resets and modes), so the chip's tree must balance the insertion delay that the timing views give for ``clk_core`` and ``clk_fabric``. Sign-off and the flat timing in ``flat_timing/`` refer every budget to the same register, and the timing views to the register nearest the same mean. ``rst_core_n`` may be asserted and released at any time, because it is synchronized inside, and must stay low for 4 ``clk_core`` cycles. ``ahb_hresetn`` must be released synchronously to ``clk_fabric`` and stay low for 3 ``clk_fabric`` cycles. In scan shift, hold ``test_se`` and ``test_mode`` at 1 and run both clocks at 25 MHz.
+
+Timing margins
+--------------
+
+Budget against the flow's figures and flat timing, not against sign-off's. The flow, the timing views and flat timing read the kit's standard-cell views (revision 0.1.4), whose input pins carry a capacitance range of about 9% either side of nominal. The timer takes the high end on late paths and the low end on early ones. Sign-off reads the cell views that it takes as the kit's by default, an earlier revision (0.1.3) in which each range is the nominal value. Layout, parasitics, derates and constraints are the same in both, so sign-off reads setup 0.10 to 0.18 ns better. Setup at the slow corner and hold at the fast corner in ``func``, in ns (flat timing inside the engines for the engine rows):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Setup, flow
+     - Setup, flat
+     - Setup, sign-off
+     - Hold, flow
+     - Hold, flat
+     - Hold, sign-off
+   * - Engine, frozen
+     - +0.160
+     - +0.162
+     - +0.257
+     - +0.088
+     - +0.080
+     - +0.107
+   * - Engine, late change
+     - +0.160
+     - +0.163
+     - +0.257
+     - +0.087
+     - +0.079
+     - +0.107
+   * - Top, frozen
+     - +0.056
+     - +0.056
+     - +0.193
+     - +0.050
+     - +0.035
+     - +0.068
+   * - Top, late change
+     - +0.009
+     - +0.009
+     - +0.190
+     - +0.028
+     - +0.022
+     - +0.042
+
+On the kit's views one output of the late change's top, ``_17808_/Y``, drives 300 fF against its limit of 300 fF, so there is no margin on load either.
 
 Software
 --------

@@ -439,6 +439,15 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 0
      - 0
      - 23 of 23 steps in 7,816 s; SIGNOFF PASS under the release bars at all four configurations, nothing pending; ``top-eco-33`` rebuilt byte for byte
+   * - ``flat-ref-1``
+     - both
+     - flat timing on release 1.0's layouts with each port budget referred to the top level's reference pin
+     - +0.056 (frozen), +0.009 (late change)
+     - 0
+     - +0.035, +0.022 (fast)
+     - 
+     - 
+     - every mode and corner passes; outputs +0.272 and +0.330 ns setup at slow (0.155 ns more than with the old reference), inputs 0.154 to 0.158 ns less
    * - ``mutants-1``
      - both
      - lock, design, bench and mutants on the frozen RTL with the settled interface
@@ -466,5 +475,6 @@ Records
 - ``eco_top.rst``: the late change on the routed top, its runs and what each showed, the routed timing stage's useful skew and the sign-off runs.
 - ``mutants.rst``: what each surviving mutant changes at the ports, the test that kills it or the reason it survives.
 - ``top_clock_spread.rst``: what spreads the top's register clock arrivals over 1.02 ns at slow.
+- ``release_1_0_1.rst``: the hand-off questions after release 1.0, namely flat timing's clock reference, sign-off's setup against the flow's, the record, the resets and records that named the machine.
 
 Pictures of the placed and routed levels are in ``pictures/``. They are shrunk copies of the flow's own pictures (``build/BLOCK/reports/3_place.png`` and ``6_final.png``), made with ImageMagick (``convert -resize 360x -colors 64``, 900 pixels wide for the routed top). The flow's pictures of the placed top show the macros and regions but not the standard cells.

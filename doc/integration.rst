@@ -92,7 +92,7 @@ Budget against the flow's figures and flat timing, not against sign-off's. The f
      - +0.022
      - +0.042
 
-On the kit's views one output of the late change's top, ``_17808_/Y``, drives 300 fF against its limit of 300 fF, so there is no margin on load either.
+On the kit's views one output of the late change's top, ``_17808_/Y``, drives 300.05 fF against its limit of 300 fF.
 
 Software
 --------

@@ -448,6 +448,15 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 
      - 
      - every mode and corner passes; outputs +0.272 and +0.330 ns setup at slow (0.155 ns more than with the old reference), inputs 0.154 to 0.158 ns less
+   * - ``record-2``
+     - both
+     - sign-off with ``--record`` at all four configurations on release 1.0's layouts
+     - +0.257 (engines), +0.193 (frozen top), +0.190 (top late change)
+     - 0
+     - +0.107, +0.068, +0.042 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS at all four, DRC with the kit's extra rules included; ``runs/signoff.csv`` renewed, only the top late change's rows moved
    * - ``mutants-1``
      - both
      - lock, design, bench and mutants on the frozen RTL with the settled interface

@@ -1,7 +1,7 @@
 Hand-off questions after release 1.0
 ====================================
 
-Release 1.0 left four questions that chip integration would ask: which register the flat analysis refers the port budgets to, why sign-off reads setup better than the flow, whether the record holds the released figures, and how the resets are distributed. Each was traced on release 1.0's layouts (``make-signoff-3``'s build, the same layouts that every later clean checkout rebuilt). Nothing of the frozen design or of the late change's databases was changed.
+Release 1.0 left four questions that chip integration would ask. They concern which register the flat analysis refers the port budgets to, why sign-off reads setup better than the flow, whether the record holds the released figures, and how the resets are distributed. Each was traced on release 1.0's layouts (``make-signoff-3``'s build, the same layouts that every later clean checkout rebuilt). Nothing of the frozen design or of the late change's databases was changed.
 
 Flat timing's clock reference (flat-ref-1)
 ------------------------------------------
@@ -126,7 +126,37 @@ The configurations name no ``[[corner]]``, so sign-off times with the cell views
 
 Removing only the capacitance ranges from the kit's slow view gave sign-off's figures in the flow's session (engine +0.2568, top +0.1895 ns), and the kit's view in a session loaded as sign-off's gave the flow's (+0.1600, +0.0090 ns). Sign-off's worst path at the top is another one (``remainder_result[7]_reg`` to ``remainder_above_reg``, +0.190 ns), which loses less to the ranges. The integration notes now tell the integrator to budget against the flow's and flat timing's figures.
 
-Runs of sign-off's timing, electrical and power checks with the kit's views named under ``[[corner]]`` (``--only``, in folders of their own, configurations not committed) gave the flow's figures: engine late change setup +0.160 and hold +0.087 ns, all checks passed; top late change setup +0.009 and hold +0.028 ns, slack passed, and ``electrical`` failed on one pin, ``_17808_/Y`` at 300 fF against at most 300 fF. The released configurations keep sign-off's default views, because the late change's layout would need another change to pass on the kit's, which this release does not make. README, known weaknesses, keeps this open.
+Runs of sign-off's timing checks with the kit's views named under ``[[corner]]`` (``--only timing``, in folders of their own, configurations not committed) gave the flow's figures at all four configurations. The frozen engine (setup +0.160, hold +0.087 ns), the engine late change (+0.160, +0.087 ns) and the frozen top (+0.056, +0.050 ns) passed every timing check. The top late change (+0.009, +0.028 ns) passed ``slack`` and failed ``electrical`` on one pin at the slow corner:
+
+.. code-block:: text
+
+    _17808_/Y                             300.000000  300.048340   -0.048328 (VIOLATED) The released configurations keep sign-off's default views, because the late change's layout would need another change to pass on the kit's, which this release does not make. README, known weaknesses, keeps this open.
+
+The record (record-2)
+---------------------
+
+``runs/signoff.csv`` held ``top-eco-31``'s figures for the top's late change, and release 1.0's ``record`` check had compared ``top-eco-33`` with them. Each of the four configurations was run in full with ``--record`` (without the release bars, which sign-off does not combine with it) on a clone of ``a6c7fde`` whose build was a copy of release 1.0's, the engines first and the two tops side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - DRC with the kit's extra rules
+   * - ``hutt_engine``
+     - SIGNOFF PASS, 29 checks
+     - 691 s
+   * - ``hutt_engine_eco``
+     - SIGNOFF PASS, 30 checks
+     - 688 s
+   * - ``hutt_bd``
+     - SIGNOFF PASS, 30 checks
+     - 4,382 s
+   * - ``hutt_bd_eco``
+     - SIGNOFF PASS, 32 checks
+     - 4,277 s
+
+Every row of the written file equals its run's figures. The rows of both engines and of the frozen top came out as committed. The top late change's rows moved to ``top-eco-33``: setup 0.240545 to 0.189525 ns, hold 0.04208 to 0.042051 ns, cell area 651,201 to 650,526 um2, wire 4,537,130 to 4,537,370 um and power 230.055 to 230.048 mW.
 
 Resets
 ------

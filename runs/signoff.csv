@@ -17,20 +17,20 @@ hutt_bd,timed_endpoints,25113
 hutt_bd,wire_length_um,4.33041e+06
 hutt_bd_eco,bench_decodes,1320
 hutt_bd_eco,bench_subframe_cycles,76659
-hutt_bd_eco,cell_area_um2,651201
+hutt_bd_eco,cell_area_um2,650526
 hutt_bd_eco,core_area_um2,1.06847e+07
 hutt_bd_eco,die_area_um2,1.09352e+07
 hutt_bd_eco,die_aspect_width_to_height,1.70032
 hutt_bd_eco,excepted_endpoints,1718
 hutt_bd_eco,exceptions,26
-hutt_bd_eco,hold_slack_ns,0.04208
+hutt_bd_eco,hold_slack_ns,0.042051
 hutt_bd_eco,max_delays_ns,7.5
 hutt_bd_eco,period_ns,7.5
-hutt_bd_eco,power_mw,230.055
-hutt_bd_eco,setup_slack_ns,0.240545
+hutt_bd_eco,power_mw,230.048
+hutt_bd_eco,setup_slack_ns,0.189525
 hutt_bd_eco,synth_cells,21443
 hutt_bd_eco,timed_endpoints,25729
-hutt_bd_eco,wire_length_um,4.53713e+06
+hutt_bd_eco,wire_length_um,4.53737e+06
 hutt_engine,bench_candidate_cycles,279
 hutt_engine,cell_area_um2,366249
 hutt_engine,core_area_um2,1.29325e+06

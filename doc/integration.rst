@@ -51,7 +51,7 @@ Clocks and resets
 Timing margins
 --------------
 
-Budget against the flow's figures and flat timing, not against sign-off's. The flow, the timing views and flat timing read the kit's standard-cell views (revision 0.1.4), whose input pins carry a capacitance range of about 9% either side of nominal. The timer takes the high end on late paths and the low end on early ones. Sign-off reads the cell views that it takes as the kit's by default, an earlier revision (0.1.3) in which each range is the nominal value. Layout, parasitics, derates and constraints are the same in both, so sign-off reads setup 0.10 to 0.18 ns better. Setup at the slow corner and hold at the fast corner in ``func``, in ns (flat timing inside the engines for the engine rows):
+Budget against the flow's figures and flat timing, not against sign-off's. The flow, the timing views and flat timing read the kit's standard-cell views (revision 0.1.4), whose input pins carry a capacitance range of about 9% either side of nominal. The timer takes the high end on late paths and the low end on early ones. Sign-off reads the cell views that it takes as the kit's by default, an earlier revision (0.1.3) in which each range is the nominal value. Layout, parasitics, derates and constraints are the same in both, so sign-off reads setup 0.10 to 0.18 ns better. Setup at the slow corner and hold at the fast corner in ``func`` of release 1.0.1, in ns (flat timing inside the engines for the engine rows):
 
 .. list-table::
    :header-rows: 1

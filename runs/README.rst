@@ -457,6 +457,15 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 0
      - 0
      - SIGNOFF PASS at all four, DRC with the kit's extra rules included; ``runs/signoff.csv`` renewed, only the top late change's rows moved
+   * - ``make-signoff-4``
+     - both
+     - release 1.0.1: clean checkout of ``f6f1946`` to GDS of both designs, sign-off with the release bars at four configurations, own checks
+     - +0.193 (frozen top), +0.190 (top late change)
+     - 0
+     - +0.068, +0.042 (fast)
+     - 0
+     - 0
+     - 23 of 23 steps in 7,646 s; SIGNOFF PASS under the release bars at all four configurations, nothing pending, ``record`` passed against ``record-2``; layouts equal to release 1.0's byte for byte
    * - ``mutants-1``
      - both
      - lock, design, bench and mutants on the frozen RTL with the settled interface

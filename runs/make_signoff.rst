@@ -204,3 +204,81 @@ The clean checkout rebuilt the working build's databases of the top's late chang
 Inside the engines the late change keeps at least +0.163 ns of setup and +0.079 ns of hold. The scan shift passed on both designs' routed netlists (late change: engine 6 chains of 361 to 367 flops, top 36 chains of 361 to 559), and the engine budgets in all four placements (top side, late change: worst ``rst_core_n`` of ``u_engine_0``, 3.004 of 4.50 ns; engine side ``fetch_rsp_data[1]``, 2.416 of 2.75 ns).
 
 ``make handoff`` then ran in the same checkout (about 10 minutes; nothing was rebuilt but the frozen top's abstract views). It collected the frozen and the late change's views of both levels into ``build/handoff/frozen`` and ``build/handoff/eco``, with the engine budgets at both levels (all four pass), flat timing of each design (both pass, with the figures above) and the before-and-after table.
+
+Release 1.0.1 (make-signoff-4)
+------------------------------
+
+``make signoff`` ran on a fresh clone of commit ``f6f1946``, not moved during the run, with ``THREADS=8 SIGNOFF_CORES=6 SIDE_CORES=5 SIGNOFF_FLAGS=--release``, in an empty build folder of its own (``build/`` of the clone). That commit holds the flat script that refers every port budget to the top level's reference pin, the renewed record and the check on machine paths (``release_1_0_1.rst``). It passed all 23 steps in 7,646 s (2 h 7 min)::
+
+    === engine_build passed in 770 s
+    === engine_eco_build passed in 651 s
+    === engine_signoff passed in 407 s
+    === engine_eco_signoff passed in 381 s
+    === top_build passed in 2675 s
+    === top_signoff passed in 955 s
+    === floorplan passed in 2 s
+    === capture_stages passed in 4 s
+    === scan_shift passed in 165 s
+    === reset_unknowns passed in 2 s
+    === flat_timing passed in 252 s
+    === engine_budgets_top passed in 18 s
+    === engine_budgets_engine passed in 12 s
+    === top_eco_build passed in 2738 s
+    === top_eco_signoff passed in 1076 s
+    === eco_capture_stages passed in 2 s
+    === eco_scan_shift_engine passed in 14 s
+    === eco_scan_shift_top passed in 131 s
+    === eco_reset_unknowns passed in 2 s
+    === eco_flat_timing passed in 215 s
+    === eco_engine_budgets_top passed in 15 s
+    === eco_engine_budgets_engine passed in 8 s
+    === eco_table passed in 0 s
+    23 passed, 0 failed in 7646 s
+
+The verdicts, each under the release bars, with ``signoff/pending`` empty, and ``lock`` and ``record`` passed at all four::
+
+    SIGNOFF PASS hutt_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS hutt_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS hutt_bd: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS hutt_bd_eco: 33 passed; not applicable: faults
+
+This is release 1.0.1. The layouts are those of release 1.0 byte for byte (``6_final.def`` of all four, both tops' GDS and netlists, the late change's ``5_3_restore.odb``), and the generated [frozen] exceptions equal ``signoff/hutt_bd_eco_frozen.toml``. Every sign-off figure of the four ``report.json`` files equals release 1.0's but the RTL simulation time. The other differences from release 1.0 are these:
+
+- Flat timing refers the port budgets to the top level's reference pin. The frozen design's hold over the whole subsystem at the slow corner is +0.134 ns, against +0.116 ns in release 1.0, where an input path timed against the old reference was the worst. The worst input and output paths moved by about 0.155 ns at slow, and every other figure of the whole subsystem and inside the engines is unchanged (``release_1_0_1.rst``).
+- The ``record`` check compared the top late change with its own figures, renewed in ``record-2``, where release 1.0 compared it with ``top-eco-31``'s.
+- Run times differ, as they do on this machine from run to run.
+
+Flat timing over the whole subsystem:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ns)
+     - func slow
+     - func fast
+     - shift slow
+     - shift fast
+   * - Frozen, setup
+     - +0.056
+     - +1.670
+     - +0.520
+     - +1.670
+   * - Frozen, hold
+     - +0.134
+     - +0.035
+     - +0.134
+     - +0.035
+   * - Late change, setup
+     - +0.009
+     - +1.669
+     - +0.510
+     - +1.669
+   * - Late change, hold
+     - +0.108
+     - +0.022
+     - +0.108
+     - +0.022
+
+Inside the engines the late change keeps at least +0.163 ns of setup and +0.079 ns of hold. The scan shift passed on both designs' routed netlists (late change: engine 6 chains of 361 to 367 flops, top 36 chains of 361 to 559), and the engine budgets in all four placements (top side, late change: worst ``rst_core_n`` of ``u_engine_0``, 3.004 of 4.50 ns; engine side ``fetch_rsp_data[1]``, 2.416 of 2.75 ns). ``eco_before_after.rst`` was generated again from this run.
+
+``make handoff`` then ran in the same checkout (about 8 minutes; nothing was rebuilt but the frozen top's abstract views). It collected both designs' views of both levels into ``build/handoff/frozen`` and ``build/handoff/eco``, with the engine budgets at both levels (all four pass), flat timing of each design (both pass, each clock referred to the top level's reference pin, with the figures above) and the before-and-after table.

@@ -1,4 +1,4 @@
-include = "signoff/hutt_bd.limits.toml"
+include = ["signoff/hutt_bd.limits.toml", "signoff/cell_views.toml"]
 design = "design.json"
 patience = 4
 

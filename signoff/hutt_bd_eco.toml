@@ -1,4 +1,4 @@
-include = ["signoff/hutt_bd.limits.toml", "signoff/hutt_bd_eco_frozen.toml"]
+include = ["signoff/hutt_bd.limits.toml", "signoff/hutt_bd_eco_frozen.toml", "signoff/cell_views.toml"]
 name = "hutt_bd_eco"
 design = "designs/hutt_bd_eco.json"
 patience = 4

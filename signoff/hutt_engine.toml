@@ -1,4 +1,4 @@
-include = "signoff/hutt_engine.limits.toml"
+include = ["signoff/hutt_engine.limits.toml", "signoff/cell_views.toml"]
 design = "designs/hutt_engine.json"
 
 [files]

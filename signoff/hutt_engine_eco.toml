@@ -1,4 +1,4 @@
-include = "signoff/hutt_engine.limits.toml"
+include = ["signoff/hutt_engine.limits.toml", "signoff/cell_views.toml"]
 name = "hutt_engine_eco"
 design = "designs/hutt_engine_eco.json"
 

@@ -252,7 +252,7 @@ Re-encoding and metric
 The decoded bits are encoded again, tail-biting, to the coded bits d_s(i). For every stream s and step i, with the sign e = +1 when d_s(i) = 0 and -1 when it is 1:
 
 - the correlation is C = sum of e v(s, i),
-- the magnitude sum is S = sum of |v(s, i)|,
+- the magnitude sum is S = sum of ``|v(s, i)|``,
 - the mismatch count is the number of (s, i) with v(s, i) > 0 and d_s(i) = 1, or v(s, i) < 0 and d_s(i) = 0.
 
 The metric is 0 when S = 0 or C <= 0, and otherwise min(1023, floor(1024 C / S)). C never exceeds S, so the metric is the correlation as a fraction of the magnitude sum in units of 1/1024. An all-zero candidate scores 0. S is at most 384 x 512 and fits in 18 bits, and C in 19 bits with its sign.
@@ -359,7 +359,7 @@ Sizes and widths
      - 384 values of at most 512
    * - Correlation C
      - 19 bits signed
-     - |C| <= S
+     - ``|C| <= S``
    * - Metric
      - 10 bits
      - Fraction in 1/1024, saturated at 1023

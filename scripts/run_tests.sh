@@ -62,6 +62,8 @@ step reset_unknowns python3 scripts/reset_xcheck.py
 step reset_unknowns_fails python3 scripts/reset_xcheck.py --selftest
 step machine_paths python3 scripts/check_paths.py
 step machine_paths_fails python3 scripts/check_paths.py --selftest
+step docs python3 scripts/check_docs.py
+step docs_fails python3 scripts/check_docs.py --selftest
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

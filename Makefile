@@ -386,7 +386,7 @@ endef
 
 # The last routed stage of each ECO level ahead of the final database
 hutt_engine_ECO_LAST := 5_2_eco
-hutt_bd_ECO_LAST := 5_3_restore
+hutt_bd_ECO_LAST := 5_4_headroom
 
 ENGINE_ECO_VIEWS := $(ENGINE_ECO)/hutt_engine.lef $(ENGINE_ECO)/hutt_engine_slow.lib \
   $(ENGINE_ECO)/hutt_engine_fast.lib $(ENGINE_ECO)/hutt_engine_typ.lib
@@ -417,6 +417,17 @@ $(TOP_ECO)/5_3_restore.odb: $(TOP_ECO)/5_3_restore.hash
 	$(call eco_session,hutt_bd,$(TOP_ECO),5_3_restore,$(OPENROAD) flow/hutt_bd/eco_restore_final.tcl,$(RESTORE_ENV) \
 	  SOURCE=5_3_restored_2 TARGET=5_3_restore)
 	@grep -hE "^restore: [0-9]+ of|^restore: round [0-9]+: no|^eco: (setup|[0-9]+ misses)" $(TOP_ECO)/logs/5_3_*.log
+
+# The top's headroom stage: a buffer beside each driver whose net comes within 3% of a capacitance or slew
+# limit on the restore's extraction, and no pin over 98% of a limit after it (flow/hutt_bd/eco_headroom.tcl)
+$(TOP_ECO)/5_4_headroom.hash: $(TOP_ECO)/5_3_restore.odb FORCE
+	$(call stamp,$(TOP_ECO)/5_3_restore.hash $(TOP_ECO)/5_3_restore.spef $(hutt_bd_SETUP) flow/hutt_bd/eco_headroom.tcl \
+	  flow/hutt_bd/eco_keep.tcl flow/hutt_bd/clock.tcl flow/hutt_bd/func.sdc flow/lib/eco_procs.tcl flow/lib/late_procs.tcl \
+	  flow/lib/procs.tcl flow/lib/parasitics.tcl)
+
+$(TOP_ECO)/5_4_headroom.odb: $(TOP_ECO)/5_4_headroom.hash
+	$(call eco_session,hutt_bd,$(TOP_ECO),5_4_headroom,$(OPENROAD) flow/hutt_bd/eco_headroom.tcl,SOURCE=5_3_restore TARGET=5_4_headroom)
+	@grep -hE "^headroom: (start|end|[0-9]+ nets|every)|^eco: (setup|[0-9]+ misses)" $(TOP_ECO)/logs/5_4_headroom.log
 
 eco-src: $(ECO_ROOT)/src.done
 eco-engine: $(ENGINE_ECO)/6_final.gds $(ENGINE_ECO)/6_report.done $(ENGINE_ECO_VIEWS)

@@ -257,6 +257,29 @@ foreach inst $chain {
     dict lappend entering [$net getName] $iterm
   }
 }
+# A net from a tie cell is no signal to buffer: the frozen top ties each RESET_B through a tie cell of its
+# own beside the register, so the tie cell goes to its loads instead, and the legalizer puts it on the
+# nearest free sites. (Up to release 1.0.1 each of the 109 tied RESET_B pins of the chain's new registers
+# reached its tie cell, left at the register's first place, through a sg13g2_buf_4 at the register.)
+set tie_masters [list [lindex $tie_high 0] [lindex $tie_low 0]]
+set tied 0
+dict for {name loads} $entering {
+  set driver [[$block findNet $name] getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tie_masters} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  [$driver getInst] setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  dict unset entering $name
+  incr tied
+}
+puts "eco: $tied tie cells moved to their loads in the chain"
 set index 0
 set input_master [[ord::get_db] findMaster sg13g2_buf_4]
 dict for {name loads} $entering {

@@ -64,6 +64,7 @@ step machine_paths python3 scripts/check_paths.py
 step machine_paths_fails python3 scripts/check_paths.py --selftest
 step docs python3 scripts/check_docs.py
 step docs_fails python3 scripts/check_docs.py --selftest
+step cell_views_fails python3 scripts/check_cell_views.py --selftest
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

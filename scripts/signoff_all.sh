@@ -79,6 +79,10 @@ step engine_budgets_engine env LEVEL=engine ODB=build/hutt_engine/6_final.odb SP
   CLOCKS=propagated openroad -no_init -exit scripts/engine_budgets.tcl
 wait $eco_side
 
+# Which cell views every sign-off run read, and the worst load and slew of any pin against its limit
+after "engine_signoff engine_eco_signoff top_signoff top_eco_signoff" cell_views python3 scripts/check_cell_views.py
+after "engine_signoff engine_eco_signoff top_signoff top_eco_signoff" limit_ratios bash scripts/limit_ratios.sh
+
 # Check the same targets on the late change
 step eco_capture_stages python3 scripts/capture_stages.py --netlist build/eco/hutt_bd/6_final.v \
   --def build/eco/hutt_bd/6_final.def

@@ -51,7 +51,7 @@ Clocks and resets
 Timing margins
 --------------
 
-Budget against the flow's figures and flat timing, not against sign-off's. The flow, the timing views and flat timing read the kit's standard-cell views (revision 0.1.4), whose input pins carry a capacitance range of about 9% either side of nominal. The timer takes the high end on late paths and the low end on early ones. Sign-off reads the cell views that it takes as the kit's by default, an earlier revision (0.1.3) in which each range is the nominal value. Layout, parasitics, derates and constraints are the same in both, so sign-off reads setup 0.10 to 0.18 ns better. Setup at the slow corner and hold at the fast corner in ``func`` of release 1.0.1, in ns (flat timing inside the engines for the engine rows):
+Budget against sign-off's figures, and take the paths across the levels from flat timing. Since release 1.1 every step reads the kit's standard-cell views (revision 0.1.4): synthesis, the flow, the timing views, flat timing and sign-off (``flow/README.rst``, Cell views). The kit's input pins carry a capacitance range of about 9% either side of nominal, and the timer takes the high end on late paths and the low end on early ones. Up to release 1.0.1 sign-off read an earlier revision (0.1.3) without ranges and read setup 0.10 to 0.18 ns better than the flow. Its figures now equal the flow's. Setup at the slow corner and hold at the fast corner in ``func`` of release 1.1, in ns (flat timing inside the engines for the engine rows):
 
 .. list-table::
    :header-rows: 1
@@ -66,33 +66,33 @@ Budget against the flow's figures and flat timing, not against sign-off's. The f
    * - Engine, frozen
      - +0.160
      - +0.162
-     - +0.257
+     - +0.160
      - +0.088
      - +0.080
-     - +0.107
+     - +0.087
    * - Engine, late change
      - +0.160
      - +0.163
-     - +0.257
+     - +0.160
      - +0.087
      - +0.079
-     - +0.107
+     - +0.087
    * - Top, frozen
      - +0.056
      - +0.056
-     - +0.193
+     - +0.056
      - +0.050
      - +0.035
-     - +0.068
+     - +0.050
    * - Top, late change
-     - +0.009
-     - +0.009
-     - +0.190
-     - +0.028
-     - +0.022
-     - +0.042
+     - +0.061
+     - +0.061
+     - +0.061
+     - +0.008
+     - +0.008
+     - +0.008
 
-On the kit's views one output of the late change's top, ``_17808_/Y``, drives 300.05 fF against its limit of 300 fF.
+The late change's hold of +0.008 ns is the thinnest figure of the subsystem: ``u_report/queue_memory[7][15]`` to ``u_scheduler/reports[15]`` at the fast corner. On the kit's views every pin of the late change's top stays at or under 98% of its capacitance and slew limits (95.6% and 92.4% at worst). The layouts kept from release 1.0 come closer: a memory input's slew in the engines at 99.8% and in the frozen top at 99.9%, and one output's load in the frozen top at 99.8% (``runs/release_1_1.rst``).
 
 Software
 --------

@@ -466,6 +466,24 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 0
      - 0
      - 23 of 23 steps in 7,646 s; SIGNOFF PASS under the release bars at all four configurations, nothing pending, ``record`` passed against ``record-2``; layouts equal to release 1.0's byte for byte
+   * - ``top-eco-34``
+     - top
+     - ``make eco-top`` with the tie cells at their registers and the last stage ``5_4_headroom``; sign-off with ``--record`` on the kit's views
+     - +0.061 (sign-off, flow and flat)
+     - 0
+     - +0.008 (fast)
+     - 
+     - 0 (DRC with the kit's extra rules, and LVS clean)
+     - SIGNOFF PASS, 32 checks; 2,017 added, 144 removed, 23 resized in place, 0 moved, 2,849 nets rerouted; every pin at or under 95.6% of its load limit and 92.4% of its slew limit
+   * - ``record-3``
+     - both
+     - sign-off with ``--record`` and the kit's views at all four configurations: release 1.0.1's layouts for the engines and the frozen top, ``top-eco-34`` for the top late change
+     - +0.160 (engines), +0.056 (frozen top), +0.061 (top late change)
+     - 0
+     - +0.087, +0.050, +0.008 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS at all four, DRC with the kit's extra rules included; ``runs/signoff.csv`` renewed, 14 figures moved (``runs/release_1_1.rst``)
    * - ``mutants-1``
      - both
      - lock, design, bench and mutants on the frozen RTL with the settled interface
@@ -494,5 +512,6 @@ Records
 - ``mutants.rst``: what each surviving mutant changes at the ports, the test that kills it or the reason it survives.
 - ``top_clock_spread.rst``: what spreads the top's register clock arrivals over 1.02 ns at slow.
 - ``release_1_0_1.rst``: the hand-off questions after release 1.0, namely flat timing's clock reference, sign-off's setup against the flow's, the record, the resets and records that named the machine.
+- ``release_1_1.rst``: release 1.1, with sign-off on the kit's own cell views, the overloaded pin and the last headroom stage, the tie cells, the documents' check, the record and the release run.
 
 Pictures of the placed and routed levels are in ``pictures/``. They are shrunk copies of the flow's own pictures (``build/BLOCK/reports/3_place.png`` and ``6_final.png``), made with ImageMagick (``convert -resize 360x -colors 64``, 900 pixels wide for the routed top). The flow's pictures of the placed top show the macros and regions but not the standard cells.

@@ -484,6 +484,15 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 0
      - 0
      - SIGNOFF PASS at all four, DRC with the kit's extra rules included; ``runs/signoff.csv`` renewed, 14 figures moved (``runs/release_1_1.rst``)
+   * - ``make-signoff-5``
+     - both
+     - release 1.1: clean checkout of ``3f18d4a`` to GDS of both designs, sign-off with the release bars and the kit's cell views at four configurations, own checks
+     - +0.056 (frozen top), +0.061 (top late change), +0.160 (engines)
+     - 0
+     - +0.050, +0.008, +0.088 (fast)
+     - 0
+     - 0
+     - 25 of 25 steps in 7,685 s; SIGNOFF PASS under the release bars at all four configurations, nothing pending, ``record`` passed against ``record-3``, ``cell_views`` passed; release 1.0's layouts and ``top-eco-34`` rebuilt byte for byte
    * - ``mutants-1``
      - both
      - lock, design, bench and mutants on the frozen RTL with the settled interface

@@ -282,3 +282,128 @@ Flat timing over the whole subsystem:
 Inside the engines the late change keeps at least +0.163 ns of setup and +0.079 ns of hold. The scan shift passed on both designs' routed netlists (late change: engine 6 chains of 361 to 367 flops, top 36 chains of 361 to 559), and the engine budgets in all four placements (top side, late change: worst ``rst_core_n`` of ``u_engine_0``, 3.004 of 4.50 ns; engine side ``fetch_rsp_data[1]``, 2.416 of 2.75 ns). ``eco_before_after.rst`` was generated again from this run.
 
 ``make handoff`` then ran in the same checkout (about 8 minutes; nothing was rebuilt but the frozen top's abstract views). It collected both designs' views of both levels into ``build/handoff/frozen`` and ``build/handoff/eco``, with the engine budgets at both levels (all four pass), flat timing of each design (both pass, each clock referred to the top level's reference pin, with the figures above) and the before-and-after table.
+
+Release 1.1 (make-signoff-5)
+----------------------------
+
+``make signoff`` ran on a fresh clone of commit ``3f18d4a``, not moved during the run, with ``THREADS=8 SIGNOFF_CORES=6 SIDE_CORES=5 SIGNOFF_FLAGS=--release``, in an empty build folder of its own (``build/`` of the clone). That commit holds the four sign-off configurations on the kit's own cell views, the top late change's tie cells at their registers and its last stage ``5_4_headroom``, the renewed record (``record-3``) and the two new steps of ``make signoff`` (``release_1_1.rst``). It passed all 25 steps in 7,685 s (2 h 8 min)::
+
+    === engine_build passed in 657 s
+    === engine_eco_build passed in 625 s
+    === engine_signoff passed in 343 s
+    === engine_eco_signoff passed in 328 s
+    === top_build passed in 2497 s
+    === top_signoff passed in 983 s
+    === floorplan passed in 3 s
+    === capture_stages passed in 3 s
+    === scan_shift passed in 131 s
+    === reset_unknowns passed in 2 s
+    === flat_timing passed in 239 s
+    === engine_budgets_top passed in 15 s
+    === engine_budgets_engine passed in 7 s
+    === top_eco_build passed in 2959 s
+    === top_eco_signoff passed in 1160 s
+    === cell_views passed in 0 s
+    === limit_ratios passed in 56 s
+    === eco_capture_stages passed in 3 s
+    === eco_scan_shift_engine passed in 15 s
+    === eco_scan_shift_top passed in 108 s
+    === eco_reset_unknowns passed in 1 s
+    === eco_flat_timing passed in 204 s
+    === eco_engine_budgets_top passed in 15 s
+    === eco_engine_budgets_engine passed in 9 s
+    === eco_table passed in 0 s
+    25 passed, 0 failed in 7685 s
+
+The verdicts, each under the release bars and on the kit's cell views (revision 0.1.4), with ``signoff/pending`` empty, and ``lock`` and ``record`` passed at all four against ``record-3``::
+
+    SIGNOFF PASS hutt_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS hutt_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS hutt_bd: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS hutt_bd_eco: 33 passed; not applicable: faults
+
+``cell_views`` printed ``cell views: PASS, every timing and power run of the four configurations read the kit's views, revision 0.1.4``. The frozen engine, the engine late change and the frozen top are release 1.0's layouts byte for byte (``6_final.def`` and GDS of each, against ``make-signoff-4``'s). The top late change is ``top-eco-34`` byte for byte (``5_3_restore.odb``, ``6_final.def`` and GDS, against the working build), and the generated [frozen] exceptions equal ``signoff/hutt_bd_eco_frozen.toml``.
+
+Sign-off figures, in ns (setup at slow, hold at fast):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``func`` setup
+     - ``func`` hold
+     - ``shift`` setup
+     - ``shift`` hold
+     - Power (mW)
+     - IR drop, VDD / VSS
+   * - Engine, frozen
+     - +0.160
+     - +0.088
+     - +27.772
+     - +0.087
+     - 42.21
+     - 0.069% / 0.102%
+   * - Engine, late change
+     - +0.160
+     - +0.087
+     - +27.771
+     - +0.087
+     - 42.28
+     - 0.070% / 0.102%
+   * - Top, frozen
+     - +0.056
+     - +0.050
+     - +0.520
+     - +0.050
+     - 230.02
+     - 0.113% / 0.122%
+   * - Top, late change
+     - +0.061
+     - +0.008
+     - +0.517
+     - +0.008
+     - 232.40
+     - 0.107% / 0.125%
+
+Flat timing over the whole subsystem:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ns)
+     - func slow
+     - func fast
+     - shift slow
+     - shift fast
+   * - Frozen, setup
+     - +0.056
+     - +1.670
+     - +0.520
+     - +1.670
+   * - Frozen, hold
+     - +0.134
+     - +0.035
+     - +0.134
+     - +0.035
+   * - Late change, setup
+     - +0.061
+     - +1.669
+     - +0.517
+     - +1.669
+   * - Late change, hold
+     - +0.112
+     - +0.008
+     - +0.113
+     - +0.008
+
+Inside the engines the late change keeps at least +0.163 ns of setup and +0.079 ns of hold. The worst load and slew against their limits (``limit_ratios``) are those of ``release_1_1.rst``: 95.56% and 92.42% in the top late change, and 99.83% and 99.91% in the frozen top, at the same pins. The scan shift passed on both designs' routed netlists (late change: top 36 chains of 361 to 559 flops), and so did the engine budgets in all four placements (top side, late change: worst ``rst_core_n`` of ``u_engine_0``, 3.000 of 4.50 ns; engine side ``fetch_rsp_data[1]``, 2.416 of 2.75 ns). ``eco_before_after.rst`` was generated again from this run.
+
+This is release 1.1. What differs from release 1.0.1 (``make-signoff-4``):
+
+- Every sign-off figure that reads cell timing moved with the kit's views. Setup fell by 0.097 ns in the engines and 0.137 ns in the frozen top, hold at fast by 0.020 ns and 0.018 ns, and power rose by 1.2% and 1.1%. The figures now equal the flow's and flat timing's (``release_1_1.rst``, section 5).
+- The top late change is ``top-eco-34``. Setup is +0.061 ns against +0.190 ns (0.1.3 views) and +0.009 ns on the flow, and hold is +0.008 ns against +0.042 ns. 2,017 cells were added against 2,122 and 2,849 nets rerouted against 2,980. Every pin is at or under 98% of its load and slew limits.
+- Flat timing of the frozen design is unchanged. The late change's flat setup rose from +0.009 to +0.061 ns and its flat hold fell from +0.022 to +0.008 ns.
+- ``make signoff`` has two more steps, ``cell_views`` and ``limit_ratios``.
+- Run times differ, as they do on this machine from run to run.
+
+``make handoff`` then ran in the same checkout (about 8 minutes; nothing was rebuilt but the frozen top's abstract views). It collected both designs' views of both levels into ``build/handoff/frozen`` and ``build/handoff/eco``, with the engine budgets at both levels (all four pass), flat timing of each design (both pass, each clock referred to the top level's reference pin, with the figures above) and the before-and-after table.

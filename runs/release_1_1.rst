@@ -266,4 +266,4 @@ Integrators now budget against sign-off's figures. Sign-off, the flow, the timin
 6. Release run (make-signoff-5)
 -------------------------------
 
-``make signoff`` with ``SIGNOFF_FLAGS=--release`` runs on a clean checkout of the commit that lands items 1 to 5, and ``make handoff`` runs after it. Its record follows in ``runs/make_signoff.rst``.
+``make-signoff-5`` is ``make signoff`` with ``THREADS=8 SIGNOFF_CORES=6 SIDE_CORES=5 SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``3f18d4a``, which holds items 1 to 5. The checkout was not moved during the run, and ``make handoff`` ran after it in the same checkout. It passed all 25 steps in 7,685 s, and ``runs/make_signoff.rst`` (Release 1.1) gives its steps, times and verdicts. All four configurations give SIGNOFF PASS under the release bars on the kit's views, with nothing pending: frozen engine 30 checks, engine late change 31, frozen top 31, top late change 33. ``lock``, ``record`` (against ``record-3``) and the new ``cell_views`` step passed. The frozen engine, the engine late change and the frozen top are release 1.0's layouts byte for byte. The top late change is ``top-eco-34`` byte for byte, and its generated [frozen] exceptions equal the committed ones. ``runs/eco_before_after.rst`` was generated again from this run. ``make handoff`` then passed in about 8 minutes. It collected the views of both levels of both designs, and the engine budgets (all four pass) and flat timing (both designs pass, with the figures above) were run again on them.

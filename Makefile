@@ -434,3 +434,7 @@ eco-engine: $(ENGINE_ECO)/6_final.gds $(ENGINE_ECO)/6_report.done $(ENGINE_ECO_V
 eco-top: $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_report.done $(TOP_ECO_VIEWS) $(TOP_ECO)/frozen_except.toml
 
 .PHONY: eco-src eco-engine eco-top
+
+# Low-power engine revision, and the released top late change with it in all four places
+include flow/hutt_engine_lp/rules.mk
+include flow/hutt_bd_lp/rules.mk

@@ -1,0 +1,1 @@
+# Low-power engine revision: build rules

@@ -10,10 +10,10 @@
     "build/eco/src/rtl/bd_scheduler.sv",
     "build/eco/src/rtl/bd_soft_buffer.sv",
     "build/eco/src/rtl/bd_validator.sv",
-    "rtl_lp/eng_acs.sv",
+    "rtl/eng_acs.sv",
     "rtl/eng_acs_unit.sv",
-    "rtl_lp/eng_bmu.sv",
-    "rtl_lp/eng_crc.sv",
+    "rtl/eng_bmu.sv",
+    "rtl/eng_crc.sv",
     "rtl_lp/eng_ctrl.sv",
     "rtl_lp/eng_decoder.sv",
     "rtl_lp/eng_dematch.sv",

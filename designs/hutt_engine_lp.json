@@ -1,10 +1,10 @@
 {
   "top": "hutt_engine",
   "files": [
-    "rtl_lp/eng_acs.sv",
+    "rtl/eng_acs.sv",
     "rtl/eng_acs_unit.sv",
-    "rtl_lp/eng_bmu.sv",
-    "rtl_lp/eng_crc.sv",
+    "rtl/eng_bmu.sv",
+    "rtl/eng_crc.sv",
     "rtl_lp/eng_ctrl.sv",
     "rtl_lp/eng_decoder.sv",
     "rtl_lp/eng_dematch.sv",

@@ -3,6 +3,7 @@
 module eng_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_se,
 
   input  logic        cand_valid,
   input  logic [19:0] cand_data,
@@ -56,11 +57,24 @@ module eng_ctrl (
   logic         launch_slot;
   logic         result_room;
   logic         launch;
+  logic         descriptor_enable;
+  logic         descriptor_clk;
+  logic         result_clk;
 
   // Queue the descriptors
   assign take = queue_count != 2'd0 && !dematch_busy && slot_state[fill_slot] == FREE;
 
-  always_ff @(posedge clk) begin
+  // Gate the descriptor registers
+  assign descriptor_enable = cand_valid | take;
+
+  hutt_clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (descriptor_enable),
+    .test_enable (test_se),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
     if (cand_valid) begin
       queue[queue_write] <= cand_data;
     end
@@ -88,24 +102,25 @@ module eng_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dematch_start <= 1'b0;
-      dematch_slot <= 1'b0;
-      dematch_cce <= 7'd0;
-      dematch_level <= 2'd0;
-      dematch_length <= 7'd0;
       dematch_busy <= 1'b0;
       fill_slot <= 1'b0;
     end else begin
       dematch_start <= take;
       if (take) begin
-        dematch_slot <= fill_slot;
-        dematch_cce <= queue[queue_read][6:0];
-        dematch_level <= queue[queue_read][8:7];
-        dematch_length <= queue[queue_read][18:12];
         dematch_busy <= 1'b1;
       end else if (dematch_done) begin
         dematch_busy <= 1'b0;
         fill_slot <= !fill_slot;
       end
+    end
+  end
+
+  always_ff @(posedge descriptor_clk) begin
+    if (take) begin
+      dematch_slot <= fill_slot;
+      dematch_cce <= queue[queue_read][6:0];
+      dematch_level <= queue[queue_read][8:7];
+      dematch_length <= queue[queue_read][18:12];
     end
   end
 
@@ -119,15 +134,11 @@ module eng_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decoder_start <= 1'b0;
-      decoder_slot <= 1'b0;
-      decoder_length <= 8'd0;
       decoder_busy <= 1'b0;
       decode_slot <= 1'b0;
     end else begin
       decoder_start <= launch;
       if (launch) begin
-        decoder_slot <= launch_slot;
-        decoder_length <= {1'b0, slot_descriptor[launch_slot][18:12]} + 8'd16;
         decoder_busy <= 1'b1;
       end else if (finishing) begin
         decoder_busy <= 1'b0;
@@ -138,8 +149,15 @@ module eng_ctrl (
     end
   end
 
-  // Track both buffer slots
   always_ff @(posedge clk) begin
+    if (launch) begin
+      decoder_slot <= launch_slot;
+      decoder_length <= {1'b0, slot_descriptor[launch_slot][18:12]} + 8'd16;
+    end
+  end
+
+  // Track both buffer slots
+  always_ff @(posedge descriptor_clk) begin
     if (take) begin
       slot_descriptor[fill_slot] <= queue[queue_read];
     end
@@ -170,16 +188,28 @@ module eng_ctrl (
       result_pending <= 1'b0;
       res_credits <= 2'd2;
       res_valid <= 1'b0;
-      res_data <= 48'd0;
     end else begin
       res_valid <= send;
       res_credits <= res_credits - {1'b0, send} + {1'b0, res_ready};
       if (finishing) begin
         result_pending <= 1'b1;
-        res_data <= {slot_descriptor[decode_slot][19] & !decoder_first_bit, decoder_mismatches, decoder_metric, decoder_residue, slot_descriptor[decode_slot][11:0]};
       end else if (send) begin
         result_pending <= 1'b0;
       end
+    end
+  end
+
+  // Register the result word
+  hutt_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (finishing),
+    .test_enable (test_se),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (finishing) begin
+      res_data <= {slot_descriptor[decode_slot][19] & !decoder_first_bit, decoder_mismatches, decoder_metric, decoder_residue, slot_descriptor[decode_slot][11:0]};
     end
   end
 

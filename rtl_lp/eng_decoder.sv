@@ -26,6 +26,7 @@ module eng_decoder #(
   localparam int LENGTH_MULTIPLES = (WRAP_STEPS + 27) / 28;
 
   logic [6:0]  start_index;
+  logic        candidate_clk;
   logic        slot_select;
   logic [7:0]  acs_steps;
   logic [7:0]  last_acs_step;
@@ -47,6 +48,10 @@ module eng_decoder #(
   logic        staging_enable;
   logic        path_metric_clk;
   logic        staging_clk;
+  logic        branch_metric_enable;
+  logic        branch_metric_clk;
+  logic        decision_enable;
+  logic        decision_clk;
   logic [ACS_UNITS-1:0] decisions;
 
   logic        low_write;
@@ -54,6 +59,9 @@ module eng_decoder #(
   logic        last_write;
   logic [7:0]  write_address;
   logic        survivor_read_enable;
+  logic        low_read_enable;
+  logic        high_read_enable;
+  logic        high_ahead;
   logic [7:0]  survivor_read_address;
   logic [31:0] low_decisions;
   logic [31:0] high_decisions;
@@ -65,6 +73,8 @@ module eng_decoder #(
   logic        bit_valid;
   logic        decoded_bit;
   logic        bit_last;
+  logic        bit_enable;
+  logic        bit_clk;
 
   logic        correlation_start;
   logic [4:0]  correlation_valid;
@@ -85,7 +95,14 @@ module eng_decoder #(
   end
 
   // Capture the candidate
-  always_ff @(posedge clk) begin
+  hutt_clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_se),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
     if (start) begin
       slot_select <= slot;
       acs_steps <= length + 8'(2 * WRAP_STEPS);
@@ -157,31 +174,47 @@ module eng_decoder #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_read_enable <= 1'b0;
-      buffer_read_address <= 8'd0;
     end else if (start) begin
       buffer_read_enable <= 1'b1;
-      buffer_read_address <= {slot, start_index};
     end else if (issue_fire) begin
       buffer_read_enable <= issue_step < acs_steps;
+    end else if (correlation_start) begin
+      buffer_read_enable <= 1'b1;
+    end else if (correlation_valid[0] && !correlation_last[0]) begin
+      buffer_read_enable <= 1'b1;
+    end else begin
+      buffer_read_enable <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      buffer_read_address <= {slot, start_index};
+    end else if (issue_fire) begin
       if (buffer_read_address[6:0] == last_index) begin
         buffer_read_address[6:0] <= 7'd0;
       end else begin
         buffer_read_address[6:0] <= buffer_read_address[6:0] + 7'd1;
       end
     end else if (correlation_start) begin
-      buffer_read_enable <= 1'b1;
       buffer_read_address <= {slot_select, last_index};
     end else if (correlation_valid[0] && !correlation_last[0]) begin
-      buffer_read_enable <= 1'b1;
       buffer_read_address[6:0] <= buffer_read_address[6:0] - 7'd1;
-    end else begin
-      buffer_read_enable <= 1'b0;
     end
   end
 
   // Form the branch metrics
+  assign branch_metric_enable = acs_valid[2] | (HALF_STEP & acs_valid[3]);
+
+  hutt_clock_gate u_branch_metric_gate (
+    .clk         (clk),
+    .enable      (branch_metric_enable),
+    .test_enable (test_se),
+    .gated_clk   (branch_metric_clk)
+  );
+
   eng_bmu u_bmu (
-    .clk               (clk),
+    .clk               (branch_metric_clk),
     .load              (acs_valid[2]),
     .zero              (acs_pseudo[2]),
     .swap              (HALF_STEP & acs_valid[3]),
@@ -212,11 +245,21 @@ module eng_decoder #(
     assign staging_clk = 1'b0;
   end
 
+  // Gate the decision register
+  assign decision_enable = acs_valid[3] | (HALF_STEP & acs_valid[4]);
+
+  hutt_clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (decision_enable),
+    .test_enable (test_se),
+    .gated_clk   (decision_clk)
+  );
+
   // Add, compare and select
   eng_acs #(
     .ACS_UNITS (ACS_UNITS)
   ) u_acs (
-    .clk               (clk),
+    .clk               (decision_clk),
     .path_metric_clk   (path_metric_clk),
     .staging_clk       (staging_clk),
     .clear             (path_metric_clear),
@@ -231,10 +274,8 @@ module eng_decoder #(
   assign high_write = HALF_STEP ? acs_valid[5] : acs_valid[4];
   assign last_write = high_write & (HALF_STEP ? acs_last[5] : acs_last[4]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_address <= 8'd0;
-    end else if (start) begin
+  always_ff @(posedge clk) begin
+    if (start) begin
       write_address <= 8'd0;
     end else if (high_write) begin
       write_address <= write_address + 8'd1;
@@ -243,24 +284,26 @@ module eng_decoder #(
 
   hutt_sram_2p u_survivor_low (
     .clk           (clk),
+    .test_se       (test_se),
     .test_mode     (test_mode),
     .write_enable  (low_write),
     .write_address (write_address),
     .write_data    (decisions[31:0]),
     .write_mask    (32'hffff_ffff),
-    .read_enable   (survivor_read_enable),
+    .read_enable   (low_read_enable),
     .read_address  (survivor_read_address),
     .read_data     (low_decisions)
   );
 
   hutt_sram_2p u_survivor_high (
     .clk           (clk),
+    .test_se       (test_se),
     .test_mode     (test_mode),
     .write_enable  (high_write),
     .write_address (write_address),
     .write_data    (decisions[ACS_UNITS-1 -: 32]),
     .write_mask    (32'hffff_ffff),
-    .read_enable   (survivor_read_enable),
+    .read_enable   (high_read_enable),
     .read_address  (survivor_read_address),
     .read_data     (high_decisions)
   );
@@ -268,10 +311,16 @@ module eng_decoder #(
   // Read the survivors back
   // The walk starts one cycle after the last write, so that no read meets a write to the same word.
   // It reads steps T+5 down to W+6, and the last D of them give c(D-1) down to c(0).
+  // Each step reads only the memory that holds its state's decision (state bit 5 picks the high one).
+  // The state shifts left one bit a step, so that bit is already bit 2 of the traceback state three
+  // steps earlier, when the read is issued. A walk starts from state 0, and its first reads take the low
+  // memory.
+  assign survivor_read_enable = low_read_enable | high_read_enable;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      survivor_read_enable <= 1'b0;
-      survivor_read_address <= 8'd0;
+      low_read_enable <= 1'b0;
+      high_read_enable <= 1'b0;
       traceback_count <= 8'd0;
       traceback_valid <= 2'd0;
       traceback_emit <= 3'd0;
@@ -281,21 +330,31 @@ module eng_decoder #(
       traceback_emit[2:1] <= traceback_emit[1:0];
       traceback_last[2:1] <= traceback_last[1:0];
       if (last_write) begin
-        survivor_read_enable <= 1'b1;
-        survivor_read_address <= write_address;
+        low_read_enable <= 1'b1;
+        high_read_enable <= 1'b0;
         traceback_count <= 8'd0;
         traceback_emit[0] <= 1'b0;
         traceback_last[0] <= 1'b0;
       end else if (survivor_read_enable && !traceback_last[0]) begin
-        survivor_read_address <= survivor_read_address - 8'd1;
+        low_read_enable <= !high_ahead;
+        high_read_enable <= high_ahead;
         traceback_count <= traceback_count + 8'd1;
         traceback_emit[0] <= traceback_count >= 8'(WRAP_STEPS - 1);
         traceback_last[0] <= traceback_count + 8'd1 == last_traceback_read;
       end else begin
-        survivor_read_enable <= 1'b0;
+        low_read_enable <= 1'b0;
+        high_read_enable <= 1'b0;
         traceback_emit[0] <= 1'b0;
         traceback_last[0] <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (last_write) begin
+      survivor_read_address <= write_address;
+    end else if (survivor_read_enable && !traceback_last[0]) begin
+      survivor_read_address <= survivor_read_address - 8'd1;
     end
   end
 
@@ -308,14 +367,25 @@ module eng_decoder #(
     .last           (traceback_last[2]),
     .low_decisions  (low_decisions),
     .high_decisions (high_decisions),
+    .high_ahead     (high_ahead),
     .bit_valid      (bit_valid),
     .decoded_bit    (decoded_bit),
     .bit_last       (bit_last)
   );
 
+  // Gate the CRC and the first bit
+  assign bit_enable = start | bit_valid;
+
+  hutt_clock_gate u_bit_gate (
+    .clk         (clk),
+    .enable      (bit_enable),
+    .test_enable (test_se),
+    .gated_clk   (bit_clk)
+  );
+
   // Check the CRC
   eng_crc u_crc (
-    .clk         (clk),
+    .clk         (bit_clk),
     .clear       (start),
     .bit_valid   (bit_valid),
     .decoded_bit (decoded_bit),
@@ -323,7 +393,7 @@ module eng_decoder #(
   );
 
   // Keep the first payload bit
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bit_clk) begin
     if (bit_valid && bit_last) begin
       first_bit <= decoded_bit;
     end
@@ -358,6 +428,7 @@ module eng_decoder #(
   eng_reencode u_reencode (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_se     (test_se),
     .clear       (start),
     .bit_valid   (bit_valid),
     .decoded_bit (decoded_bit),

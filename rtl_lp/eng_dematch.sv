@@ -3,6 +3,7 @@
 module eng_dematch (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_se,
 
   input  logic        start,
   input  logic        slot,
@@ -81,6 +82,8 @@ module eng_dematch (
   logic [4:0]  dummy_count;
   logic [2:0]  fetch_credits;
   logic [8:0]  padded_length;
+  logic        setup_enable;
+  logic        setup_clk;
 
   logic        issue_valid;
   logic [9:0]  issue_address;
@@ -93,6 +96,7 @@ module eng_dematch (
   logic [2:0]  response_offset;
   logic [7:0]  response_lane_mask;
 
+  logic        aligned_clk;
   logic [47:0] aligned_llr;
   logic [7:0]  aligned_lanes;
   logic [3:0]  aligned_select;
@@ -101,6 +105,9 @@ module eng_dematch (
   logic [5:0]  accumulated_group;
   logic [319:0] bank;
   logic [3:0]  bank_clear;
+  logic        bank_fill;
+  logic [3:0]  bank_enable;
+  logic [3:0]  bank_clk;
   logic [9:0]  sum [8];
 
   logic [5:0]  write_group;
@@ -129,37 +136,19 @@ module eng_dematch (
   // Round the trellis length up to whole rows
   assign padded_length = ({1'b0, trellis_length} + 9'd31) & 9'h1e0;
 
-  // Sequence the candidate and derive its sizes
+  // Sequence the candidate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      buffer_slot <= 1'b0;
-      start_cce <= 7'd0;
-      start_level <= 2'd0;
-      trellis_length <= 8'd0;
-      stream_length <= 9'd0;
-      llr_count <= 10'd0;
-      beat_base <= 10'd0;
-      rows <= 3'd0;
-      dummy_count <= 5'd0;
     end else begin
       case (state)
         IDLE: begin
           if (start) begin
             state <= SETUP;
-            buffer_slot <= slot;
-            start_cce <= cce;
-            start_level <= level;
-            trellis_length <= {1'b0, length} + 8'd16;
           end
         end
         SETUP: begin
           state <= LOAD;
-          stream_length <= {trellis_length, 1'b0} + {1'b0, trellis_length};
-          llr_count <= 10'd72 << start_level;
-          beat_base <= {start_cce, 3'b000} + {3'b000, start_cce};
-          rows <= padded_length[7:5];
-          dummy_count <= 5'(padded_length - {1'b0, trellis_length});
         end
         LOAD: begin
           state <= RUN;
@@ -176,10 +165,37 @@ module eng_dematch (
     end
   end
 
+  // Derive the candidate's sizes
+  assign setup_enable = start | state == SETUP;
+
+  hutt_clock_gate u_setup_gate (
+    .clk         (clk),
+    .enable      (setup_enable),
+    .test_enable (test_se),
+    .gated_clk   (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
+    if (state == IDLE && start) begin
+      buffer_slot <= slot;
+      start_cce <= cce;
+      start_level <= level;
+      trellis_length <= {1'b0, length} + 8'd16;
+    end
+    if (state == SETUP) begin
+      stream_length <= {trellis_length, 1'b0} + {1'b0, trellis_length};
+      llr_count <= 10'd72 << start_level;
+      beat_base <= {start_cce, 3'b000} + {3'b000, start_cce};
+      rows <= padded_length[7:5];
+      dummy_count <= 5'(padded_length - {1'b0, trellis_length});
+    end
+  end
+
   // Walk the fetches on the request side
   eng_fetch_walk u_issue_walk (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_se       (test_se),
     .load          (state == LOAD),
     .step          (issue),
     .stream_length (stream_length),
@@ -214,13 +230,15 @@ module eng_dematch (
     if (!rst_n) begin
       fetch_credits <= 3'd4;
       fetch_req_valid <= 1'b0;
-      fetch_req_addr <= 10'd0;
     end else begin
       fetch_credits <= fetch_credits - {2'b00, issue} + {2'b00, fetch_req_ready};
       fetch_req_valid <= issue;
-      if (issue) begin
-        fetch_req_addr <= issue_address;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      fetch_req_addr <= issue_address;
     end
   end
 
@@ -228,6 +246,7 @@ module eng_dematch (
   eng_fetch_walk u_response_walk (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_se       (test_se),
     .load          (state == LOAD),
     .step          (fetch_rsp_valid),
     .stream_length (stream_length),
@@ -261,7 +280,14 @@ module eng_dematch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  hutt_clock_gate u_aligned_gate (
+    .clk         (clk),
+    .enable      (fetch_rsp_valid),
+    .test_enable (test_se),
+    .gated_clk   (aligned_clk)
+  );
+
+  always_ff @(posedge aligned_clk) begin
     for (int lane = 0; lane < 8; lane++) begin
       logic [2:0] source;
       source = 3'(lane) + response_offset;
@@ -303,18 +329,34 @@ module eng_dematch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < 4; index++) begin
+  // Gate each bank
+  assign bank_fill = aligned_lanes != 8'd0;
+
+  for (genvar index = 0; index < 4; index++) begin : g_bank
+    logic [79:0] values;
+
+    assign bank_enable[index] = state == SETUP || bank_clear[index] || (bank_fill && aligned_select[index]);
+
+    hutt_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (bank_enable[index]),
+      .test_enable (test_se),
+      .gated_clk   (bank_clk[index])
+    );
+
+    always_ff @(posedge bank_clk[index]) begin
       for (int lane = 0; lane < 8; lane++) begin
         if (state == SETUP) begin
-          bank[10 * (8 * index + lane) +: 10] <= 10'd0;
+          values[10 * lane +: 10] <= 10'd0;
         end else if (bank_clear[index]) begin
-          bank[10 * (8 * index + lane) +: 10] <= 10'd0;
+          values[10 * lane +: 10] <= 10'd0;
         end else if (aligned_lanes[lane] && aligned_select[index]) begin
-          bank[10 * (8 * index + lane) +: 10] <= sum[lane];
+          values[10 * lane +: 10] <= sum[lane];
         end
       end
     end
+
+    assign bank[80 * index +: 80] = values;
   end
 
   // Mark dummy columns
@@ -407,9 +449,11 @@ module eng_dematch (
   end
 
   always_ff @(posedge clk) begin
-    buffer_write_address <= {buffer_slot, bit_index};
-    buffer_write_data <= {2'b00, write_value, write_value, write_value};
-    buffer_write_mask <= {2'b00, {10{write_stream == 2'd2}}, {10{write_stream == 2'd1}}, {10{write_stream == 2'd0}}};
+    if (emit) begin
+      buffer_write_address <= {buffer_slot, bit_index};
+      buffer_write_data <= {2'b00, write_value, write_value, write_value};
+      buffer_write_mask <= {2'b00, {10{write_stream == 2'd2}}, {10{write_stream == 2'd1}}, {10{write_stream == 2'd0}}};
+    end
   end
 
 endmodule

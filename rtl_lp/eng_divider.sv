@@ -3,6 +3,7 @@
 module eng_divider (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_se,
   input  logic               start,
   input  logic signed [18:0] correlation,
   input  logic [17:0]        magnitude,
@@ -23,6 +24,8 @@ module eng_divider (
   logic [20:0] minus_three;
   logic [1:0]  digit;
   logic [17:0] remainder_next;
+  logic        divide_enable;
+  logic        divide_clk;
 
   // Take two quotient bits a cycle
   assign shifted = {remainder, 2'b00};
@@ -36,10 +39,20 @@ module eng_divider (
                         : !minus_one[20] ? minus_one[17:0]
                         : shifted[17:0];
 
+  // Gate the divider registers
+  assign divide_enable = start | count != 3'd0;
+
+  hutt_clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (divide_enable),
+    .test_enable (test_se),
+    .gated_clk   (divide_clk)
+  );
+
   // Load the operands and the special cases
   // A correlation equal to the magnitude sum gives 1024, which saturates, so the division itself
   // only sees C < S and needs ten quotient bits.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge divide_clk) begin
     if (start) begin
       divisor <= magnitude;
       divisor_triple <= {2'd0, magnitude} + {1'b0, magnitude, 1'b0};
@@ -68,7 +81,7 @@ module eng_divider (
   end
 
   // Saturate and register the result
-  always_ff @(posedge clk) begin
+  always_ff @(posedge divide_clk) begin
     if (count == 3'd1) begin
       if (score_zero) begin
         metric <= 10'd0;

@@ -3,6 +3,7 @@
 module eng_fetch_walk (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_se,
   input  logic       load,
   input  logic       step,
   input  logic [8:0] stream_length,
@@ -16,6 +17,8 @@ module eng_fetch_walk (
   output logic       group_end
 );
 
+  logic        walk_enable;
+  logic        walk_clk;
   logic        second;
   logic [2:0]  group_span;
   logic [2:0]  rep_span;
@@ -58,17 +61,24 @@ module eng_fetch_walk (
   assign next_group_span = clip_span(3'd7, group_left_ahead);
   assign next_group_rep_span = clip_span(next_group_span, group_remaining_ahead);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the walk registers
+  assign walk_enable = load | (step & valid);
+
+  hutt_clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (walk_enable),
+    .test_enable (test_se),
+    .gated_clk   (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= 1'b0;
       second <= 1'b0;
       group <= 6'd0;
-      address <= 10'd0;
       offset <= 3'd0;
       group_span <= 3'd0;
       rep_span <= 3'd0;
-      group_address <= 10'd0;
-      rep_address <= 10'd0;
       group_left_ahead <= 11'd0;
       group_remaining_ahead <= 11'd0;
       rep_remaining_ahead <= 11'd0;
@@ -76,26 +86,20 @@ module eng_fetch_walk (
       valid <= 1'b1;
       second <= 1'b0;
       group <= 6'd0;
-      address <= beat_base;
       offset <= 3'd0;
       group_span <= 3'd7;
       rep_span <= 3'd7;
-      group_address <= beat_base;
-      rep_address <= beat_base;
       group_left_ahead <= {2'b00, stream_length} - 11'd9;
       group_remaining_ahead <= {1'b0, llr_count} - 11'd9;
       rep_remaining_ahead <= {1'b0, llr_count} - {2'b00, stream_length} - 11'd1;
     end else if (step && valid) begin
       if (!second && two_beats) begin
         second <= 1'b1;
-        address <= rep_address + 10'd1;
       end else if (next_rep_valid) begin
         second <= 1'b0;
         offset <= next_offset_sum[2:0];
         rep_span <= next_rep_span;
         rep_remaining_ahead <= rep_remaining_ahead - {2'b00, stream_length};
-        rep_address <= next_rep_address;
-        address <= next_rep_address;
       end else begin
         valid <= next_group_valid;
         second <= 1'b0;
@@ -106,6 +110,23 @@ module eng_fetch_walk (
         group_left_ahead <= group_left_ahead - 11'd8;
         group_remaining_ahead <= group_remaining_ahead - 11'd8;
         rep_remaining_ahead <= group_remaining_ahead - {2'b00, stream_length};
+      end
+    end
+  end
+
+  // Step the beat addresses
+  always_ff @(posedge walk_clk) begin
+    if (load) begin
+      address <= beat_base;
+      group_address <= beat_base;
+      rep_address <= beat_base;
+    end else if (step && valid) begin
+      if (!second && two_beats) begin
+        address <= rep_address + 10'd1;
+      end else if (next_rep_valid) begin
+        rep_address <= next_rep_address;
+        address <= next_rep_address;
+      end else begin
         group_address <= group_address + 10'd1;
         rep_address <= group_address + 10'd1;
         address <= group_address + 10'd1;

@@ -3,6 +3,7 @@
 module eng_reencode (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_se,
   input  logic               clear,
   input  logic               bit_valid,
   input  logic               decoded_bit,
@@ -26,6 +27,8 @@ module eng_reencode (
   logic signed [12:0] correlation_term;
   logic [11:0] magnitude_term;
   logic [1:0]  mismatch_term;
+  logic        score_enable;
+  logic        score_clk;
 
   // Count the head bits and the tail shifts
   always_ff @(posedge clk or negedge rst_n) begin
@@ -47,11 +50,21 @@ module eng_reencode (
     end
   end
 
+  // Gate the window and the sums
+  assign score_enable = clear | bit_valid | tail_count != 3'd0 | term_enable | accumulate;
+
+  hutt_clock_gate u_score_gate (
+    .clk         (clk),
+    .enable      (score_enable),
+    .test_enable (test_se),
+    .gated_clk   (score_clk)
+  );
+
   // Shift the encoder window
   // Bits arrive from c(D-1) down to c(0). Window bit j holds c(k + j) after c(k) has entered, which is
   // the register of the encoder at step k + 6. The six head bits c(D-1)..c(D-6) are kept and shifted
   // in again behind c(0) to close the tail-biting wrap for steps 5..0.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge score_clk) begin
     if (bit_valid) begin
       window <= {window[5:0], decoded_bit};
       if (head_count != 3'd6) begin
@@ -69,7 +82,7 @@ module eng_reencode (
   assign coded[2] = ^(window & 7'o165);
 
   // Weigh the three soft values of the step
-  always_ff @(posedge clk) begin
+  always_ff @(posedge score_clk) begin
     if (term_enable) begin
       logic signed [12:0] correlation_sum;
       logic [11:0] magnitude_sum;
@@ -99,7 +112,7 @@ module eng_reencode (
   end
 
   // Accumulate over the candidate
-  always_ff @(posedge clk) begin
+  always_ff @(posedge score_clk) begin
     if (clear) begin
       correlation <= 19'sd0;
       magnitude <= 18'd0;
@@ -115,6 +128,7 @@ module eng_reencode (
   eng_divider u_divider (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_se     (test_se),
     .start       (divide),
     .correlation (correlation),
     .magnitude   (magnitude),

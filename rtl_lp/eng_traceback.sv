@@ -9,6 +9,7 @@ module eng_traceback (
   input  logic        last,
   input  logic [31:0] low_decisions,
   input  logic [31:0] high_decisions,
+  output logic        high_ahead,
   output logic        bit_valid,
   output logic        decoded_bit,
   output logic        bit_last
@@ -29,6 +30,9 @@ module eng_traceback (
     end
   end
 
+  // Look three steps ahead
+  assign high_ahead = state[2];
+
   // Emit the decision as a bit
   // The decision read at step t becomes the top state bit six steps further down, so it is the
   // decoded bit of step t - 6.
@@ -43,7 +47,9 @@ module eng_traceback (
   end
 
   always_ff @(posedge clk) begin
-    decoded_bit <= decision;
+    if (step) begin
+      decoded_bit <= decision;
+    end
   end
 
 endmodule

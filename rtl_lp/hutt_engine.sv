@@ -99,6 +99,7 @@ module hutt_engine #(
   eng_ctrl u_ctrl (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .test_se            (test_se),
     .cand_valid         (cand_valid_q),
     .cand_data          (cand_data_q),
     .cand_ready         (cand_ready),
@@ -125,6 +126,7 @@ module hutt_engine #(
   eng_dematch u_dematch (
     .clk                  (clk_core),
     .rst_n                (rst_n),
+    .test_se              (test_se),
     .start                (dematch_start),
     .slot                 (dematch_slot),
     .cce                  (dematch_cce),
@@ -145,6 +147,7 @@ module hutt_engine #(
   // Hold two candidates
   hutt_sram_2p u_candidate_buffer (
     .clk           (clk_core),
+    .test_se       (test_se),
     .test_mode     (test_mode),
     .write_enable  (buffer_write_enable),
     .write_address (buffer_write_address),

@@ -2,6 +2,7 @@
 
 module hutt_sram_2p (
   input  logic        clk,
+  input  logic        test_se,
   input  logic        test_mode,
   input  logic        write_enable,
   input  logic [7:0]  write_address,
@@ -13,6 +14,8 @@ module hutt_sram_2p (
 );
 
   logic [31:0] macro_read_data;
+  logic        read_done;
+  logic        read_clk;
 
   // Disable the memory in test mode so that scan shifting never writes it
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
@@ -52,8 +55,20 @@ module hutt_sram_2p (
     .B_BIST_BM   (32'd0)
   );
 
-  // Register read data at the macro pins
+  // Flag a read for the data register
   always_ff @(posedge clk) begin
+    read_done <= read_enable & ~test_mode;
+  end
+
+  // Register read data after each read
+  hutt_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (test_se),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_data <= macro_read_data;
   end
 

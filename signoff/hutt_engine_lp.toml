@@ -49,3 +49,9 @@ hold = { test_se = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after global placement"
+
+# The project's own power target, from the breakdown of the released engine (runs, lp-breakdown-1): 19.6%
+# below release 1.1's 42.28 mW, with 2.3 mW of the estimated saving held back
+[[goal]]
+figure = "power_mw"
+max = 34.0

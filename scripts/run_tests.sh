@@ -50,6 +50,10 @@ step top_function signoff_step build/ci/top_function.log run signoff/hutt_bd.tom
 step eco_sources make eco-src
 step eco_engine_function signoff_step build/ci/eco_engine_function.log run signoff/hutt_engine_eco.toml -j "$cores" --only lock,design,bench --out build/signoff/ci_eco_engine_function
 step eco_top_function signoff_step build/ci/eco_top_function.log run signoff/hutt_bd_eco.toml -j "$cores" --only lock,design,bench --out build/signoff/ci_eco_top_function
+step lp_engine_function signoff_step build/ci/lp_engine_function.log run signoff/hutt_engine_lp.toml -j "$cores" --only lock,design,bench,mutants,coverage --out build/signoff/ci_lp_engine_function
+step lp_top_function signoff_step build/ci/lp_top_function.log run signoff/hutt_bd_lp.toml -j "$cores" --only lock,design,bench --out build/signoff/ci_lp_top_function
+step lp_compare python3 scripts/lp_compare.py --jobs "$cores"
+step lp_compare_fails python3 scripts/lp_compare.py --selftest --jobs "$cores"
 step engine_flow make ci-flow place-engine
 step top_synthesis make synth-top
 step engine_early signoff_step build/ci/engine_early.log run signoff/hutt_engine.toml -j "$cores" --early build/hutt_engine/3_place.odb --out build/signoff/ci_engine_early
@@ -60,6 +64,8 @@ step scan_shift python3 scripts/scan_shift_check.py hutt_engine
 step scan_shift_fails python3 scripts/scan_shift_check.py --selftest
 step reset_unknowns python3 scripts/reset_xcheck.py
 step reset_unknowns_fails python3 scripts/reset_xcheck.py --selftest
+step lp_reset_unknowns python3 scripts/reset_xcheck.py hutt_engine_lp
+step lp_reset_unknowns_fails python3 scripts/reset_xcheck.py hutt_engine_lp --selftest
 step machine_paths python3 scripts/check_paths.py
 step machine_paths_fails python3 scripts/check_paths.py --selftest
 step docs python3 scripts/check_docs.py

@@ -9,6 +9,7 @@ import sys
 import tempfile
 
 CONFIGURATIONS = ["hutt_engine", "hutt_engine_eco", "hutt_bd", "hutt_bd_eco"]
+LP_CONFIGURATIONS = ["hutt_engine_lp", "hutt_bd_lp"]
 REVISION = "0.1.4"
 LIBS = re.compile(r"^set ::so::libs \[list (.*)\]\s*$", re.M)
 
@@ -103,6 +104,7 @@ def main():
     parser = argparse.ArgumentParser(description="Fail unless every sign-off run read the kit's own cell views.")
     parser.add_argument("--selftest", action="store_true", help="check a run that read another copy")
     parser.add_argument("--root", default="build/signoff", help="folder of the sign-off runs")
+    parser.add_argument("--lp", action="store_true", help="check the two runs of the low-power revision instead")
     arguments = parser.parse_args()
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
     if arguments.selftest:
@@ -111,7 +113,8 @@ def main():
         return 0 if passed else 1
     kit = kit_folder()
     failures = []
-    for name in CONFIGURATIONS:
+    configurations = LP_CONFIGURATIONS if arguments.lp else CONFIGURATIONS
+    for name in configurations:
         read, found = problems(os.path.join(arguments.root, name), kit)
         for line in read:
             print(f"cell views: {name}: {line}")
@@ -121,7 +124,8 @@ def main():
     if failures:
         print(f"cell views: FAIL, {len(failures)} problems")
         return 1
-    print(f"cell views: PASS, every timing and power run of the four configurations read the kit's views, revision {REVISION}")
+    print(f"cell views: PASS, every timing and power run of {', '.join(configurations)} read the kit's views, "
+          f"revision {REVISION}")
     return 0
 
 

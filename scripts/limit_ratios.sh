@@ -1,12 +1,21 @@
 #!/bin/bash
 # Worst capacitance and slew ratios of every pin, at every mode and corner of the four sign-off runs
-# (scripts/limit_ratios.tcl on each run's own inputs), four sessions at a time; fails if any session fails
+# (scripts/limit_ratios.tcl on each run's own inputs), four sessions at a time; fails if any session fails.
+# With --lp it reads the two runs of the low-power revision instead, and also fails on a ratio above 98%.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+names="hutt_engine hutt_engine_eco hutt_bd hutt_bd_eco"
+bound=""
+if [ "${1:-}" = "--lp" ]; then
+  names="hutt_engine_lp hutt_bd_lp"
+  bound=98
+  shift
+fi
 root=${1:-build/signoff}
-out=${2:-build/own_checks/limit_ratios.txt}
+out=${2:-build/own_checks/limit_ratios${bound:+_lp}.txt}
+count=$(( $(echo $names | wc -w) * 12 ))
 mkdir -p "$(dirname "$out")"
-for name in hutt_engine hutt_engine_eco hutt_bd hutt_bd_eco; do
+for name in $names; do
   for mode in func shift; do
     for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
       echo "$root/$name $mode $corner"
@@ -17,8 +26,20 @@ done | xargs -P 4 -n 3 bash -c 'RUN=$0 MODE=$1 CORNER=$2 openroad -no_init -exit
 status=$?
 sort "$out"
 lines=$(grep -c "worst" "$out")
-if [ "$status" -ne 0 ] || [ "$lines" -ne 48 ]; then
-  echo "limit_ratios: FAIL, $lines of 48 figures read"
+if [ "$status" -ne 0 ] || [ "$lines" -ne "$count" ]; then
+  echo "limit_ratios: FAIL, $lines of $count figures read"
   exit 1
 fi
-echo "limit_ratios: all 48 figures read"
+echo "limit_ratios: all $count figures read"
+
+# Hold the revision's pins to 98% of every limit
+if [ -n "$bound" ]; then
+  over=$(awk -v bound="$bound" '/worst/ { value = $0; sub(/.*worst [a-z]+ /, "", value); sub(/%.*/, "", value)
+    if (value + 0 > bound) print }' "$out")
+  if [ -n "$over" ]; then
+    echo "$over"
+    echo "limit_ratios: FAIL, a pin above $bound% of its limit"
+    exit 1
+  fi
+  echo "limit_ratios: every pin at or under $bound% of its limits"
+fi

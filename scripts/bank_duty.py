@@ -18,6 +18,7 @@ SRAM_MODELS = [
 ]
 CLOCK_GATE_MODEL = "tb/models/sg13g2_slgcp_1.v"
 CLOCK_GATE_MODULE = "hutt_clock_gate"
+CLOCK_GATE_RTL = "rtl/hutt_clock_gate.sv"
 BENCH_PATH = "bank_duty_top.u_bench"
 DUT_PATH = BENCH_PATH + ".dut"
 
@@ -46,6 +47,7 @@ DUTY_LINE = re.compile(r"^BANK (\S+) (\d+) (\d+)$")
 IDLE_LINE = re.compile(r"^IDLE (\S+) (\S+) (\d+)$")
 PORT_LINE = re.compile(r"^PORT (\S+) ([AB]) (\d+) (\d+)$")
 GATE_LINE = re.compile(r"^GATE (\S+) (\d+)$")
+EDGE_LINE = re.compile(r"^EDGE (\S+) (\d+) (\d+) (\d+)$")
 CYCLES_LINE = re.compile(r"^CYCLES (\d+)$")
 BENCH_CYCLE = re.compile(r"^cycle (\d+): (\d+) results checked")
 
@@ -142,14 +144,16 @@ def walk(node):
 
 
 def written_names(always):
-    """Return the variables that an always_ff block assigns with <=, in order of first assignment."""
+    """Return (name, variable address) of the variables that an always_ff block assigns with <=, in order of
+    first assignment."""
     names = []
     for node in walk(always):
         if node["type"] != "ASSIGNDLY":
             continue
         for target in walk(node["lhsp"]):
-            if target["type"] == "VARREF" and target.get("access") == "WR" and target["name"] not in names:
-                names.append(target["name"])
+            found = (target["name"], target.get("varp"))
+            if target["type"] == "VARREF" and target.get("access") == "WR" and found not in names:
+                names.append(found)
     return names
 
 
@@ -165,34 +169,42 @@ def scope_items(module):
 
 
 def find_banks(tree, top, design_modules, macro_modules):
-    """Return the register banks, memory macros and clock gates below the top, in hierarchy order."""
+    """Return the register banks, memory macros and clock gates below the top, in hierarchy order. Each bank
+    also names the clock of its register: a port of the top or a clock gate's instance."""
     nodes = index_nodes(tree)
     modules = {module["addr"]: module for module in tree["modulesp"]}
     by_name = {module["name"]: module for module in tree["modulesp"]}
     banks = []
     macros = []
     gates = []
+    places = {"": {"module": by_name[top], "parent": None, "cell": None, "followed": True}}
 
     def visit(module, path):
+        # A name can be declared again in each generate block, so take the variable that the reference links to
         declared = {}
         for prefix, items in scope_items(module):
             for item in items:
                 if item["type"] == "VAR":
-                    declared.setdefault(item["name"], (prefix, item))
+                    declared[item["addr"]] = (prefix, item)
         for prefix, items in scope_items(module):
             for item in items:
                 if item["type"] == "ALWAYS" and item.get("keyword") == "always_ff":
-                    for name in written_names(item):
-                        if name not in declared:
+                    clock = clock_edge(item, path or top)
+                    for name, address in written_names(item):
+                        if address not in declared:
                             raise Failure(f"{path or top}: {name} is assigned but not declared")
-                        var_prefix, variable = declared[name]
+                        var_prefix, variable = declared[address]
                         bits, elements = variable_shape(nodes, variable)
                         signal = path + var_prefix + name
-                        banks.extend(split_signal(signal, bits, elements))
+                        for bank in split_signal(signal, bits, elements):
+                            bank["clock"] = (path.rstrip("."), clock)
+                            banks.append(bank)
                 elif item["type"] == "CELL":
                     child = modules[item["modp"]]
                     child_path = path + prefix + item["name"]
                     origin = child.get("origName", child["name"])
+                    places[child_path] = {"module": child, "parent": path.rstrip("."), "cell": item,
+                                          "followed": origin in design_modules}
                     if origin == CLOCK_GATE_MODULE:
                         gates.append(child_path)
                     if origin in design_modules:
@@ -203,7 +215,119 @@ def find_banks(tree, top, design_modules, macro_modules):
     visit(by_name[top], "")
     if not banks:
         raise Failure("no always_ff register found in the RTL")
+
+    # Follow each register's clock up to a port of the top or a clock gate
+    tracer = ClockTracer(nodes, places)
+    for bank in banks:
+        path, clock = bank["clock"]
+        bank["clock"] = tracer.source(path, clock, bank["name"])
     return banks, macros, gates
+
+
+def clock_edge(always, where):
+    """Return the expression of the one rising edge that an always_ff block waits for."""
+    edges = [item["sensp"][0] for item in walk(always.get("sentreep", [])) if item["type"] == "SENITEM"
+             and item.get("edgeType") == "POS" and item.get("sensp")]
+    if len(edges) != 1:
+        raise Failure(f"{where}: an always_ff block at {always.get('loc')} waits for {len(edges)} rising edges")
+    return edges[0]
+
+
+def constant_value(node):
+    """Return the value of a constant node such as 2'h1 or 32'sh0."""
+    match = re.match(r"^\d*'s?([hdbo])([0-9a-fA-F_]+)$", node["name"])
+    if node["type"] != "CONST" or not match:
+        raise Failure(f"constant {node['name']} is not read by this script")
+    return int(match.group(2).replace("_", ""), {"h": 16, "d": 10, "b": 2, "o": 8}[match.group(1)])
+
+
+class ClockTracer:
+    """Follow a clock net of the elaborated design from a register back to its source."""
+
+    def __init__(self, nodes, places):
+        self.nodes = nodes
+        self.places = places
+        self.drivers = {}
+
+    def key(self, expression, where):
+        """Return (variable address, bit) of a plain or one-bit-selected variable, bit None for a whole one."""
+        if expression["type"] == "VARREF":
+            return expression["varp"], None
+        if (expression["type"] == "SEL" and expression.get("widthConst") == 1 and len(expression["fromp"]) == 1
+                and expression["fromp"][0]["type"] == "VARREF" and len(expression["lsbp"]) == 1
+                and expression["lsbp"][0]["type"] == "CONST"):
+            return expression["fromp"][0]["varp"], constant_value(expression["lsbp"][0])
+        raise Failure(f"{where}: the clock passes through {expression['type']} at {expression.get('loc')}, "
+                      f"which this script does not follow")
+
+    def module_drivers(self, module):
+        """Map each (variable, bit) that a cell output or a continuous assignment drives to its driver."""
+        if module["addr"] not in self.drivers:
+            found = {}
+            for prefix, items in scope_items(module):
+                for item in items:
+                    if item["type"] == "CELL":
+                        for pin in item.get("pinsp", []):
+                            port = self.nodes.get(pin.get("modVarp"))
+                            if port is not None and port.get("direction") == "OUTPUT" and pin.get("exprp"):
+                                try:
+                                    key = self.key(pin["exprp"][0], item["name"])
+                                except Failure:
+                                    continue
+                                found[key] = ("cell", prefix + item["name"], port)
+                    elif item["type"] == "ALWAYS" and item.get("keyword") == "cont_assign":
+                        for assign in item.get("stmtsp", []):
+                            if assign["type"] == "ASSIGNW" and assign["lhsp"][0]["type"] in ("VARREF", "SEL"):
+                                try:
+                                    key = self.key(assign["lhsp"][0], module["name"])
+                                except Failure:
+                                    continue
+                                found[key] = ("assign", assign["rhsp"][0], None)
+            self.drivers[module["addr"]] = found
+        return self.drivers[module["addr"]]
+
+    def source(self, path, expression, bank):
+        """Return ("port", name) or ("gate", instance path) for the clock of a register at a path."""
+        where = f"clock of {bank}"
+        key = self.key(expression, where)
+        for _ in range(100):
+            place = self.places[path]
+            variable = self.nodes[key[0]]
+            if variable.get("direction") == "INPUT":
+                if place["parent"] is None:
+                    return ("port", variable["name"])
+                pins = [pin for pin in place["cell"].get("pinsp", []) if pin.get("modVarp") == key[0]]
+                if len(pins) != 1 or not pins[0].get("exprp"):
+                    raise Failure(f"{where}: port {path}.{variable['name']} is not connected")
+                outer = pins[0]["exprp"][0]
+                if outer["type"] == "CONST":
+                    return ("constant", outer["name"])
+                outer_key = self.key(outer, where)
+                key = (outer_key[0], key[1] if outer_key[1] is None else outer_key[1])
+                path = place["parent"]
+                continue
+            driver = self.module_drivers(place["module"]).get(key)
+            if driver is None and key[1] is not None:
+                driver = self.module_drivers(place["module"]).get((key[0], None))
+            if driver is None:
+                value = variable.get("valuep") or []
+                if variable.get("isConst") and value and value[0]["type"] == "CONST":
+                    return ("constant", value[0]["name"])
+                raise Failure(f"{where}: nothing drives {path or 'the top'}.{variable['name']}")
+            kind, item, port = driver
+            if kind == "assign":
+                if item["type"] == "CONST":
+                    return ("constant", item["name"])
+                key = self.key(item, where)
+                continue
+            child_path = f"{path}.{item}" if path else item
+            child = self.places[child_path]["module"]
+            if child.get("origName", child["name"]) == CLOCK_GATE_MODULE and port["name"] == "gated_clk":
+                return ("gate", child_path)
+            if not self.places[child_path]["followed"]:
+                raise Failure(f"{where}: {child_path}.{port['name']} is the output of a model")
+            path, key = child_path, (port["addr"], key[1])
+        raise Failure(f"{where}: the clock does not reach a port or a gate in 100 steps")
 
 
 def split_signal(signal, bits, elements):
@@ -274,6 +398,9 @@ def monitor_text(banks, macros, gates, design, bench_top):
         lines.append(f"  int read_b_{number} = 0;")
     for number, gate in enumerate(gates):
         lines.append(f"  int gate_{number} = 0;")
+        lines.append(f"  int edge_enable_{number} = 0;")
+        lines.append(f"  int edge_test_{number} = 0;")
+        lines.append(f"  int pulses_{number} = 0;")
     lines.append("")
 
     # Compare every bank with its value a cycle earlier, then sample the enables for the next edge
@@ -304,6 +431,22 @@ def monitor_text(banks, macros, gates, design, bench_top):
     lines.append("  end")
     lines.append("")
 
+    # The enables are sampled before the edge's own updates, like the gate's latch, and the pulses of the gated
+    # clock are counted apart as a check of that sampling
+    if gates:
+        lines.append("  // Sample every gate's enable at the rising edge")
+        lines.append(f"  always @(posedge {clock}) begin")
+        for number, gate in enumerate(gates):
+            pins = f"{DUT_PATH}.{gate}"
+            lines.append(f"    edge_enable_{number} += int'({pins}.enable === 1'b1);")
+            lines.append(f"    edge_test_{number} += int'({pins}.test_enable === 1'b1);")
+        lines.append("  end")
+        lines.append("")
+        lines.append("  // Count the pulses of every gated clock")
+        for number, gate in enumerate(gates):
+            lines.append(f"  always @(posedge {DUT_PATH}.{gate}.gated_clk) pulses_{number}++;")
+        lines.append("")
+
     # Report the counts when the bench finishes
     lines.append("  // Report the counts at the end of the run")
     lines.append("  final begin")
@@ -317,6 +460,9 @@ def monitor_text(banks, macros, gates, design, bench_top):
         lines.append(f'    $display("PORT {macro} B %0d %0d", write_b_{number}, read_b_{number});')
     for number, gate in enumerate(gates):
         lines.append(f'    $display("GATE {gate} %0d", gate_{number});')
+    for number, gate in enumerate(gates):
+        lines.append(f'    $display("EDGE {gate} %0d %0d %0d", edge_enable_{number}, edge_test_{number}, '
+                     f'pulses_{number});')
     lines.append("  end")
     lines.append("")
     lines.append("endmodule")
@@ -482,6 +628,97 @@ def read_counts(lines, banks, macros, gates, expected_cycles):
     return rows
 
 
+def read_edges(lines, gates, cycles):
+    """Check the edge counts of the clock gates and return the cycles with each gate's enable high. The enable
+    must agree with the pulses of the gated clock, and the test enable must stay low."""
+    problems = []
+    seen = {}
+    for line in lines:
+        if not line.startswith("EDGE"):
+            continue
+        match = EDGE_LINE.match(line)
+        if not match:
+            problems.append(f"unread line: {line}")
+            continue
+        gate, enabled, tested, pulses = match.group(1), *(int(value) for value in match.groups()[1:])
+        if gate in seen:
+            problems.append(f"edge counts of {gate} reported twice")
+        seen[gate] = (enabled, tested, pulses)
+    counts = {}
+    for gate in gates:
+        found = seen.pop(gate, None)
+        if found is None:
+            problems.append(f"no edge count for clock gate {gate}")
+            continue
+        enabled, tested, pulses = found
+        if tested:
+            problems.append(f"{gate}: test enable high at {tested} rising edges of a functional run")
+        if pulses != enabled:
+            problems.append(f"{gate}: enable high at {enabled} rising edges, but {pulses} pulses of its clock")
+        if enabled > cycles:
+            problems.append(f"{gate}: enable high at {enabled} edges, more than the run's {cycles}")
+        counts[gate] = enabled
+    for gate in seen:
+        problems.append(f"edge counts of {gate}, which is not a gate of the RTL")
+    if problems:
+        raise Failure("\n".join(problems))
+    return counts
+
+
+def gate_rows(banks, gates, counts, cycles, changes):
+    """Return one row for each clock gate with its flops and enable duty. A gate that clocks no register fails,
+    and so does a bank that changes in more cycles than its gate passes edges."""
+    rows = []
+    problems = []
+    for gate in gates:
+        behind = [bank for bank in banks if bank["clock"] == ("gate", gate)]
+        flops = sum(bank["bits"] for bank in behind)
+        if not flops:
+            problems.append(f"clock gate {gate} clocks no register of the RTL")
+        # A reset in the middle of the run also loads the gated registers that have one, and would end up here
+        for bank in behind:
+            if changes.get(bank["name"], 0) > counts[gate]:
+                problems.append(f"bank {bank['name']} changes in {changes[bank['name']]} cycles, but its gate "
+                                f"{gate} passes only {counts[gate]} edges")
+        rows.append({"gate": gate, "flops": flops, "banks": len(behind), "enabled": counts[gate],
+                     "cycles": cycles, "duty": f"{counts[gate] / cycles:.6f}"})
+    if problems:
+        raise Failure("\n".join(problems))
+    return rows
+
+
+def clock_label(clock):
+    """Return the name of a bank's clock as the tables show it."""
+    return clock[1] if clock[0] != "constant" else f"constant {clock[1]}"
+
+
+def csv_table(header, rows):
+    """Return a reStructuredText csv-table."""
+    lines = [".. csv-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append("   " + ",".join('"' + str(cell).replace('"', '""') + '"' for cell in row))
+    return "\n".join(lines) + "\n"
+
+
+def write_tables(folder, design, banks, rows, gates_found):
+    """Write the gate duties as CSV and both tables as reStructuredText fragments."""
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "gate_duty.csv"), "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=["gate", "flops", "banks", "enabled", "cycles", "duty"])
+        writer.writeheader()
+        writer.writerows(gates_found)
+    note = f".. Generated by scripts/bank_duty.py from the RTL of {design}\n\n"
+    table = [[row["gate"], row["flops"], row["banks"], f"{row['enabled']:,}", f"{float(row['duty']):.4f}"]
+             for row in gates_found]
+    with open(os.path.join(folder, "gate_duty.rst"), "w") as handle:
+        handle.write(note + csv_table(["Clock gate", "Flops", "Banks", "Enabled edges", "Duty"], table))
+    changes = {row["name"]: row for row in rows if row["kind"] == "bank"}
+    table = [[bank["name"], bank["bits"], f"{changes[bank['name']]['count'] / changes[bank['name']]['cycles']:.4f}",
+              clock_label(bank["clock"])] for bank in sorted(banks, key=lambda bank: (-bank["bits"], bank["name"]))]
+    with open(os.path.join(folder, "bank_duty.rst"), "w") as handle:
+        handle.write(note + csv_table(["Bank", "RTL bits", "Duty", "Clock"], table))
+
+
 def write_rows(rows, path):
     """Write the counts as CSV, with the fraction of the run's cycles of each."""
     with open(path, "w", newline="") as handle:
@@ -500,6 +737,7 @@ def fake_output(banks, macros, gates, cycles):
         lines += [f"IDLE {bank['name']} {cone} 0" for cone, timing, condition in consumers(bank["name"])]
     lines += [f"PORT {macro} {port} 5 7" for macro in macros for port in ("A", "B")]
     lines += [f"GATE {gate} 9" for gate in gates]
+    lines += [f"EDGE {gate} 9 0 9" for gate in gates]
     return lines
 
 
@@ -533,6 +771,153 @@ def selftest(banks, macros, gates):
     return good
 
 
+def selftest_gates():
+    """Check that clean gate counts pass and that each kind of broken gate count fails."""
+    cycles = 1000
+    gates = ["u_left_gate", "u_right.g_lane[1].u_gate"]
+    banks = [{"name": "u_left.values", "bits": 4, "clock": ("gate", gates[0])},
+             {"name": "u_right.g_lane[1].values", "bits": 2, "clock": ("gate", gates[1])},
+             {"name": "state", "bits": 3, "clock": ("port", "clk_core")}]
+    clean = [f"EDGE {gate} 9 0 9" for gate in gates]
+    changes = {"u_left.values": 9, "u_right.g_lane[1].values": 3, "state": 20}
+    cases = {
+        "a gate's edge count missing": (clean[:-1], banks),
+        "a gate's edge count twice": (clean + clean[:1], banks),
+        "gated clock pulses that differ from the enable": ([clean[0], f"EDGE {gates[1]} 9 0 8"], banks),
+        "a test enable high at an edge": ([clean[0], f"EDGE {gates[1]} 9 1 9"], banks),
+        "an enable high in more edges than the run has": ([clean[0], f"EDGE {gates[1]} 1001 0 1001"], banks),
+        "an edge count of a gate not in the RTL": (clean + ["EDGE u_other_gate 1 0 1"], banks),
+        "an unread edge line": (clean + ["EDGE broken"], banks),
+        "a gate without flops": (clean, banks[:1] + banks[2:]),
+        "a bank that changes more often than its gate passes edges": ([f"EDGE {gates[0]} 8 0 8", clean[1]], banks),
+    }
+    good = True
+    try:
+        rows = gate_rows(banks, gates, read_edges(clean, gates, cycles), cycles, changes)
+        if [row["flops"] for row in rows] != [4, 2]:
+            raise Failure(f"flops {[row['flops'] for row in rows]}, not [4, 2]")
+        say("selftest: clean gate counts pass")
+    except Failure as error:
+        say(f"selftest: clean gate counts FAIL: {error}")
+        good = False
+    for name, (lines, found) in cases.items():
+        try:
+            gate_rows(found, gates, read_edges(lines, gates, cycles), cycles, changes)
+            say(f"selftest: {name} does NOT fail")
+            good = False
+        except Failure as error:
+            say(f"selftest: {name} fails, as expected ({str(error).splitlines()[0]})")
+    return good
+
+
+SELFTEST_RTL = """// Clock tracing test design
+
+module duty_selftest_leaf (
+  input  logic       clk,
+  input  logic [3:0] d,
+  output logic [3:0] q
+);
+
+  always_ff @(posedge clk) begin
+    q <= d;
+  end
+
+endmodule
+
+module duty_selftest_top (
+  input  logic       clk_core,
+  input  logic [1:0] enable,
+  input  logic [3:0] d,
+  output logic [3:0] q,
+  output logic [4:0] r
+);
+
+  logic [1:0] gated;
+  logic [1:0] spare_clk;
+
+  for (genvar index = 0; index < 2; index++) begin : g_lane
+    logic [1:0] values;
+
+    hutt_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (enable[index]),
+      .test_enable (1'b0),
+      .gated_clk   (gated[index])
+    );
+
+    always_ff @(posedge gated[index]) begin
+      values <= d[1:0];
+    end
+  end
+
+  hutt_clock_gate u_spare_gate (
+    .clk         (clk_core),
+    .enable      (enable[0]),
+    .test_enable (1'b0),
+    .gated_clk   (spare_clk[0])
+  );
+
+  duty_selftest_leaf u_leaf (
+    .clk (LEAF_CLOCK),
+    .d   (d),
+    .q   (q[3:0])
+  );
+
+  always_ff @(posedge clk_core) begin
+    r <= {g_lane[0].values, g_lane[1].values, spare_clk[1]};
+  end
+
+endmodule
+"""
+
+
+def selftest_clocks(work):
+    """Trace the clocks of a small design, and check that a clock through logic and a gate that clocks nothing
+    fail."""
+    folder = os.path.join(work, "selftest_clocks")
+    os.makedirs(folder, exist_ok=True)
+    if not os.path.exists(CLOCK_GATE_RTL):
+        say(f"selftest: {CLOCK_GATE_RTL} is missing, so the clock tracing cannot be tested")
+        return False
+    expected = {"g_lane[0].u_gate": 2, "g_lane[1].u_gate": 6}
+
+    # The spare gate drives no register, so it is left out of the check except in its own case
+    cases = {
+        "clean": ("gated[1]", False),
+        "a clock through logic": ("gated[1] & enable[1]", False),
+        "a gate that clocks no register": ("gated[1]", True),
+    }
+    good = True
+    for name, (leaf_clock, with_spare) in cases.items():
+        source = os.path.join(folder, "duty_selftest.sv")
+        with open(source, "w") as handle:
+            handle.write(SELFTEST_RTL.replace("LEAF_CLOCK", leaf_clock))
+        files = [source, CLOCK_GATE_RTL]
+        try:
+            tree = elaborate(files, "duty_selftest_top", folder)
+            banks, macros, gates = find_banks(tree, "duty_selftest_top", design_module_names(files), set())
+            checked = [gate for gate in gates if gate != "u_spare_gate" or with_spare]
+            rows = gate_rows(banks, checked, {gate: 1 for gate in checked}, 10, {})
+            found = {row["gate"]: row["flops"] for row in rows}
+            ungated = sum(bank["bits"] for bank in banks if bank["clock"] == ("port", "clk_core"))
+            if found != expected or ungated != 5:
+                raise Failure(f"gates {found} and {ungated} ungated flops, not {expected} and 5")
+            result = None
+        except Failure as error:
+            result = str(error).splitlines()[0]
+        if name == "clean" and result is None:
+            say(f"selftest: the clocks of a small design are traced ({expected}, 5 flops on clk_core)")
+        elif name == "clean":
+            say(f"selftest: the clocks of a small design FAIL: {result}")
+            good = False
+        elif result is None:
+            say(f"selftest: {name} does NOT fail")
+            good = False
+        else:
+            say(f"selftest: {name} fails, as expected ({result})")
+    return good
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count how often each register bank of the engine loads a new value "
                                                  "over the workload run, and each memory port's accesses.")
@@ -543,6 +928,8 @@ def main():
     parser.add_argument("--out", default="build/lp_breakdown/bank_duty.csv")
     parser.add_argument("--test", default="+test=workload", help="the bench's run, as in the design's JSON")
     parser.add_argument("--limit", type=int, default=1200, help="seconds that the run may take")
+    parser.add_argument("--tables", help="folder for the duty of every clock gate (gate_duty.csv) and the tables of "
+                                         "gates and banks as reStructuredText fragments")
     parser.add_argument("--selftest", action="store_true", help="feed broken run outputs and expect each to fail")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
@@ -557,6 +944,8 @@ def main():
 
         if arguments.selftest:
             good = selftest(banks, macros, gates)
+            good = selftest_gates() and good
+            good = selftest_clocks(arguments.work) and good
             say(f"bank_duty: selftest {'PASS' if good else 'FAIL'}")
             sys.exit(0 if good else 1)
 
@@ -574,6 +963,13 @@ def main():
         # Check the counts and write them
         rows = read_counts(lines, banks, macros, gates, expected)
         write_rows(rows, arguments.out)
+
+        # Check the gates' edge counts and write their duties
+        if arguments.tables:
+            counts = read_edges(lines, gates, rows[0]["cycles"])
+            changes = {row["name"]: row["count"] for row in rows if row["kind"] == "bank"}
+            gates_found = gate_rows(banks, gates, counts, rows[0]["cycles"], changes)
+            write_tables(arguments.tables, arguments.design, banks, rows, gates_found)
     except Failure as error:
         for line in str(error).splitlines():
             say(f"bank_duty: {line}")
@@ -588,6 +984,15 @@ def main():
             say(f"{row['kind']:6} {row['name']:59} {row['count']:8d} of {cycles} cycles")
     say(f"bank_duty: {sum(row['kind'] == 'bank' for row in rows)} banks counted over {cycles} cycles, "
         f"written to {arguments.out}")
+    if arguments.tables:
+        for row in gates_found:
+            say(f"gate   {row['gate']:46} {row['flops']:4d} flops {row['enabled']:8d} of {cycles} edges, "
+                f"duty {float(row['duty']):.4f}")
+        flops = sum(row["flops"] for row in gates_found)
+        weighted = sum(row["flops"] * row["enabled"] for row in gates_found) / (flops * cycles) if flops else 0.0
+        say(f"bank_duty: {len(gates_found)} clock gates over {flops} of "
+            f"{sum(bank['bits'] for bank in banks)} flops, duty {weighted:.4f} weighted by flops, written to "
+            f"{arguments.tables}/gate_duty.csv")
     say("bank_duty: PASS")
 
 

@@ -511,3 +511,126 @@ Late change
 -----------
 
 After closure, format 0 with transmit antenna selection is added as an engine and validator ECO. The engine sets result bit 47 when the descriptor's ``format01a`` is 1 and the first decoded payload bit c_0 is 0 (format 0). For such a result the validator tests both the residue r (antenna port 0) and r XOR 1 (the port-1 mask removed), each against the threshold and the search spaces. One report is sent when either passes. When only the port-1 test passes, the report carries r XOR 1 with ``port1`` = 1. When both pass, it carries r with ``both`` = 1, and software takes r XOR 1 as the other possible RNTI. A format-0 candidate in the common search space always passes both, because that space takes any RNTI.
+
+Low-power engine revision
+-------------------------
+
+The revision ``hutt_engine_lp`` is the late change's engine with its power recovered. Module, macro, outline, pins and power grid stay those of the released engine, so it drops into the released top late change unchanged, and the subsystem with the revision in all four places is ``hutt_bd_lp``. Its function at the pins is the late change's, cycle for cycle, wherever a valid qualifies the data: ``cand_ready``, ``fetch_req_valid`` and ``res_valid`` in every cycle, ``fetch_req_addr`` while ``fetch_req_valid`` is high and ``res_data`` while ``res_valid`` is high. The data pins may differ while their valid is low. The revision's RTL stands in ``rtl_lp/`` for every unit that changes, and the other units come from ``rtl/``.
+
+The breakdown of the released engine's power (``runs/lp_breakdown.rst``) showed where the power went. The clock network took 13.09 mW of 42.28 mW, the flops 12.33 mW, mostly at their clock pins, because 1,415 of the 2,183 flops were clocked in every cycle. The memories took 10.11 mW and the other logic 6.75 mW. The revision therefore gates the clock of every register bank that loads in well under half of the cycles, removes the survivor reads whose data is discarded, and holds datapath registers while their unit is idle.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is a ``hutt_clock_gate`` (``sg13g2_slgcp_1``) whose test enable is ``test_se``, so every flop shifts in ``shift``. Each enable comes from a register or a short cone behind registers, never from the add-compare-select loop and never straight from a pin. The registers that capture the engine's input pins (descriptor, fetch response, and the valid and ready flags) stay ungated, because a gate clocks ahead of its registers and the enable would have less than the engine's 2.75 ns share. Each register behind a gate keeps its own load condition, so a gate that is enabled more often than needed changes no function. The duty is the fraction of the workload's 305,077 clock edges at which the enable is high (``scripts/bank_duty.py`` with ``--tables`` on the revision's RTL).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+     - Duty
+   * - ``u_ctrl.u_descriptor_gate``
+     - descriptor queue, slot descriptors, dematch descriptor
+     - 97
+     - a descriptor captured, or a descriptor taken into a slot
+     - 0.9%
+   * - ``u_ctrl.u_result_gate``
+     - result word
+     - 48
+     - the decode finishing
+     - 0.4%
+   * - ``u_dematch.u_setup_gate``
+     - candidate sizes and start
+     - 55
+     - start, or the setup state
+     - 0.9%
+   * - ``u_dematch.u_issue_walk.u_walk_gate``
+     - request walk
+     - 80
+     - the walk's load, or a request issued while it is valid
+     - 11.3%
+   * - ``u_dematch.u_response_walk.u_walk_gate``
+     - response walk
+     - 80
+     - the walk's load, or a response while it is valid
+     - 11.3%
+   * - ``u_dematch.u_aligned_gate``
+     - aligned LLRs of a response
+     - 48
+     - the registered fetch response valid
+     - 10.9%
+   * - ``u_dematch.g_bank[0]`` to ``[3].u_bank_gate``
+     - one combining bank each
+     - 80 each
+     - setup, the bank's clear, or a response for the bank
+     - 4.9% to 6.0%
+   * - ``u_candidate_buffer.u_read_gate``
+     - read data of the candidate buffer
+     - 32
+     - a read in the cycle before
+     - 73.5%
+   * - ``u_decoder.u_candidate_gate``
+     - the decode's lengths and slot
+     - 32
+     - decode start
+     - 0.4%
+   * - ``u_decoder.u_branch_metric_gate``
+     - branch metrics
+     - 64
+     - a trellis step entering the branch-metric stage
+     - 53.2%
+   * - ``u_decoder.u_path_metric_gate``
+     - path metrics (as released)
+     - 768
+     - the first step's clear, or a step entering the add-compare-select
+     - 53.6%
+   * - ``u_decoder.u_decision_gate``
+     - decisions ahead of the survivor memories
+     - 64
+     - a step entering the add-compare-select
+     - 53.2%
+   * - ``u_decoder.u_survivor_low.u_read_gate``
+     - read data of the low survivor memory
+     - 32
+     - a read of that memory in the cycle before
+     - 20.1%
+   * - ``u_decoder.u_survivor_high.u_read_gate``
+     - read data of the high survivor memory
+     - 32
+     - a read of that memory in the cycle before
+     - 16.6%
+   * - ``u_decoder.u_bit_gate``
+     - CRC residue, its power of x and the first bit
+     - 33
+     - decode start, or a decoded bit
+     - 23.3%
+   * - ``u_decoder.u_reencode.u_score_gate``
+     - encoder window, correlation terms and sums
+     - 86
+     - clear, a decoded bit, a tail shift, a term or an accumulation
+     - 26.8%
+   * - ``u_decoder.u_reencode.u_divider.u_divide_gate``
+     - divider and metric
+     - 76
+     - divide start, or a division step
+     - 2.6%
+
+The three read-data gates and the branch-metric and decision gates run at more than half of the cycles. The read-data registers are gated because they load only after a read, and the branch-metric and decision registers because their gate's enable is the same step valid as the path metrics'. Flop counts are those of the elaborated RTL. The workload runs 1,947 of the 2,303 flops behind gates, at a duty of 30% weighted by flops.
+
+Memory reads
+~~~~~~~~~~~~
+
+The read-data register of each memory loads only in the cycle after a read of that memory. The traceback reads only the survivor memory that holds the decision of its current state, where the released engine read both. State bit 5 selects the high memory, and the state shifts left by one bit a step, so the bit that selects the memory of a step is bit 2 of the traceback state three steps earlier, when its read is issued. A walk starts from state 0, so its first reads take the low memory. Over the workload the survivor reads fall from 224,070 to 112,035 (61,314 low and 50,721 high). Every read of the candidate buffer is used, so its reads are unchanged. The write enables of every memory are driven as in the released engine.
+
+Datapath registers
+~~~~~~~~~~~~~~~~~~
+
+The decisions, the aligned LLRs, the candidate buffer's write address, data and mask, and the decoded bit load only when their unit has a new value, so the cones behind them hold still while the unit is idle.
+
+Reset
+~~~~~
+
+The reset reaches only the control state: state machines, valid, busy and pending flags, counters and pointers that steer control, and credits. The descriptor fields, the result word, the memory addresses whose use a valid qualifies and the candidate sizes have no reset. The four-state reset check (``scripts/reset_xcheck.py hutt_engine_lp``) starts every register unknown, resets the engine, runs 14 candidates with a reset in mid-traffic while results are outstanding, drives unknown data whenever no valid is high, and finds no unknown at a control output, any of the 79 registers with a reset, the enable of any clock gate, or the enables, addresses and written bits of the memories. The release register beside the pin and the test-mode bypass from the pin stay as released.

@@ -1,21 +1,24 @@
 #!/bin/bash
-# Hand-off views of the frozen design and of the late change
+# Hand-off views of the frozen design, of the late change and of the late change with the low-power engine
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
 out=build/handoff
 rm -rf "$out"
-mkdir -p "$out/frozen" "$out/eco"
+mkdir -p "$out/frozen" "$out/eco" "$out/lp"
 
 # Build both levels and both designs to GDS and views
 make final-engine abstract-engine final-top build/hutt_bd/hutt_bd.lef THREADS="$threads"
 make eco-engine eco-top THREADS="$threads"
+make lp-engine THREADS=8
+make lp-top lp-top-views THREADS="$threads"
 
 # Collect one design's views
-# $1: folder of the engine, $2: folder of the top, $3: sign-off run suffix, $4: target folder
+# $1: folder of the engine, $2: folder of the top, $3: sign-off run suffix, $4: target folder, $5: flow folder of
+# the engine's constraints
 collect() {
-  local engine=$1 top=$2 suffix=$3 target=$4
+  local engine=$1 top=$2 suffix=$3 target=$4 engine_flow=${5:-flow/hutt_engine}
   for pair in "hutt_engine:$engine" "hutt_bd:$top"; do
     local block=${pair%%:*}
     local folder=${pair#*:}
@@ -27,8 +30,12 @@ collect() {
     for corner in slow typ fast; do
       cp "$folder/6_final_$corner.spef" "$target/${block}_$corner.spef"
     done
-    cp "flow/$block/func.sdc" "$target/${block}_func.sdc"
-    cp "flow/$block/shift.sdc" "$target/${block}_shift.sdc"
+    local constraints=flow/$block
+    if [ "$block" = hutt_engine ]; then
+      constraints=$engine_flow
+    fi
+    cp "$constraints/func.sdc" "$target/${block}_func.sdc"
+    cp "$constraints/shift.sdc" "$target/${block}_shift.sdc"
   done
 
   # Time the engine budgets in all four placements, and both levels flat
@@ -51,6 +58,7 @@ collect() {
 
 collect build/hutt_engine build/hutt_bd "" "$out/frozen"
 collect build/eco/hutt_engine build/eco/hutt_bd _eco "$out/eco"
+collect build/hutt_engine_lp build/hutt_bd_lp _lp "$out/lp" flow/hutt_engine_lp
 
 # Add the late change's before-and-after table
 python3 scripts/eco_table.py --out "$out/eco/before_after.rst"

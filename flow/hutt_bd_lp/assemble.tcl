@@ -29,6 +29,11 @@ write_def $build/6_final.def
 write_verilog $build/6_final.v
 save_layout_image $build/reports/6_final.png
 
+# Extract the nominal parasitics with the kit's rules, as the released top's final stage does
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/6_final.spef
+
 # List the views that the stream needs, the revised engine's among them
 set handle [open $build/6_final.views w]
 puts $handle "map $layer_map"

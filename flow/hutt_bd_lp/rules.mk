@@ -17,6 +17,20 @@ $(TOP_LP)/6_final.gds: $(TOP_LP)/6_final.odb flow/lib/stream.py $(LP_ENGINE_DIR)
 	  -rd views=$(TOP_LP)/6_final.views -rd output=$@)
 	@grep "^stream:" $(TOP_LP)/logs/6_stream.log
 
-lp-top: $(TOP_LP)/6_final.gds
+# Timing views of the subsystem for integration, each corner in a session of its own
+TOP_LP_VIEWS := $(TOP_LP)/hutt_bd.lef $(TOP_LP)/hutt_bd_slow.lib $(TOP_LP)/hutt_bd_fast.lib $(TOP_LP)/hutt_bd_typ.lib
 
-.PHONY: lp-top
+$(TOP_LP)/abstract.hash: $(TOP_LP)/6_final.odb FORCE
+	$(call stamp,$(TOP_LP)/6_final.hash $(TOP_LP)/6_final.spef $(LP_ENGINE_DIR)/hutt_engine_slow.lib \
+	  $(LP_ENGINE_DIR)/hutt_engine_fast.lib $(LP_ENGINE_DIR)/hutt_engine_typ.lib flow/hutt_bd_lp/abstract.tcl \
+	  flow/hutt_bd/setup.tcl flow/hutt_bd/func.sdc flow/lib/late_procs.tcl $(LIB))
+
+$(TOP_LP_VIEWS) &: $(TOP_LP)/abstract.hash
+	$(call session,hutt_bd_lp,7_abstract_slow,$(OPENROAD) flow/hutt_bd_lp/abstract.tcl,CORNER=slow ENGINE=$(LP_ENGINE_DIR))
+	$(call session,hutt_bd_lp,7_abstract_fast,$(OPENROAD) flow/hutt_bd_lp/abstract.tcl,CORNER=fast ENGINE=$(LP_ENGINE_DIR))
+	$(call session,hutt_bd_lp,7_abstract_typ,$(OPENROAD) flow/hutt_bd_lp/abstract.tcl,CORNER=typ ENGINE=$(LP_ENGINE_DIR))
+
+lp-top: $(TOP_LP)/6_final.gds
+lp-top-views: $(TOP_LP_VIEWS)
+
+.PHONY: lp-top lp-top-views

@@ -161,6 +161,30 @@ Scan chains
 
 ``scan_in[6e+i]`` and ``scan_out[6e+i]`` carry chain ``i`` (0 to 5) of engine ``e`` (0 to 3). Bits 24 to 33 are the ten chains of the top's own ``clk_core`` registers and bits 34 and 35 the two chains of its ``clk_fabric`` registers. A chain holds registers of one clock domain and at most 600 of them. In shift mode (``test_se`` = 1, ``test_mode`` = 1) both clocks run at 25 MHz. In test mode the internal core reset is taken straight from ``rst_core_n``, so a scan test controls it, and every SRAM is disabled, so that shifting never writes a memory.
 
+The chains of an engine differ between the engine designs, because their register counts differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - Registers
+     - Chains 0 to 4
+     - Chain 5
+   * - Frozen design
+     - 2,176
+     - 363 each
+     - 361
+   * - Late change
+     - 2,183
+     - 366, 367, 363, 363 and 363
+     - 361
+   * - Low-power revision (``hutt_engine_lp``)
+     - 2,187
+     - 365 each
+     - 362
+
+In the low-power revision most registers are clocked through clock gates. In ``shift`` the gates' test enable (``test_se`` = 1) holds every gate open, so every chain shifts on every ``clk_core`` edge as in the other designs.
+
 LLR stream
 ----------
 

@@ -59,3 +59,17 @@ hutt_engine_eco,setup_slack_ns,0.16004
 hutt_engine_eco,synth_cells,20558
 hutt_engine_eco,timed_endpoints,9919
 hutt_engine_eco,wire_length_um,1.1283e+06
+hutt_engine_lp,bench_candidate_cycles,279
+hutt_engine_lp,cell_area_um2,357943
+hutt_engine_lp,core_area_um2,1.29325e+06
+hutt_engine_lp,die_area_um2,1.37917e+06
+hutt_engine_lp,die_aspect_height_to_width,1.3
+hutt_engine_lp,excepted_endpoints,0
+hutt_engine_lp,exceptions,4
+hutt_engine_lp,hold_slack_ns,0.050052
+hutt_engine_lp,period_ns,7.5
+hutt_engine_lp,power_mw,26.8076
+hutt_engine_lp,setup_slack_ns,0.069748
+hutt_engine_lp,synth_cells,20831
+hutt_engine_lp,timed_endpoints,9598
+hutt_engine_lp,wire_length_um,1.16293e+06

@@ -31,6 +31,22 @@ hutt_bd_eco,setup_slack_ns,0.061092
 hutt_bd_eco,synth_cells,21443
 hutt_bd_eco,timed_endpoints,25729
 hutt_bd_eco,wire_length_um,4.47338e+06
+hutt_bd_lp,bench_decodes,1320
+hutt_bd_lp,bench_subframe_cycles,76659
+hutt_bd_lp,cell_area_um2,649022
+hutt_bd_lp,core_area_um2,1.06847e+07
+hutt_bd_lp,die_area_um2,1.09352e+07
+hutt_bd_lp,die_aspect_width_to_height,1.70032
+hutt_bd_lp,excepted_endpoints,1718
+hutt_bd_lp,exceptions,26
+hutt_bd_lp,hold_slack_ns,0.007889
+hutt_bd_lp,max_delays_ns,7.5
+hutt_bd_lp,period_ns,7.5
+hutt_bd_lp,power_mw,170.347
+hutt_bd_lp,setup_slack_ns,0.061092
+hutt_bd_lp,synth_cells,21443
+hutt_bd_lp,timed_endpoints,25729
+hutt_bd_lp,wire_length_um,4.47338e+06
 hutt_engine,bench_candidate_cycles,279
 hutt_engine,cell_area_um2,366249
 hutt_engine,core_area_um2,1.29325e+06

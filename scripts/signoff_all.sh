@@ -103,6 +103,43 @@ step eco_engine_budgets_engine env LEVEL=engine ODB=build/eco/hutt_engine/6_fina
   SPEF=build/eco/hutt_engine/6_final_slow.spef CLOCKS=propagated openroad -no_init -exit scripts/engine_budgets.tcl
 step eco_table python3 scripts/eco_table.py --out build/eco/before_after.rst
 
+# Build the low-power engine revision and sign it off, then the released top late change with it in all
+# four places. The revision's flow keeps 8 threads, as its recorded runs did, and its last stage fails when
+# its mean clock insertion delay or its reset tree strays from the released engine's.
+after "top_eco_build" lp_engine_build make lp-engine THREADS=8
+after "lp_engine_build" lp_engine_signoff signoff run signoff/hutt_engine_lp.toml -j $cores $flags
+after "lp_engine_build top_eco_build" lp_top_build make lp-top THREADS=8
+after "lp_top_build lp_engine_signoff" lp_top_signoff signoff run signoff/hutt_bd_lp.toml -j $cores $flags
+
+# Check the revision against the released engine: abstract, clock insertion delay, reset tree, and its own
+# targets that sign-off does not measure
+step lp_floorplan python3 scripts/check_floorplan.py hutt_engine build/hutt_engine_lp/3_place.def
+step lp_abstract python3 scripts/lef_compare.py build/eco/hutt_engine/hutt_engine.lef build/hutt_engine_lp/hutt_engine.lef
+step lp_compare python3 scripts/lp_compare.py --jobs 4
+step lp_scan_shift_engine python3 scripts/scan_shift_check.py hutt_engine --netlist build/hutt_engine_lp/6_final.v \
+  --log build/hutt_engine_lp/logs/3_1_global.log --work build/own_checks/scan_lp
+step lp_scan_shift_top python3 scripts/scan_shift_check.py hutt_bd --netlist build/hutt_bd_lp/6_final.v \
+  --engine-netlist build/hutt_engine_lp/6_final.v --log build/eco/hutt_bd/logs/5_1_change.log \
+  --engine-log build/hutt_engine_lp/logs/3_1_global.log --work build/own_checks/scan_lp
+step lp_reset_unknowns python3 scripts/reset_xcheck.py hutt_engine_lp --work build/own_checks/xcheck_lp
+step lp_top_reset_unknowns bash -c 'rm -rf build/lp_src/rtl && mkdir -p build/lp_src/rtl && cp build/eco/src/rtl/*.sv build/lp_src/rtl/ \
+  && cp rtl_lp/*.sv build/lp_src/rtl/ && python3 scripts/reset_xcheck.py hutt_bd --rtl build/lp_src/rtl --work build/own_checks/xcheck_lp_top'
+step lp_capture_stages python3 scripts/capture_stages.py --netlist build/hutt_bd_lp/6_final.v --def build/hutt_bd_lp/6_final.def
+step lp_flat_timing python3 scripts/flat_timing.py --engine-netlist build/signoff/hutt_engine_lp/layout/final.v \
+  --top-netlist build/signoff/hutt_bd_lp/layout/final.v \
+  --engine-spef "build/signoff/hutt_engine_lp/parasitics/{corner}.spef" \
+  --top-spef "build/signoff/hutt_bd_lp/parasitics/{corner}.spef" \
+  --top-sdc "build/signoff/hutt_bd_lp/timing/{mode}/{corner}/effective.sdc" --out build/flat/lp
+step lp_engine_budgets_top env LEVEL=top ODB=build/hutt_bd_lp/6_final.odb SPEF=build/eco/hutt_bd/6_final_slow.spef \
+  ENGINE_LIB=build/hutt_engine_lp/hutt_engine_slow.lib CLOCKS=propagated openroad -no_init -exit scripts/engine_budgets.tcl
+step lp_engine_budgets_engine env LEVEL=engine ODB=build/hutt_engine_lp/6_final.odb \
+  SPEF=build/hutt_engine_lp/6_final_slow.spef CLOCKS=propagated openroad -no_init -exit scripts/engine_budgets.tcl
+after "lp_engine_signoff" lp_power_table python3 scripts/power_breakdown.py build/signoff/hutt_engine_eco \
+  --after build/signoff/hutt_engine_lp --after-netlist build/hutt_engine_lp/6_final.v --after-design designs/hutt_engine_lp.json \
+  --after-name "hutt_engine_lp in this run" --out build/lp_breakdown/release
+after "lp_engine_signoff lp_top_signoff" lp_cell_views python3 scripts/check_cell_views.py --lp
+after "lp_engine_signoff lp_top_signoff" lp_limit_ratios bash scripts/limit_ratios.sh --lp
+
 # Count the steps
 passed=$(grep -l "^passed" "$logs"/*.status | wc -l)
 failed=$(grep -l "^FAILED" "$logs"/*.status | wc -l)

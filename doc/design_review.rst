@@ -1,7 +1,7 @@
 Hutt-BD design review
 =====================
 
-The plan was reviewed before any design work, from the statement of work and the plan alone, by passes that each worked concrete cases through it: normal operation, limits and mode changes, and budgets. A second review of the plan added six cases (S1 to S6). The table keeps each fault with its failing case, its severity, the fix, and the test or run that covers it. A test that can only run after routing or at sign-off names its planned run and stays open.
+The plan was reviewed before any design work, from the statement of work and the plan alone, by passes that each worked concrete cases through it: normal operation, limits and mode changes, and budgets. A second review of the plan added six cases (S1 to S6), and a review of the low-power engine revision five more (P1 to P5). The table keeps each fault with its failing case, its severity, the fix, and the test or run that covers it. A test that can only run after routing or at sign-off names its planned run and stays open.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,28 @@ The plan was reviewed before any design work, from the statement of work and the
      - high
      - The metric is 0 when the magnitude sum is 0, and a candidate is accepted only when its metric is greater than the threshold.
      - Engine testbench ``+test=noise`` (all-zero candidates, metric 0). Top testbench ``+test=cases``: an all-zero subframe of 88 CCEs at eight sizes gives no report. Pass.
+   * - P1
+     - The late change's bench exists only as a patch on a copy, and the committed engine bench expects results without bit 47, which the revision sets. Locking a patched bench in ``tb/`` would fail the frozen configurations and stop the late change's patch.
+     - high
+     - The revision starts from the late change's patched RTL, and its bench is the late change's, made by ``scripts/eco_src.sh`` from the committed benches, cases, model and bench patch. The lock covers all of these.
+     - ``signoff run --only lock,design,bench`` of ``hutt_engine_lp`` and ``hutt_bd_lp`` in ``make test``, and release 1.1's four configurations rebuilt byte for byte by ``make signoff``. The first passes (279 cycles a candidate; 76,659 cycles and 1,320 decodes). The rebuild is open until release 1.2's run.
+   * - P2
+     - ``power_mw`` averages over a window that a configuration may set, so an engine that stretched every candidate to 279 cycles would lower it by up to 17% at the same energy.
+     - high
+     - The locked limits fix the workload, mode and corner, hold ``workload_ns`` within 0.5% of the released runs and hold the top's subframe at 76,659 cycles.
+     - The goals of ``lp-signoff-2`` (2,288,073.75 ns, 26.81 mW) and ``lp-top-record-1`` (2,576,470 ns, 76,659 cycles, 170.35 mW), and ``scripts/lp_compare.py``: the revision's pins equal the late change's engine cycle for cycle on all 12 engine bench runs and a reset sweep. Pass.
+   * - P3
+     - Two planned savings already existed (the path-metric gate and the memory enables), and the goal was set before any breakdown.
+     - high
+     - A breakdown by group, unit, bank duty and port access comes first and sets the project's own target. The locked floor is 15%.
+     - ``runs/lp_breakdown.rst`` (``lp-breakdown-1``), committed ahead of the RTL, with the own target of 34.0 mW, and the power goals of ``hutt_engine_lp``: 26.81 mW. Pass.
+   * - P4
+     - A reset tree from the pin leaves a few tenths of a nanosecond of recovery inside the engine's 2.75 ns, for no saving, since the reset does not toggle in the workload.
+     - high
+     - The planned tree starts at the release register beside the pin, and the test-mode bypass from the pin stays.
+     - Recovery and removal in ``lp-signoff-2`` in both modes at both corners, and ``scripts/reset_tree_report.tcl``: 245 pins at depth 4, recovery +5.244 ns at slow and removal +0.393 ns at fast, beside release 1.1's +4.720 ns and +0.320 ns over 430 pins. Pass.
+   * - P5
+     - The top's own 63.27 mW and four engines at the goal left 0.03 mW of the first subsystem bound, while the top's own power moves with the new engine views.
+     - medium
+     - The bound is four engines at the floor and the top's own power with 2% allowed, 208.1 mW.
+     - The power goal of ``hutt_bd_lp`` in ``lp-top-record-1``: 170.35 mW, of which the top's own 63.12 mW. Passes.

@@ -1,7 +1,7 @@
 Hutt-BD integration notes
 =========================
 
-Hutt-BD is delivered as a hardened block ``hutt_bd`` of 4,312 by 2,536 um that contains four copies of the hardened engine ``hutt_engine``. It exists in two designs. The frozen design is the RTL of the freeze, and the late change is the same layout with format 0 and transmit antenna selection added by an ECO on the routed databases (the specification, Late change). ``make handoff`` builds the views of both designs at both levels and collects them in ``build/handoff/frozen`` and ``build/handoff/eco``:
+Hutt-BD is delivered as a hardened block ``hutt_bd`` of 4,312 by 2,536 um that contains four copies of the hardened engine ``hutt_engine``. It exists in two designs. The frozen design is the RTL of the freeze, and the late change is the same layout with format 0 and transmit antenna selection added by an ECO on the routed databases (the specification, Late change). The late change's top also takes a low-power revision of the engine (the specification, Low-power engine revision). ``make handoff`` builds the views of each at both levels and collects them in ``build/handoff/frozen``, ``build/handoff/eco`` and ``build/handoff/lp``:
 
 .. list-table::
    :header-rows: 1
@@ -37,6 +37,17 @@ Take the ``eco`` views for a chip that needs format 0 with transmit antenna sele
 - Function. The engine sets result bit 47 for a decoded format 0, and the report words of a format 0 can carry ``port1`` or ``both`` (Hutt-BD interface, Report word). Bits 43 and 44 of ``rpt_tdata`` are constant 0 in the frozen design only.
 - Cells and wires. The late change adds its registers and logic near the engine's control and the top's validator, reroutes the nets that it touches, and appends its new registers to one scan chain of each level, so the chain lengths differ (Hutt-BD interface, Scan).
 - Timing views. The Liberty views are written from each design's own layout, so their arcs differ slightly.
+
+The low-power engine revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``build/handoff/lp`` holds a third design: the late change's top, layout unchanged, with the low-power engine revision in all four places (the specification, Low-power engine revision). Take it where the late change's function is needed at lower power. Its pins, outline, obstructions, supply straps and top-level constraints are those of the late change, and its engine's function at the pins is the late change's, cycle for cycle wherever a valid qualifies the data. It differs in these points:
+
+- Power. On the workload runs at the typical corner, each engine draws 26.81 mW against 42.28 mW, and the subsystem 170.35 mW against 232.40 mW, with the top's own 63.12 mW (``runs/lp_engine.rst``). The data pins of an engine may carry other values than the late change's while their valid is low.
+- Clock insertion delay. Inside the engine the mean clock arrival at the registers and at the memory clock pins stays within 0.03 ns of the late change's engine at the slow and fast corners (registers 1.840 ns at slow and 0.821 ns at fast), so the top's tree and any chip tree balanced against the late change serve the revision too. Most of the engine's registers sit behind 20 clock gates, each at the root of its own subtree.
+- Reset. The engine's reset reaches only its 245 control-state registers, through a tree of depth 4 from the release register beside the pin, with recovery +5.24 ns at slow and removal +0.39 ns at fast. The datapath registers start unknown and are never observed before a valid qualifies them.
+- Scan. The engine has 2,187 scan registers in chains of 362 to 365 (Hutt-BD interface, Scan chains). Every clock gate is open while ``test_se`` is 1.
+- Timing margins. The engine keeps setup +0.070 ns and hold +0.050 ns in sign-off, less than the late change's engine (+0.160 and +0.087 ns). Its worst port takes 2.592 ns of the 2.75 ns inside the engine.
 
 Placement and pins
 ------------------

@@ -634,3 +634,58 @@ Reset
 ~~~~~
 
 The reset reaches only the control state: state machines, valid, busy and pending flags, counters and pointers that steer control, and credits. The descriptor fields, the result word, the memory addresses whose use a valid qualifies and the candidate sizes have no reset. The four-state reset check (``scripts/reset_xcheck.py hutt_engine_lp``) starts every register unknown, resets the engine, runs 14 candidates with a reset in mid-traffic while results are outstanding, drives unknown data whenever no valid is high, and finds no unknown at a control output, any of the 79 registers with a reset, the enable of any clock gate, or the enables, addresses and written bits of the memories. The release register beside the pin and the test-mode bypass from the pin stay as released.
+
+The release register drives the reset through the test-mode bypass into a buffer tree of equal depth, four cells to every one of the 245 reset pins, built by the flow rather than left to repair. At slow the worst slew at a reset pin is 0.298 ns and recovery keeps +5.24 ns, and at fast removal keeps +0.39 ns (release 1.1: 430 pins at depths 1 to 6, 0.413 ns, +4.72 ns and +0.32 ns).
+
+Clock tree and insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each gate sits at the root of its own subtree, fed from the trunk, and its leaves are ``sg13g2_buf_4`` with at most eight sinks. The top's clock tree was balanced against the released engine, so the revision keeps the released mean insertion delay within 0.05 ns, at the registers and at the memory clock pins, at the slow and the fast corner. The flow's last step fails otherwise (``scripts/clock_insertion.tcl``). The memory clock pins are still clocked ahead of the registers around them, as design review finding R11 asks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean clock arrival
+     - Released, slow
+     - Revision, slow
+     - Released, fast
+     - Revision, fast
+   * - Registers
+     - 1.811 ns
+     - 1.840 ns
+     - 0.799 ns
+     - 0.821 ns
+   * - Memory clock pins
+     - 0.843 ns
+     - 0.824 ns
+     - 0.366 ns
+     - 0.392 ns
+
+Power
+~~~~~
+
+On the engine's workload run (``+test=workload``, 2,288,073.75 ns, ``func`` at the typical corner) the revision draws 26.81 mW, against 42.28 mW for the late change's engine, the locked goal of 35.9 mW and the project's own target of 34.0 mW. The subsystem with four revised engines draws 170.35 mW on the top's workload run, against 232.40 mW and the goal of 208.1 mW. Both runs keep their length, so the energy falls by as much.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Late change's engine (mW)
+     - Revision (mW)
+   * - Clock network
+     - 13.09
+     - 3.93
+   * - Flops
+     - 12.33
+     - 7.60
+   * - Other logic
+     - 6.75
+     - 6.43
+   * - Memories
+     - 10.11
+     - 8.85
+   * - Total
+     - 42.28
+     - 26.81
+
+The figures by unit stand in the run record of the revision.

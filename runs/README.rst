@@ -502,6 +502,42 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 
      - 
      - engine 30 of 30 and 20 of 20 in control; top 27 of 30 and 19 of 20 (survivors 3, 19, 25, 98)
+   * - ``lp-breakdown-1``
+     - engine
+     - power breakdown of release 1.1's engine late change by group, unit, bank duty and memory port
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 42.28 mW, own target 34.0 mW
+   * - ``lp-engine-1``
+     - engine revision
+     - routed, headroom stage, views (``make lp-engine`` at 8 threads)
+     - +0.070
+     - 0.000
+     - +0.187 (fast +0.050)
+     - none
+     - 0
+     - 23,356 cells, 357,943 um2 of cells, 1,379,170 um2 die
+   * - ``lp-signoff-1``, ``lp-signoff-2``
+     - engine revision
+     - sign-off with ``--record`` (kit's extra DRC rules), then under the release bars
+     - +0.070
+     - 
+     - +0.050
+     - 
+     - 0
+     - SIGNOFF PASS, 26.81 mW
+   * - ``lp-top-record-1``
+     - subsystem with the revision
+     - sign-off with ``--record``, every check but DRC
+     - +0.061
+     - 
+     - +0.008
+     - 
+     - not run
+     - 30 checks pass, 170.35 mW
 
 Records
 -------
@@ -521,6 +557,8 @@ Records
 - ``mutants.rst``: what each surviving mutant changes at the ports, the test that kills it or the reason it survives.
 - ``top_clock_spread.rst``: what spreads the top's register clock arrivals over 1.02 ns at slow.
 - ``release_1_0_1.rst``: the hand-off questions after release 1.0, namely flat timing's clock reference, sign-off's setup against the flow's, the record, the resets and records that named the machine.
+- ``lp_breakdown.rst``: the power of release 1.1's engine late change by group, unit and register bank, the bank duties and memory accesses of the workload, what each planned change can recover, and the project's own target.
+- ``lp_engine.rst``: the low-power engine revision from RTL to sign-off, its power before and after by group and unit, its clock insertion delay and reset tree against release 1.1's, its abstract against the released one, and the subsystem with it.
 - ``release_1_1.rst``: release 1.1, with sign-off on the kit's own cell views, the overloaded pin and the last headroom stage, the tie cells, the documents' check, the record and the release run.
 
 Pictures of the placed and routed levels are in ``pictures/``. They are shrunk copies of the flow's own pictures (``build/BLOCK/reports/3_place.png`` and ``6_final.png``), made with ImageMagick (``convert -resize 360x -colors 64``, 900 pixels wide for the routed top). The flow's pictures of the placed top show the macros and regions but not the standard cells.

@@ -93,7 +93,7 @@ $(LP_ENGINE)/5_3_eco.odb: $(LP_ENGINE)/5_3_eco.hash
 $(LP_ENGINE)/5_3_extract.hash: $(LP_ENGINE)/5_3_eco.odb FORCE
 	$(call stamp,$< $(LP_SETUP) flow/lib/extract.tcl)
 
-$(LP_ENGINE)/5_3_eco.spef: $(LP_ENGINE)/5_3_extract.hash
+$(LP_ENGINE)/5_3_eco.spef: $(LP_ENGINE)/5_3_extract.hash $(LP_ENGINE)/5_3_eco.odb
 	$(call session,hutt_engine_lp,5_3_extract,$(OPENROAD) flow/lib/extract.tcl,SOURCE=5_3_eco)
 
 # Headroom on the extraction: every pin at or under 98% of its load and slew limits, and timing met

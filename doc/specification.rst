@@ -635,7 +635,7 @@ Reset
 
 The reset reaches only the control state: state machines, valid, busy and pending flags, counters and pointers that steer control, and credits. The descriptor fields, the result word, the memory addresses whose use a valid qualifies and the candidate sizes have no reset. The four-state reset check (``scripts/reset_xcheck.py hutt_engine_lp``) starts every register unknown, resets the engine, runs 14 candidates with a reset in mid-traffic while results are outstanding, drives unknown data whenever no valid is high, and finds no unknown at a control output, any of the 79 registers with a reset, the enable of any clock gate, or the enables, addresses and written bits of the memories. The release register beside the pin and the test-mode bypass from the pin stay as released.
 
-The release register drives the reset through the test-mode bypass into a buffer tree of equal depth, four cells to every one of the 245 reset pins, built by the flow rather than left to repair. At slow the worst slew at a reset pin is 0.298 ns and recovery keeps +5.24 ns, and at fast removal keeps +0.39 ns (release 1.1: 430 pins at depths 1 to 6, 0.413 ns, +4.72 ns and +0.32 ns).
+The release register drives the reset through the test-mode bypass into a buffer tree of equal depth, four buffers after the bypass to every one of the 245 reset pins, built by the flow rather than left to repair. At slow the worst slew at a reset pin is 0.298 ns and recovery keeps +5.24 ns, and at fast removal keeps +0.39 ns. Counted the same way, release 1.1 reached 430 pins at depths 1 to 6, with 0.413 ns, +4.72 ns and +0.32 ns (the table above counts from the release register). The reset of the engine's pin registers still comes straight from ``rst_core_n``, and its recovery at slow is +0.158 ns, where release 1.1 kept +0.964 ns, because the flow's hold repair put a delay cell on that net.
 
 Clock tree and insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

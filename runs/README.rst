@@ -538,6 +538,15 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 
      - not run
      - 30 checks pass, 170.35 mW
+   * - ``lp-top-signoff-1``
+     - subsystem with the revision
+     - sign-off under the release bars
+     - +0.061
+     - 
+     - +0.008
+     - 
+     - pass
+     - SIGNOFF PASS, 32 checks, 170.35 mW
 
 Records
 -------

@@ -196,6 +196,50 @@ The units and the rule that assigns each cell are those of ``runs/lp_breakdown.r
 
 The clock network fell by 9.16 mW. The gates stop 1,947 of the RTL's flop bits for 70% of the cycles, weighted by flops, and the tree below each gate stops with them. The leaves are ``sg13g2_buf_4`` where the released tree used ``sg13g2_buf_16`` throughout, and the clock-pin slews still pass sign-off (worst 65.9 ps at typical against 150 ps). The flops fell by 4.74 mW, most of it their clock pins. The memories fell by 1.26 mW, all in the survivor memories, because each traceback step reads one of them where it read both. The other logic fell by only 0.32 mW: the branch-metric, add-compare-select and correlation cones still toggle whenever their unit works.
 
+Worst paths
+-----------
+
+From ``lp-signoff-2``'s timing reports in ``func``. The setup list is led by the recovery of the pin registers, whose reset comes straight from the pin, then by the add-compare-select recursion as in the released engine. Hold is tightest on scan-data paths between neighbouring flops of a chain.
+
+.. code-block:: text
+
+    slow, setup and recovery
+    rst_core_n -> cand_valid_q_reg (recovery)                                       +0.158
+    rst_core_n -> res_ready_q_reg (recovery)                                        +0.158
+    u_decoder/u_bmu/branch_metric[60]_reg -> u_decoder/u_acs/path_metric[691]_reg   +0.070
+    u_decoder/u_bmu/branch_metric[51]_reg -> u_decoder/u_acs/path_metric[468]_reg   +0.091
+
+    fast, hold and removal
+    rst_core_n -> fetch_rsp_valid_q_reg (removal)                                   +0.390
+    reset_release_reg -> u_dematch/u_issue_walk/group_left_ahead[3]_reg (removal)   +0.393
+    u_dematch/g_bank[0].values[66]_reg -> u_decoder/u_reencode/correlation_term[7]_reg   +0.050
+    u_decoder/u_reencode/tail_count[2]_reg -> u_decoder/u_crc/residue[6]_reg        +0.050
+
+How the tree was reached
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it showed
+     - What followed
+   * - Clock-tree trials on the placed revision, at typical
+     - The released settings gave 662 ``sg13g2_buf_16`` and about 13.9 mW in the clock group. Leaves of ``sg13g2_buf_4`` or ``_8`` gave 6.1 to 7.6 mW, but small gated subtrees got nets of fanout 16.
+     - Leaves of ``sg13g2_buf_4``, over-wide nets split.
+   * - First route, the stock tree builder throughout
+     - Mean register arrival 2.145 ns at slow (spread 0.98 ns) and 0.859 ns at fast on the extraction, a gate's clock pin at 333 ps of slew, setup -0.24 ns and hold -0.19 ns at global route. The builder had put 1.37 ns of delay buffers ahead of the whole ungated tree.
+     - Gates moved to the middle of their registers, each with its own subtree of equal depth. The stock builder keeps only the ungated registers, without its own balancing, and each group is delayed behind its gate to a target at slow.
+   * - Own subtrees, memories on a branch of their own
+     - 1.802 ns at slow and 0.819 ns at fast, memories 0.866 and 0.407 ns. Seven nets routed in the east margin up to x = 1023.5 um, past the released obstruction.
+     - Margin blockages and rerouting in the headroom stage, and the obstruction check.
+   * - Two trunk variants
+     - 1.887 and 1.886 ns at slow, 0.075 ns past the window. The offset between the tree's estimate and the extraction moved from -0.083 to -0.031 ns.
+     - Every gate on trunks of equal depth, target lowered to 1.87 ns.
+   * - ``lp-engine-1``
+     - Global route without overflow at -0.03 ns setup and -0.04 ns hold, detailed route with 0 violations and 0 antennas, 50% utilization. The headroom stage buffered two memory read-data nets at 108.6% and 103.4% of their load limit and rerouted six stray nets, and ended at +0.070 ns setup and +0.050 ns hold.
+     - Rebuilt after edits to comments only, which gave the same database and GDS byte for byte.
+
 Clock insertion delay
 ---------------------
 
@@ -225,7 +269,7 @@ The registers' arrivals spread over 0.450 ns at slow (released 0.441 ns). Each g
 Reset tree
 ----------
 
-The reset leaves the release register beside the pin through the test-mode bypass and reaches the 245 reset pins of the control state through a buffer tree of equal depth, four cells at every pin (``scripts/reset_tree_report.tcl``). Release 1.1 reached 430 pins at depths 1 to 6.
+The reset leaves the release register beside the pin through the test-mode bypass and reaches the 245 reset pins of the control state through a buffer tree of equal depth, four buffers after the bypass at every pin (``scripts/reset_tree_report.tcl``). Counted the same way, release 1.1 reached 430 pins at depths 1 to 6. The tree is built after global placement and kept out of repair until after the clock tree. The pin registers' own reset comes straight from ``rst_core_n`` as released; the flow's hold repair put ``hold2645`` (``sg13g2_dlygate4sd3_1``) on that net, with a slew of 1.0 ns, and the recovery from the pin to ``cand_valid_q_reg`` keeps +0.158 ns at slow, against +0.964 ns in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +309,64 @@ Own checks
 ----------
 
 On the final layout: the floorplan check, the scan shift through the six chains (362 to 365 registers, every gated register among them), the engine budgets (worst port ``rst_core_n``, 2.592 ns of 2.75 ns inside the engine), the four-state reset check on the RTL and the cycle-for-cycle comparison with the late change's engine on all 12 bench runs and a reset sweep (1,225,564 cycles and 3,338 results, no difference) all pass. ``scripts/limit_ratios.sh --lp``, which fails above 98% of a limit, was seen failing on release 1.1's engine run (99.761% slew at ``u_decoder/u_survivor_low/u_macro/A_DIN[18]``).
+
+The subsystem with the revision
+-------------------------------
+
+``make lp-top`` reads top-eco-34's DEF with the revision's abstract, writes it back byte for byte equal, extracts it and streams it with the revision's GDS into ``build/hutt_bd_lp``. ``lp-top-record-1`` (``signoff run signoff/hutt_bd_lp.toml --record`` with every check but DRC) passed all 30 of its checks and wrote the configuration's rows. Its ``[frozen]`` table against top-eco-34 keeps ports, netlist, clock tree, placement, base layers, pins, pin order, outline and the wires of all 13 routing and via layers with no exception, and counts 0 cells added, removed, resized or moved and 0 nets rerouted. Its ``levels`` check read ``lp-signoff-1``'s report, on the same GDS and RTL as ``lp-signoff-2``.
+
+.. code-block:: text
+
+    PASS  frozen       21 of 21 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        14 of 14 items passed
+    figures: bench_subframe_cycles=76659 bench_decodes=1320 power_mw=170.35 setup_slack_ns=0.061092
+      hold_slack_ns=0.007889
+    SIGNOFF PARTIAL hutt_bd_lp (not signed off): 30 passed; not applicable: rebuilt, faults, record; not run: drc
+
+The top's workload power falls from 232.40 mW to 170.35 mW: four engines at 26.81 mW and the top's own 63.12 mW (63.27 mW in release 1.1). Flat timing across both levels (``scripts/flat_timing.py`` on the sign-off netlists and parasitics of ``lp-signoff-2`` and ``lp-top-record-1``, ``build/flat/lp``) passes with the late change's figures at the top and the revision's inside the engines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat slack (ns)
+     - ``func`` slow
+     - ``func`` fast
+     - ``shift`` slow
+     - ``shift`` fast
+   * - Setup, overall
+     - +0.061
+     - +1.669
+     - +0.517
+     - +1.669
+   * - Setup, inside the engines
+     - +0.069
+     - +4.352
+     - +32.569
+     - +36.852
+   * - Hold, overall
+     - +0.176
+     - +0.008
+     - +0.176
+     - +0.008
+   * - Hold, inside the engines
+     - +0.185
+     - +0.049
+     - +0.185
+     - +0.049
+
+The engine budgets hold in all four placements (worst ``u_engine_3`` ``cand_data[14]``, 2.225 ns of 4.5 ns on the top's side), the scan shift passes through all 36 chains of the subsystem's netlist with the revision's engine netlist (362 to 559 registers), the capture stages stand where they stood, and the top's four-state reset check passes on the late change's top RTL with the revision's engine RTL.
+
+``lp-top-signoff-1`` then ran every check under the release bars, ``levels`` against ``lp-signoff-2`` this time, and gave SIGNOFF PASS:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 1279 s
+    PASS  levels       1 of 1 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS hutt_bd_lp: 32 passed; not applicable: rebuilt, faults
+
+Under the release bars the DRC leaves out the kit's extra rules on a design of over 10,000 cells. ``lp-top-drc-1`` runs ``--only drc`` without the bars on the same merged GDS, so that they run. Four of its six sets of extra rules had ended when this record was written, and two were still running after 70 minutes, so its verdict is open.
 
 What was not checked
 --------------------

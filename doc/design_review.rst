@@ -116,7 +116,7 @@ The plan was reviewed before any design work, from the statement of work and the
      - The late change's bench exists only as a patch on a copy, and the committed engine bench expects results without bit 47, which the revision sets. Locking a patched bench in ``tb/`` would fail the frozen configurations and stop the late change's patch.
      - high
      - The revision starts from the late change's patched RTL, and its bench is the late change's, made by ``scripts/eco_src.sh`` from the committed benches, cases, model and bench patch. The lock covers all of these.
-     - ``signoff run --only lock,design,bench`` of ``hutt_engine_lp`` and ``hutt_bd_lp`` in ``make test``, and release 1.1's four configurations rebuilt byte for byte by ``make signoff``. The first passes (279 cycles a candidate; 76,659 cycles and 1,320 decodes). The rebuild is open until release 1.2's run.
+     - ``signoff run --only lock,design,bench`` of ``hutt_engine_lp`` and ``hutt_bd_lp`` in ``make test``, and release 1.1's four configurations rebuilt byte for byte by ``make signoff``. The first passes (279 cycles a candidate; 76,659 cycles and 1,320 decodes). The rebuild passes: ``make-signoff-6`` (release 1.2) rebuilt the four configurations' layouts byte for byte with every sign-off figure unchanged.
    * - P2
      - ``power_mw`` averages over a window that a configuration may set, so an engine that stretched every candidate to 279 cycles would lower it by up to 17% at the same energy.
      - high

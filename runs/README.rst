@@ -547,6 +547,24 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 
      - pass
      - SIGNOFF PASS, 32 checks, 170.35 mW
+   * - ``lp-top-drc-2``
+     - subsystem with the revision
+     - ``--only drc`` without the release bars on the merged GDS, so the kit's extra rules ran (``lp-top-drc-1`` was stopped with the session before it ended)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 862 rules, no marker, 4,887 s (``runs/lp_engine.rst``)
+   * - ``make-signoff-6``
+     - both, with the revision
+     - release 1.2: clean checkout of ``4b454c3`` to GDS of all six configurations, sign-off with the release bars at each, own checks of the three designs
+     - +0.056 (frozen top), +0.061 (top late change, with or without the revision), +0.160 (engines), +0.070 (revision)
+     - 0
+     - +0.050, +0.008, +0.088, +0.050 (fast)
+     - 0
+     - 0
+     - 43 of 43 steps in 15,240 s; SIGNOFF PASS under the release bars at all six configurations, nothing pending, ``record`` passed at all six; every layout rebuilt byte for byte (``runs/make_signoff.rst``)
 
 Records
 -------

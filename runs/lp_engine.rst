@@ -366,7 +366,17 @@ The engine budgets hold in all four placements (worst ``u_engine_3`` ``cand_data
     PASS  record       18 of 18 items passed
     SIGNOFF PASS hutt_bd_lp: 32 passed; not applicable: rebuilt, faults
 
-Under the release bars the DRC leaves out the kit's extra rules on a design of over 10,000 cells. ``lp-top-drc-1`` runs ``--only drc`` without the bars on the same merged GDS, so that they run. Four of its six sets of extra rules had ended when this record was written, and two were still running after 70 minutes, so its verdict is open.
+Under the release bars the DRC leaves out the kit's extra rules on a design of over 10,000 cells. ``lp-top-drc-1``, ``--only drc`` without the bars on the same merged GDS, was stopped with the session before it ended, four of its six sets of extra rules clean. ``lp-top-drc-2`` ran it again: ``signoff run signoff/hutt_bd_lp.toml --only drc -j 4 --out build/signoff/hutt_bd_lp_drc`` in the working build, on the merged GDS whose SHA-256 sum opens with ``e7b243e0`` (the GDS of ``lp-top-signoff-1``; ``make-signoff-6`` streamed it again byte for byte). It passed 862 KLayout rules with no marker in 4,887 s:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 4887 s
+            note: black boxes, not checked inside: hutt_engine (passed in build/signoff/hutt_engine_lp/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL hutt_bd_lp (not signed off): 1 passed; not run: lock, design, ...
+
+The verdict is PARTIAL, as for any ``--only`` run. The engine is a black box in the top's deck; its own GDS (SHA-256 ``dfbf1240``) passed the kit's extra rules in ``lp-signoff-1``. Density was not checked, as in every run of this project.
 
 What was not checked
 --------------------

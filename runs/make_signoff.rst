@@ -407,3 +407,180 @@ This is release 1.1. What differs from release 1.0.1 (``make-signoff-4``):
 - Run times differ, as they do on this machine from run to run.
 
 ``make handoff`` then ran in the same checkout (about 8 minutes; nothing was rebuilt but the frozen top's abstract views). It collected both designs' views of both levels into ``build/handoff/frozen`` and ``build/handoff/eco``, with the engine budgets at both levels (all four pass), flat timing of each design (both pass, each clock referred to the top level's reference pin, with the figures above) and the before-and-after table.
+
+
+Release 1.2 (make-signoff-6)
+----------------------------
+
+``make signoff`` ran on a fresh clone of commit ``4b454c3``, not moved during the run, with ``THREADS=8 SIGNOFF_CORES=6 SIDE_CORES=5 SIGNOFF_FLAGS=--release``, in an empty build folder of its own (``build/`` of the clone). That commit holds release 1.1's four configurations unchanged, the low-power engine revision ``hutt_engine_lp`` with its flow, and the subsystem with it ``hutt_bd_lp`` (``lp_engine.rst``). It built all six configurations from synthesis (the revision) or from the frozen RTL and the late change's patches (the other four) to GDS, signed off each under the release bars and ran every own check of the three designs. It passed all 43 steps in 15,240 s (4 h 14 min)::
+
+    === engine_build passed in 943 s
+    === engine_eco_build passed in 833 s
+    === engine_signoff passed in 517 s
+    === engine_eco_signoff passed in 550 s
+    === top_build passed in 3688 s
+    === top_signoff passed in 1372 s
+    === floorplan passed in 3 s
+    === capture_stages passed in 4 s
+    === scan_shift passed in 191 s
+    === reset_unknowns passed in 2 s
+    === flat_timing passed in 328 s
+    === engine_budgets_top passed in 19 s
+    === engine_budgets_engine passed in 13 s
+    === top_eco_build passed in 4308 s
+    === top_eco_signoff passed in 1543 s
+    === cell_views passed in 0 s
+    === limit_ratios passed in 85 s
+    === eco_capture_stages passed in 5 s
+    === eco_scan_shift_engine passed in 20 s
+    === eco_scan_shift_top passed in 161 s
+    === eco_reset_unknowns passed in 2 s
+    === eco_flat_timing passed in 307 s
+    === eco_engine_budgets_top passed in 24 s
+    === eco_engine_budgets_engine passed in 13 s
+    === eco_table passed in 1 s
+    === lp_engine_build passed in 1824 s
+    === lp_engine_signoff passed in 413 s
+    === lp_top_build passed in 81 s
+    === lp_top_signoff passed in 1231 s
+    === lp_floorplan passed in 1 s
+    === lp_abstract passed in 0 s
+    === lp_compare passed in 28 s
+    === lp_scan_shift_engine passed in 22 s
+    === lp_scan_shift_top passed in 154 s
+    === lp_reset_unknowns passed in 7 s
+    === lp_top_reset_unknowns passed in 2 s
+    === lp_capture_stages passed in 4 s
+    === lp_flat_timing passed in 291 s
+    === lp_engine_budgets_top passed in 22 s
+    === lp_engine_budgets_engine passed in 12 s
+    === lp_power_table passed in 5 s
+    === lp_cell_views passed in 0 s
+    === lp_limit_ratios passed in 43 s
+    43 passed, 0 failed in 15240 s
+
+The machine was slower on this day than in ``make-signoff-5``: the same four builds of release 1.1 took 1.33 to 1.48 times as long (the engine 943 s against 657 s, the top late change 4,308 s against 2,959 s), with the same layouts as their result. Beside it, in the working build, ran the extra-rules DRC of the subsystem with the revision (``lp-top-drc-2``, 4 threads, from the run's 28th to its 110th minute) and a trial of ``make handoff`` (its 76th to its 97th minute).
+
+The verdicts, each under the release bars and on the kit's cell views (revision 0.1.4), with ``signoff/pending`` empty and ``record`` passed at all six against ``runs/signoff.csv``::
+
+    SIGNOFF PASS hutt_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS hutt_engine_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS hutt_bd: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS hutt_bd_eco: 33 passed; not applicable: faults
+    SIGNOFF PASS hutt_engine_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS hutt_bd_lp: 32 passed; not applicable: rebuilt, faults
+
+The clone first stood in a folder without the locked files beside it, so the two engine sign-offs, the first to run, found nothing to compare and gave ``lock`` as not applicable. The locked files were put beside the clone while the frozen top was being built, so the four later sign-offs passed ``lock`` (3 of 3 items at ``hutt_bd``, ``hutt_engine_lp`` and ``hutt_bd_lp``, 2 of 2 at ``hutt_bd_eco``), and ``signoff run signoff/hutt_engine.toml --only lock`` and ``signoff run signoff/hutt_engine_eco.toml --only lock``, each with an ``--out`` of its own in the same clone, passed 3 of 3 and 2 of 2 items. Apart from ``lock``, each check of the four release 1.1 configurations has the status that it had in ``make-signoff-5``.
+
+Every layout is the one signed off before, byte for byte:
+
+- The frozen engine, the engine late change, the frozen top and the top late change: ``6_final.def``, ``6_final.gds`` and ``6_final.v`` equal those of ``make-signoff-5`` (release 1.0's layouts and ``top-eco-34``).
+- The revision: ``6_final.odb``, ``6_final.def``, ``6_final.gds`` and ``6_final.v`` equal those of ``lp-engine-1``, which ``lp-signoff-1`` and ``lp-signoff-2`` signed off (GDS SHA-256 ``dfbf1240``).
+- The subsystem with the revision: ``6_final.odb``, ``6_final.def``, ``6_final.gds`` and ``6_final.v`` equal those of ``lp-top-signoff-1``; the GDS is the one that ``lp-top-drc-2`` checked with the kit's extra rules (SHA-256 ``e7b243e0``).
+
+Every figure of sign-off equals that of the run that signed the same layout off before (``make-signoff-5`` for the four configurations of release 1.1, ``lp-signoff-2`` and ``lp-top-signoff-1`` for the two new ones); only the seconds of the RTL simulation differ. In ns (setup at slow, hold at fast):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``func`` setup
+     - ``func`` hold
+     - ``shift`` setup
+     - ``shift`` hold
+     - Power (mW)
+     - IR drop, VDD / VSS
+   * - Engine, frozen
+     - +0.160
+     - +0.088
+     - +27.772
+     - +0.087
+     - 42.21
+     - 0.069% / 0.102%
+   * - Engine, late change
+     - +0.160
+     - +0.087
+     - +27.771
+     - +0.087
+     - 42.28
+     - 0.070% / 0.102%
+   * - Engine, low-power revision
+     - +0.070
+     - +0.050
+     - +27.696
+     - +0.050
+     - 26.81
+     - 0.059% / 0.054%
+   * - Top, frozen
+     - +0.056
+     - +0.050
+     - +0.520
+     - +0.050
+     - 230.02
+     - 0.113% / 0.122%
+   * - Top, late change
+     - +0.061
+     - +0.008
+     - +0.517
+     - +0.008
+     - 232.40
+     - 0.107% / 0.125%
+   * - Top late change with the revision
+     - +0.061
+     - +0.008
+     - +0.517
+     - +0.008
+     - 170.35
+     - 0.107% / 0.125%
+
+Flat timing over the whole subsystem, each design on its sign-off outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ns)
+     - func slow
+     - func fast
+     - shift slow
+     - shift fast
+   * - Frozen, setup
+     - +0.056
+     - +1.670
+     - +0.520
+     - +1.670
+   * - Frozen, hold
+     - +0.134
+     - +0.035
+     - +0.134
+     - +0.035
+   * - Late change, setup
+     - +0.061
+     - +1.669
+     - +0.517
+     - +1.669
+   * - Late change, hold
+     - +0.112
+     - +0.008
+     - +0.113
+     - +0.008
+   * - With the revision, setup
+     - +0.061
+     - +1.669
+     - +0.517
+     - +1.669
+   * - With the revision, hold
+     - +0.176
+     - +0.008
+     - +0.176
+     - +0.008
+
+Inside the engines the frozen design keeps at least +0.162 ns of setup and +0.080 ns of hold, the late change +0.163 ns and +0.079 ns, and the revision +0.069 ns and +0.049 ns. The revision's own checks passed: the floorplan, its LEF against the late change's engine (0 differences in outline, pins or obstructions), the cycle-for-cycle comparison of its pins with the late change's engine (13 runs, 1,225,564 cycles, 3,338 results), the scan shift through its 6 chains and through the subsystem's 36, the four-state reset check of the revision and of the top with it, the capture stages, the engine budgets in all four placements, the before-and-after power table (42.282 to 26.808 mW, equal to ``lp_engine.rst``'s), the cell views of both runs, and every pin of both at or under 98% of its load and slew limits (engine 92.022% and 92.742% at worst). The revision's build also ran the clock insertion, reset tree and LEF comparisons of ``make lp-engine``, which passed.
+
+This is release 1.2. What differs from release 1.1 (``make-signoff-5``):
+
+- Two configurations are new: the low-power engine revision ``hutt_engine_lp`` (26.81 mW against the late change engine's 42.28 mW, setup +0.070 ns and hold +0.050 ns against +0.160 and +0.087 ns) and the top late change with it in all four places, ``hutt_bd_lp`` (170.35 mW against 232.40 mW; setup +0.061 ns and hold +0.008 ns, as in the top late change, whose layout it keeps). The power falls because the revision gates its clocks, reads one survivor memory a step and holds idle datapaths; the margins fall because the revision's hold repair and reset tree were built anew (``lp_engine.rst``).
+- The four configurations of release 1.1 are unchanged: their layouts are byte for byte those of release 1.1, and so is every sign-off figure.
+- ``make signoff`` has 18 more steps, those of the revision and the subsystem with it, and takes about twice as long; ``make handoff`` also collects ``build/handoff/lp``.
+- Run times differ, as they do on this machine from run to run.
+
+``make handoff`` then ran in the same checkout and passed in 1,178 s. Nothing was rebuilt but the views that ``make signoff`` does not build: the frozen top's abstract and timing views and the timing views of the subsystem with the revision, each corner in a session of its own. It collected the views of both levels of the three designs into ``build/handoff/frozen``, ``build/handoff/eco`` and ``build/handoff/lp`` (database, GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes), with the engine budgets at both levels (all pass; the revision's worst port is ``rst_core_n``, 2.592 ns of 2.75 ns on the engine side), flat timing of each design (all pass, with the figures above) and the late change's before-and-after table, which equals ``eco_before_after.rst`` but for the run times. Each collected file equals that of a trial of ``make handoff`` in the working build, but for the date line of each SPEF and the run times of that table.

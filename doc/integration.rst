@@ -1,7 +1,9 @@
 Hutt-BD integration notes
 =========================
 
-Hutt-BD is delivered as a hardened block ``hutt_bd`` of 4,312 by 2,536 um that contains four copies of the hardened engine ``hutt_engine``. It exists in two designs. The frozen design is the RTL of the freeze, and the late change is the same layout with format 0 and transmit antenna selection added by an ECO on the routed databases (the specification, Late change). The late change's top also takes a low-power revision of the engine (the specification, Low-power engine revision). ``make handoff`` builds the views of each at both levels and collects them in ``build/handoff/frozen``, ``build/handoff/eco`` and ``build/handoff/lp``:
+Hutt-BD is delivered as a hardened block ``hutt_bd`` of 4,312 by 2,536 um that contains four copies of the hardened engine ``hutt_engine``. For release 1.2, chip integration takes the subsystem with the low-power engine revision (``hutt_bd_lp``), which is the late change's top with its layout unchanged and the revision in all four places. It was signed off in ``lp-top-signoff-1``, with its engine in ``lp-signoff-2``, and the release run ``make-signoff-6`` rebuilt both levels byte for byte on a clean checkout of commit ``4b454c3`` and signed them off again. Take its views from ``build/handoff/lp``, where ``make handoff`` in that checkout collects them. The block and its engine keep the names ``hutt_bd`` and ``hutt_engine``, so the files are the abstract ``hutt_bd.lef``, the timing views ``hutt_bd_slow.lib``, ``hutt_bd_typ.lib`` and ``hutt_bd_fast.lib``, the layout ``hutt_bd.gds`` with the engine's layout merged in, the netlists ``hutt_bd.v`` and ``hutt_engine.v``, the parasitics ``hutt_bd_slow.spef``, ``hutt_bd_typ.spef`` and ``hutt_bd_fast.spef`` with the engine's own beside them, and the constraints ``hutt_bd_func.sdc`` and ``hutt_bd_shift.sdc``.
+
+Hutt-BD exists in three designs. The frozen design is the RTL of the freeze, and the late change is the same layout with format 0 and transmit antenna selection added by an ECO on the routed databases (the specification, Late change). The subsystem with the revision is the late change's top with a low-power revision of the engine (the specification, Low-power engine revision). ``make handoff`` builds the views of each at both levels and collects them in ``build/handoff/frozen``, ``build/handoff/eco`` and ``build/handoff/lp``:
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +34,7 @@ Hutt-BD is delivered as a hardened block ``hutt_bd`` of 4,312 by 2,536 um that c
 Which views to take
 -------------------
 
-Take the ``eco`` views for a chip that needs format 0 with transmit antenna selection, and the ``frozen`` views otherwise. Never mix the levels of the two designs: the top of the late change contains the engine of the late change. The two designs have the same outline, pins, pin order, supply straps and constraints, so a chip floorplan serves both. They differ in these points:
+Take the ``lp`` views, as above. The ``eco`` views give the same function with the released engine, which keeps more timing margin at a higher power (section The low-power engine revision), and the ``frozen`` views leave out format 0 with transmit antenna selection. Never mix the levels of two designs: the top of each design contains the engine of that design. The frozen design and the late change have the same outline, pins, pin order, supply straps and constraints, so a chip floorplan serves both. They differ in these points:
 
 - Function. The engine sets result bit 47 for a decoded format 0, and the report words of a format 0 can carry ``port1`` or ``both`` (Hutt-BD interface, Report word). Bits 43 and 44 of ``rpt_tdata`` are constant 0 in the frozen design only.
 - Cells and wires. The late change adds its registers and logic near the engine's control and the top's validator, reroutes the nets that it touches, and appends its new registers to one scan chain of each level, so the chain lengths differ (Hutt-BD interface, Scan).
@@ -41,7 +43,7 @@ Take the ``eco`` views for a chip that needs format 0 with transmit antenna sele
 The low-power engine revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``build/handoff/lp`` holds a third design: the late change's top, layout unchanged, with the low-power engine revision in all four places (the specification, Low-power engine revision). Take it where the late change's function is needed at lower power. Its pins, outline, obstructions, supply straps and top-level constraints are those of the late change, and its engine's function at the pins is the late change's, cycle for cycle wherever a valid qualifies the data. It differs in these points:
+``build/handoff/lp`` holds a third design: the late change's top, layout unchanged, with the low-power engine revision in all four places (the specification, Low-power engine revision). It is the design that chip integration takes. Its pins, outline, obstructions, supply straps and top-level constraints are those of the late change, and its engine's function at the pins is the late change's, cycle for cycle wherever a valid qualifies the data. It differs in these points:
 
 - Power. On the workload runs at the typical corner, each engine draws 26.81 mW against 42.28 mW, and the subsystem 170.35 mW against 232.40 mW, with the top's own 63.12 mW (``runs/lp_engine.rst``). The data pins of an engine may carry other values than the late change's while their valid is low.
 - Clock insertion delay. Inside the engine the mean clock arrival at the registers and at the memory clock pins stays within 0.03 ns of the late change's engine at the slow and fast corners (registers 1.840 ns at slow and 0.821 ns at fast), so the top's tree and any chip tree balanced against the late change serve the revision too. Most of the engine's registers sit behind 20 clock gates, each at the root of its own subtree.

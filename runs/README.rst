@@ -587,5 +587,6 @@ Records
 - ``lp_breakdown.rst``: the power of release 1.1's engine late change by group, unit and register bank, the bank duties and memory accesses of the workload, what each planned change can recover, and the project's own target.
 - ``lp_engine.rst``: the low-power engine revision from RTL to sign-off, its power before and after by group and unit, its clock insertion delay and reset tree against release 1.1's, its abstract against the released one, and the subsystem with it.
 - ``release_1_1.rst``: release 1.1, with sign-off on the kit's own cell views, the overloaded pin and the last headroom stage, the tie cells, the documents' check, the record and the release run.
+- ``release_history.rst``: the status of releases 1.0 to 1.2 as the README gave it, the fuller targets table of release 1.2, the detail of the late change and the low-power engine revision, and the known weaknesses in full.
 
 Pictures of the placed and routed levels are in ``pictures/``. They are shrunk copies of the flow's own pictures (``build/BLOCK/reports/3_place.png`` and ``6_final.png``), made with ImageMagick (``convert -resize 360x -colors 64``, 900 pixels wide for the routed top). The flow's pictures of the placed top show the macros and regions but not the standard cells.

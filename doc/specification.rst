@@ -689,3 +689,120 @@ On the engine's workload run (``+test=workload``, 2,288,073.75 ns, ``func`` at t
      - 26.81
 
 The figures by unit stand in the run record of the revision.
+
+Second base of the subsystem
+----------------------------
+
+The second base ``hutt_bd2`` is the subsystem built afresh as the base of the next tape-out. It is a configuration of the level ``hutt_bd`` (module ``hutt_bd``, same ports), with the late change in its RTL and the low-power revision's release 1.2 layout and views, unchanged, in all four engine places. The outline (4,312 by 2,536 um), the pin names, positions and layers, the engine placements and the power grid are those of the released top, so chip integration swaps the views and changes nothing else. Release 1.2's six configurations stay as they are.
+
+The subsystem of release 1.2, ``hutt_bd_lp``, is the frozen top of release 1.0 with the late change made on its routed database. Its reset nets are the repair's fanout trees, its ``clk_core`` registers arrive over a wide spread, and the late change's hold keeps +0.008 ns. Measured by the project's own clock and reset reports on that layout (``scripts/top_clock_report.tcl`` and ``scripts/top_reset_report.tcl``, run ``bd2-ref-1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - ``clk_core`` mean arrival at the top's 4,644 registers
+     - 3.257 ns
+     - 1.429 ns
+   * - ``clk_core`` mean arrival at the 416 registers on port paths
+     - 3.264 ns
+     - 1.427 ns
+   * - ``clk_fabric`` mean arrival at the top's 925 registers (534 on port paths)
+     - 1.409 ns (1.400 ns)
+     - 0.597 ns (0.586 ns)
+   * - ``clk_core`` spread over the registers and the eight soft-buffer memory clock pins
+     - 1.120 ns
+     - 0.667 ns
+   * - Engine clock pins, and the engine's registers against the top's mean
+     - 1.226 to 1.547 ns, -0.191 to +0.130 ns
+     - 0.552 to 0.672 ns, -0.056 to +0.064 ns
+   * - Fabric reset: pins, depth, worst slew, recovery
+     - 526 pins at depths 1 to 8, 0.498 ns, +0.506 ns
+     - removal +0.352 ns
+   * - Core reset: pins, depth, worst slew
+     - 381 pins at depths 2 to 7, 0.913 ns
+     - removal +0.600 ns
+   * - Engine reset pins, from one merged release register
+     - 1.051 ns of slew
+     - hold at the pins +0.904 ns
+
+RTL
+~~~
+
+The second base takes the released RTL of ``rtl/`` with two files of its own in ``rtl_bd2/``. The validator has the late change folded into its source, so it reads without a patch. The engine port keeps each engine's reset release register apart in synthesis, so that each engine's reset pin has a register of its own, which the flow places under that pin. The ports behave as the late change's top does, and every report leaves in the same cycle with the same content.
+
+Floorplan
+~~~~~~~~~
+
+The strip keeps the released data flow, memories and regions. The three gaps between the memory columns, 60 um wide across both rows, are kept free of logic by soft placement blockages, so that the clock and reset trunks cross the rows there without a detour and no register sits between two memories. Each engine's release register stands under that engine's ``rst_core_n`` pin.
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock runs a trunk of ``sg13g2_buf_16`` from its pin on the south edge north through the middle gap of the memory rows. The ``clk_core`` trunk ends at the root under the middle of the strip, between the rows. There the engines' branch leaves first, and the rest passes a padding chain to the register root. The register root feeds one subtree for each band of registers (south of, between and north of the memory rows), so that no branch crosses a memory row, an entry buffer for each of the two clock gates, whose subtrees are trees of equal depth with their roots beside the gates, and the memories' branch. The ``clk_fabric`` trunk turns east above the memory rows to the middle of the register block, where a tree of equal depth reaches the ungated fabric registers and the bus gate's subtree the others.
+
+The tree keeps the released insertion delay at the top's registers, because chip integration has balanced its clock to it and the port budgets count from it. The targets are ``hutt_bd_lp``'s means above: 3.257 ns for ``clk_core`` and 1.409 ns for ``clk_fabric`` at slow. The means at the registers on port paths lie within 0.01 ns of these, so one target serves both. The engines' registers must arrive at the top's mean within 0.10 ns, because the engine budgets count from the engine's mean arrival. The revision's own insertion at its registers is 1.840 ns at slow and 0.821 ns at fast, so the engines' clock pins are targeted at 3.257 - 1.840 = 1.417 ns at slow (1.429 - 0.821 = 0.608 ns at fast). The soft-buffer memories are clocked 0.15 ns ahead of the registers (3.107 ns at slow), so that their read data, which leaves about 2 ns after the clock, reaches its registers in time. The flow builds each branch, then adds ``sg13g2_buf_4`` delay stages behind each branch's entry until its mean comes within 0.02 ns of its target at slow.
+
+Reset trees
+~~~~~~~~~~~
+
+Each reset net is built like a clock tree, in equal depth from its root, with ``sg13g2_buf_4`` leaves of at most eight pins within 120 um, ``sg13g2_buf_8`` branches and a ``sg13g2_buf_8`` root and trunk:
+
+- The fabric reset from the ``ahb_hresetn`` pin, with no register, because the system releases it synchronously and the first transfer after it must be accepted (design review findings R7 and B5). The test-mode bypass is not needed, because the pin itself is controlled in test. Its recovery is timed from the pin's input delay, so the tree and the recovery time share 10 - 5.0 - 0.25 = 4.75 ns, and the plan keeps +1.0 ns of it.
+- The core reset from the test-mode bypass behind its synchronizer, to the top's core registers and the four release registers.
+- Each engine's reset pin from its own release register through its test-mode bypass. The register stands under the pin, so the net has almost no wire. The flow sizes the net's least delay at fast from the engine's hold arc at ``rst_core_n`` (0.249 ns after the engine's clock pin) and the planned arrivals: 0.249 + 0.608 + 0.05 (hold uncertainty) + 0.15 (margin) - 1.429 = -0.372 ns before the release register's clock-to-output, so the net needs no delay stage. Flat timing checks the removal at the engine's registers.
+
+Repair leaves the reset trees alone until hold repair, which may add delay cells where flat timing needs them. The test-mode bypass of every reset stays as released.
+
+Targets
+~~~~~~~
+
+These are the project's own targets. The locked limits hold the statement of work's targets, the outline and the power bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``hutt_bd_lp``, release 1.2
+     - Second base
+   * - Setup at slow, ``func``, paths with at least one end in the top (sign-off and flat timing)
+     - +0.061 ns
+     - at least +0.10 ns
+   * - Hold at fast, both modes, paths with at least one end in the top (sign-off and flat timing)
+     - +0.008 ns
+     - at least +0.05 ns
+   * - Paths with both ends in one engine (flat timing)
+     - +0.069 / +0.049 ns
+     - the revision's own, at least 0
+   * - Mean ``clk_core`` and ``clk_fabric`` arrival at the top's registers, slow and fast
+     - the values above
+     - within 0.05 ns of them
+   * - Spread of ``clk_core`` at the top's registers and memory clock pins, slow
+     - 1.120 ns
+     - at most 0.35 ns
+   * - Engine registers against the top's mean, slow and fast
+     - -0.191 to +0.130 ns
+     - within 0.10 ns
+   * - Recovery at slow and removal at fast, every reset pin of the top
+     - +0.506 and +0.352 ns at worst
+     - at least +1.0 and +0.10 ns
+   * - Hold or removal at each engine's reset release register, fast, both modes (flat timing)
+     - in flat timing
+     - at least +0.10 ns
+   * - Slew at every reset pin and engine reset pin, slow
+     - up to 1.051 ns
+     - at most 0.5 ns
+   * - Load and slew of every pin against its limit, every mode and corner
+     - up to 99.9% (kept pins)
+     - at most 95%
+   * - Power on the top's workload run, four engines counted
+     - 170.35 mW
+     - at most 173.7 mW
+   * - Workload: subframe cycles, decodes, run length
+     - 76,659, 1,320, 2,576,470 ns
+     - at most 133,000, at least 1,320, within 0.5%
+   * - Port arcs of the timing views
+     - ``hutt_bd_lp``'s
+     - each within 0.05 ns, or better

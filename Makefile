@@ -438,3 +438,4 @@ eco-top: $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_report.done $(TOP_ECO_VIEWS) $(TOP_
 # Low-power engine revision, and the released top late change with it in all four places
 include flow/hutt_engine_lp/rules.mk
 include flow/hutt_bd_lp/rules.mk
+include flow/hutt_bd2/rules.mk

@@ -1,0 +1,30 @@
+# Reset trees
+
+source flow/lib/kit.tcl
+source flow/$::env(BLOCK)/setup.tcl
+source flow/lib/procs.tcl
+source flow/lib/late_procs.tcl
+source flow/hutt_engine_lp/tree_procs.tcl
+source flow/hutt_bd2/reset_procs.tcl
+set build $::env(BUILD)
+
+# Read the placed registers
+read_db $build/3_1_global.odb
+set block [ord::get_db_block]
+
+# Stand each engine's release register under its engine's reset pin
+place_release_registers
+
+# Build the fabric reset's tree from its pin and the core reset's from its test-mode bypass
+build_reset_net [[$block findBTerm ahb_hresetn] getNet] fabric_reset
+set core [$block findNet core_rst_n]
+if {$core eq "NULL"} {
+  error "reset: no net core_rst_n"
+}
+build_reset_net $core core_reset
+
+# Give each engine's reset net its least delay
+build_engine_reset_nets [engine_reset_hold $build/../hutt_engine/hutt_engine_fast.lib]
+
+write_db $build/3_1_global.odb
+save_layout_image $build/reports/3_1_reset.png

@@ -1,0 +1,29 @@
+# Second base settings
+
+source flow/hutt_bd/setup.tcl
+
+# Take the RTL from the file list of the design description
+set handle [open designs/hutt_bd2.json]
+set description [read $handle]
+close $handle
+if {![regexp {"files":\s*\[([^\]]*)\]} $description -> listed]} {
+  error "designs/hutt_bd2.json lists no RTL files"
+}
+set rtl_files {}
+foreach {match name} [regexp -all -inline {"([^"]+)"} $listed] {
+  lappend rtl_files $name
+}
+
+# Reset trees, as {leaf branch root trunk}, each leaf group within the given microns, width and height together
+set reset_tree_fanout 8
+set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8}
+set reset_leaf_span 120
+
+# Least delay of each engine's reset net, from its release register's clock pin to the engine's reset pin at
+# the fast corner: the engine's hold arc at its reset pin, plus the planned arrival at the engine's clock pin,
+# the hold uncertainty and a margin, less the planned arrival at the top's registers (ns)
+set engine_clock_arrival_fast 0.608
+set register_clock_arrival_fast 1.429
+set engine_reset_margin 0.15
+set engine_reset_buffer sg13g2_buf_4
+set engine_reset_stage_delay 0.05

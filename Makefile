@@ -439,3 +439,4 @@ eco-top: $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_report.done $(TOP_ECO_VIEWS) $(TOP_
 include flow/hutt_engine_lp/rules.mk
 include flow/hutt_bd_lp/rules.mk
 include flow/hutt_bd2/rules.mk
+include flow/hutt_bd2/verify.mk

@@ -20,6 +20,7 @@ SRAM_MODELS = [
     )
 ]
 CLOCK_GATE_MODEL = "tb/models/sg13g2_slgcp_1.v"
+CELL_MODELS = [os.path.join(KIT, "sg13g2_stdcell", "verilog", name) for name in ("sg13g2_stdcell.v", "sg13g2_udp.v")]
 CELL_LIBERTY = os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")
 SRAM_LIBERTY = os.path.join(KIT, "sg13g2_sram", "lib", "RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib")
 
@@ -170,12 +171,33 @@ def design_files(path):
     return files
 
 
-def compile_level(level, rtl, work, design=None):
+def netlist_sources(netlist, rtl):
+    """Return a netlist and the RTL files of the folder that define none of its modules."""
+    with open(netlist) as handle:
+        defined = set(re.findall(r"^\s*module\s+(\w+)", handle.read(), re.MULTILINE))
+    sources = [netlist]
+    for name in sorted(os.listdir(rtl)):
+        if name.endswith(".sv"):
+            with open(os.path.join(rtl, name)) as handle:
+                if not defined & set(re.findall(r"^\s*module\s+(\w+)", handle.read(), re.MULTILINE)):
+                    sources.append(os.path.join(rtl, name))
+    return sources
+
+
+def compile_level(level, rtl, work, design=None, netlist=None):
     """Compile a level's bench with the RTL and the models, and return the binary and the poisoned register's
     name, or None."""
     bench, top = LEVELS[level]
     poison = None
-    if level in DESIGNS:
+    models = [CLOCK_GATE_MODEL, *SRAM_MODELS]
+    if netlist is not None:
+        if not os.path.isfile(netlist):
+            say(f"{level}: FAIL, the netlist {netlist} is missing")
+            return None
+        sources = netlist_sources(netlist, rtl)
+        models = [*CELL_MODELS, *SRAM_MODELS]
+        say(f"{level}: {netlist} with {len(sources) - 1} RTL files of {rtl} under it")
+    elif level in DESIGNS:
         design = design or DESIGNS[level]
         sources = design_files(design)
         if sources is None:
@@ -187,20 +209,23 @@ def compile_level(level, rtl, work, design=None):
     else:
         sources = sorted(os.path.join(rtl, name) for name in os.listdir(rtl) if name.endswith(".sv"))
     binary = os.path.join(work, f"{level}.vvp")
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-I", work, "-s", top, "-o", binary, bench, *sources,
-               CLOCK_GATE_MODEL, *SRAM_MODELS]
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-I", work, "-s", top, "-o", binary, bench, *sources, *models]
     start = time.time()
     result = subprocess.run(command, capture_output=True, text=True)
     log_path = os.path.join(work, f"{level}_compile.log")
     with open(log_path, "w") as handle:
         handle.write(result.stdout + result.stderr)
     if result.returncode != 0:
-        errors = [line for line in result.stderr.splitlines() if "sorry: constant selects" not in line]
+        errors = [line for line in result.stderr.splitlines()
+                  if "sorry: constant selects" not in line and "sorry: ifnone" not in line]
         for line in errors[:20]:
             say(f"{level}: {line}")
         say(f"{level}: FAIL, Icarus Verilog does not accept the RTL, see {log_path}")
         return None
-    say(f"{level}: compiled {len(sources)} RTL files in {time.time() - start:.0f} s")
+    if netlist is not None:
+        say(f"{level}: compiled the netlist and {len(sources) - 1} RTL files in {time.time() - start:.0f} s")
+    else:
+        say(f"{level}: compiled {len(sources)} RTL files in {time.time() - start:.0f} s")
     return binary, poison
 
 
@@ -228,17 +253,21 @@ def main():
                         "low-power engine, which also runs traffic and watches its control registers")
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--design", help="design description of hutt_engine_lp's RTL (designs/hutt_engine_lp.json)")
+    parser.add_argument("--netlist", help="top netlist for hutt_bd, with the RTL of --rtl under it for the modules "
+                        "that it leaves out")
     parser.add_argument("--work", default="build/own_checks/xcheck")
     parser.add_argument("--selftest", action="store_true", help="start badly and expect the failure")
     arguments = parser.parse_args()
     unknown = [level for level in arguments.levels if level not in LEVELS]
     if unknown:
         parser.error(f"unknown level {unknown[0]}")
+    if arguments.netlist and arguments.levels != ["hutt_bd"]:
+        parser.error("--netlist needs the level hutt_bd alone")
     os.makedirs(arguments.work, exist_ok=True)
 
     good = True
     for level in arguments.levels or DEFAULT_LEVELS:
-        compiled = compile_level(level, arguments.rtl, arguments.work, arguments.design)
+        compiled = compile_level(level, arguments.rtl, arguments.work, arguments.design, arguments.netlist)
         if compiled is None:
             good = False
             continue

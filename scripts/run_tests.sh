@@ -52,6 +52,7 @@ step eco_engine_function signoff_step build/ci/eco_engine_function.log run signo
 step eco_top_function signoff_step build/ci/eco_top_function.log run signoff/hutt_bd_eco.toml -j "$cores" --only lock,design,bench --out build/signoff/ci_eco_top_function
 step lp_engine_function signoff_step build/ci/lp_engine_function.log run signoff/hutt_engine_lp.toml -j "$cores" --only lock,design,bench,mutants,coverage --out build/signoff/ci_lp_engine_function
 step lp_top_function signoff_step build/ci/lp_top_function.log run signoff/hutt_bd_lp.toml -j "$cores" --only lock,design,bench --out build/signoff/ci_lp_top_function
+step bd2_top_function signoff_step build/ci/bd2_top_function.log run signoff/hutt_bd2.toml -j "$cores" --only lock,design,bench --out build/signoff/ci_bd2_top_function
 step lp_compare python3 scripts/lp_compare.py --jobs "$cores"
 step lp_compare_fails python3 scripts/lp_compare.py --selftest --jobs "$cores"
 step engine_flow make ci-flow place-engine

@@ -4,8 +4,9 @@
 # engine's timing view from ENGINE and the functional constraints SDC, and follows each reset net from its
 # root through its buffers: the fabric reset from the ahb_hresetn pin, the core reset from the test-mode mux
 # behind its synchronizer, and each engine's reset from the mux that drives its rst_core_n pin. It writes
-# each reset pin's net, depth (buffers passed), slew and slack (recovery and removal at a register's reset,
-# setup and hold at a data pin, none at an engine's pin) to OUT, and a line for each net.
+# each pin's net, depth (buffers passed), slew and slack (recovery and removal at a register's reset, setup
+# and hold at a data pin, none at an engine's pin) to OUT, and a line for each net. Depths, slews and slacks
+# are judged at the reset pins (RESET_B and the engines' rst_core_n) only.
 # With CHECK=1 it fails at slow when a pin lies at another depth than the rest of its net, a slew exceeds
 # SLEW (0.5 ns) or a recovery slack is under RECOVERY (1.0 ns), and at fast when a removal slack is under
 # REMOVAL (0.10 ns).
@@ -119,7 +120,14 @@ proc bypass_net {net} {
 # Find the roots: the fabric reset pin, the core reset's test-mode mux behind its synchronizer and the mux
 # that drives each engine's reset pin
 set roots [list fabric [[$block findBTerm ahb_hresetn] getNet]]
-lappend roots core [bypass_net [[[find_instance u_core_reset_sync/q_reg] findITerm Q] getNet]]
+set core [$block findNet core_rst_n]
+if {$core eq "NULL"} {
+  set core [bypass_net [[[find_instance u_core_reset_sync/q_reg] findITerm Q] getNet]]
+}
+if {$core eq ""} {
+  error "top_reset: no core reset net found"
+}
+lappend roots core $core
 for {set index 0} {$index < 4} {incr index} {
   lappend roots engine_$index [root_net [[find_instance u_engine_$index] findITerm rst_core_n]]
 }
@@ -157,17 +165,22 @@ foreach {label net} $roots {
     set late [get_property $pin slack_max]
     set early [get_property $pin slack_min]
     set timed [expr {[string is double -strict $late] && abs($late) < 1e6}]
-    dict incr depths $depth
-    if {$slew > [lindex $worst_slew 0]} {
+    set reset_pin [expr {[[$iterm getMTerm] getName] in {RESET_B rst_core_n}}]
+    if {$reset_pin} {
+      dict incr depths $depth
+    }
+    if {$reset_pin && $slew > [lindex $worst_slew 0]} {
       set worst_slew [list $slew $name]
     }
-    if {$timed} {
+    if {$timed && $reset_pin} {
       if {$late < [lindex $worst_late 0]} {
         set worst_late [list $late $name]
       }
       if {$early < [lindex $worst_early 0]} {
         set worst_early [list $early $name]
       }
+    }
+    if {$timed} {
       puts $out [format "%-14s %-64s %5d %9.3f %10.3f %10.3f" $label $name $depth $slew $late $early]
     } else {
       puts $out [format "%-14s %-64s %5d %9.3f %10s %10s" $label $name $depth $slew - -]
@@ -175,7 +188,7 @@ foreach {label net} $roots {
   }
   set levels [lsort -integer [dict keys $depths]]
   set cells [join [lmap {master count} $::tree_cells {string cat "$count $master"}] {, }]
-  puts [format "top_reset: %s from %s, %d pins at depth %s, cells: %s" $label [$net getName] [llength $sinks] \
+  puts [format "top_reset: %s from %s, %d pins, reset pins at depth %s, cells: %s" $label [$net getName] [llength $sinks] \
     [join [lmap level $levels {string cat "[dict get $depths $level] at $level"}] {, }] \
     [expr {$cells eq "" ? "none" : $cells}]]
   puts [format "top_reset: %s worst slew %.3f ns at %s" $label {*}$worst_slew]

@@ -31,20 +31,24 @@ set repeater_length 450
 set engine_repeater_length 600
 set trunk_waypoints {clk_core {2156 590} clk_fabric {2156 940 2740 940}}
 
-# Mean arrival at the top's registers at the slow corner, as in the released subsystem, in ns
-# The engines' branches arrive earlier by the engine's own insertion, and the memories' by a lead.
-set register_targets {clk_core 3.257 clk_fabric 1.409}
+# Mean arrival at the top's registers at slow and fast, as in the released subsystem, in ns
+# The engines' branches arrive earlier by the engine's own insertion, and the memories' by a lead at slow.
+set register_targets {clk_core {3.257 1.429} clk_fabric {1.409 0.597}}
 set memory_lead 0.15
-set clock_balance_tolerance 0.04
+
+# What the global routes' estimates read over the extraction at slow and fast, in ns, for the registers of each
+# clock, the engines' clock pins and the memories' clock pins, from the first routed trial (bd2-cts-10)
+set estimate_offsets {clk_core {0.144 0.136} clk_fabric {0.106 0.094} engines {0.124 0.150} memories {0.044 0.062}}
+
+# Delay cells of the balance, with their nominal delays at slow and fast in ns: buffers for the fine steps, and
+# a delay gate for the coarse ones, whose delay at slow is a larger multiple of its delay at fast than a
+# buffer's, so that a long chain keeps the fast corner's mean with the released tree's
 set clock_delay_buffer sg13g2_buf_4
 set clock_delay_delay 0.12
+set clock_delay_fast 0.065
+set clock_coarse_delay {sg13g2_dlygate4sd3_1 0.58 0.27}
 set clock_pad_buffer sg13g2_buf_4
-set clock_pad_delay 0.13
-
-# Coarse delay cell and its nominal delay at slow, taken while over its delay remains
-# Its delay at slow is a larger multiple of its delay at fast than a buffer's, which keeps the fast corner's
-# mean with the released tree's.
-set clock_coarse_delay {sg13g2_dlygate4sd3_1 0.58}
+set clock_balance_rounds 4
 
 # Clock wire per micron for the tree's estimates, in kohm and pF, before the corner's scaling
 set clock_wire_resistance 2.5e-3

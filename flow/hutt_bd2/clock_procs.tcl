@@ -145,52 +145,6 @@ proc remove_delay_ahead {inst} {
   $input connect $net
 }
 
-# Delay an instance's clock input by buffers ahead of it, until the mean arrival of some timer pins at the
-# slow corner comes within half a tolerance of a target, and return {added start reached}
-# Each round adds the count that the delay per buffer so far suggests, never counting a buffer at under
-# the nominal delay, and takes buffers back while that brings the mean nearer the target.
-proc delay_to_target {inst pins clock target tolerance buffer prefix nominal} {
-  set value [mean_clock_arrival_at $pins $clock slow]
-  set start $value
-
-  # Take the coarse delay cells while a large part of the delay remains
-  lassign $::clock_coarse_delay coarse coarse_nominal
-  set coarse_count [expr {max(0, int(floor(($target - $value - $nominal) / $coarse_nominal)))}]
-  for {set count 0} {$count < $coarse_count} {incr count} {
-    add_delay_ahead $inst $coarse ${prefix}_[incr ::delay_index]
-  }
-  if {$coarse_count} {
-    estimate_parasitics -placement
-    set value [mean_clock_arrival_at $pins $clock slow]
-  }
-  set base $value
-  set added 0
-  while {$value < $target - $tolerance / 2 && $added < 60} {
-    set each [expr {$added ? max($nominal, ($value - $base) / $added) : $nominal}]
-    set step [expr {max(1, int(floor(($target - $value) / $each)))}]
-    for {set count 0} {$count < $step} {incr count} {
-      add_delay_ahead $inst $buffer ${prefix}_[incr ::delay_index]
-      incr added
-    }
-    estimate_parasitics -placement
-    set value [mean_clock_arrival_at $pins $clock slow]
-  }
-  while {$added && $value > $target + $tolerance / 2} {
-    remove_delay_ahead $inst
-    incr added -1
-    estimate_parasitics -placement
-    set previous $value
-    set value [mean_clock_arrival_at $pins $clock slow]
-    if {abs($value - $target) > abs($previous - $target)} {
-      add_delay_ahead $inst $buffer ${prefix}_[incr ::delay_index]
-      incr added
-      estimate_parasitics -placement
-      set value $previous
-      break
-    }
-  }
-  return [list [expr {$added + $coarse_count}] $start $value]
-}
 
 # Put buffers along each net of some buffers' outputs whose single load lies over a length in um from its
 # driver, evenly on the straight line between them
@@ -301,27 +255,245 @@ proc subtree_children {inst} {
   return $children
 }
 
-# Return the arrival to which the groups of a clock must be brought for their registers' mean to reach a
-# target, from {label inst pins mean} items and their register count: the target itself where every group
-# can be brought to it, or else the floor below which no group may stay
-proc group_floor {plan count target} {
-  set means [lmap item $plan {lindex $item 3}]
-  set low [tcl::mathfunc::min {*}$means]
-  set high [tcl::mathfunc::max {*}$means]
-  if {$target >= $high} {
-    return $target
+
+# Return the delay cells in the chain right ahead of an instance's clock input, nearest first
+proc delay_chain {inst} {
+  set chain {}
+  set input [$inst findITerm [expr {[[$inst getMaster] getName] eq $::clock_gate_cell ? "CLK" : "A"}]]
+  while {1} {
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clock_delay_* [[$driver getInst] getName]]} {
+      return $chain
+    }
+    lappend chain [$driver getInst]
+    set input [[$driver getInst] findITerm A]
   }
-  for {set step 0} {$step < 40} {incr step} {
-    set middle [expr {($low + $high) / 2}]
-    set sum 0.0
+}
+
+# Give an instance's clock input a chain of delay cells ahead of it: coarse cells, then fine ones
+proc set_delay_chain {inst coarse fine} {
+  foreach delay [delay_chain $inst] {
+    remove_delay_ahead $inst
+  }
+  lassign $::clock_coarse_delay coarse_cell
+  for {set count 0} {$count < $fine} {incr count} {
+    add_delay_ahead $inst $::clock_delay_buffer clock_delay_[incr ::delay_index]
+  }
+  for {set count 0} {$count < $coarse} {incr count} {
+    add_delay_ahead $inst $coarse_cell clock_delay_[incr ::delay_index]
+  }
+}
+
+
+# Return the coarse and fine cells that give a delay in ns at slow, from the cells' nominal delays
+proc delay_cells {delay} {
+  lassign $::clock_coarse_delay coarse_cell coarse_delay
+  set coarse [expr {max(0, int(floor(($delay + $::clock_delay_delay / 2) / $coarse_delay)))}]
+  set fine [expr {max(0, int(round(($delay - $coarse * $coarse_delay) / $::clock_delay_delay)))}]
+  return [list $coarse $fine]
+}
+
+# Return the delay in ns at slow and fast of a chain, from the cells' nominal delays
+proc chain_delay {coarse fine} {
+  lassign $::clock_coarse_delay coarse_cell coarse_slow coarse_fast
+  return [list [expr {$coarse * $coarse_slow + $fine * $::clock_delay_delay}] \
+    [expr {$coarse * $coarse_fast + $fine * $::clock_delay_fast}]]
+}
+
+# Legalize the tree's cells and route every net globally, for estimates from the global routes, and where
+# asked open an incremental routing for the edits that follow
+# Long clock wires take the upper layers there, and the placement's estimates read them up to a tenth of a
+# nanosecond slower at the slow corner.
+proc route_for_estimates {first open} {
+  detailed_placement
+  if {$first} {
+    foreach {layer adjustment} $::route_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_report_file $::build/reports/4_cts_congestion.rpt
+  } else {
+    global_route -end_incremental
+  }
+  estimate_parasitics -global_routing
+  if {$open} {
+    global_route -start_incremental
+  }
+}
+
+# Return the mean clock arrival of some timer pins at slow and fast
+proc corner_means {pins clock} {
+  return [list [mean_clock_arrival_at $pins $clock slow] [mean_clock_arrival_at $pins $clock fast]]
+}
+
+
+# Return the delay at slow and fast of the chain of delay cells ahead of an instance, as timed
+proc chain_timing {inst clock} {
+  set chain [delay_chain $inst]
+  if {![llength $chain]} {
+    return {0.0 0.0}
+  }
+  set input [$inst findITerm [expr {[[$inst getMaster] getName] eq $::clock_gate_cell ? "CLK" : "A"}]]
+  set end [timer_pin $input]
+  set start [timer_pin [[lindex $chain end] findITerm A]]
+  return [list [expr {[clock_arrival_at $end $clock slow] - [clock_arrival_at $start $clock slow]}] \
+    [expr {[clock_arrival_at $end $clock fast] - [clock_arrival_at $start $clock fast]}]]
+}
+
+# Return the coarse and fine cells of a padding, up to some of each, whose delays at slow and fast bring
+# means at slow and fast nearest their targets, the worse corner counted
+proc best_padding {now target most_coarse most_fine} {
+  lassign $now slow fast
+  lassign $target slow_target fast_target
+  set best {0 0}
+  set best_error 1e9
+  for {set coarse 0} {$coarse <= $most_coarse} {incr coarse} {
+    for {set fine 0} {$fine <= $most_fine} {incr fine} {
+      lassign [chain_delay $coarse $fine] slow_delay fast_delay
+      set error [expr {max(abs($slow + $slow_delay - $slow_target), abs($fast + $fast_delay - $fast_target))}]
+      if {$error < $best_error - 1e-6} {
+        set best [list $coarse $fine]
+        set best_error $error
+      }
+    }
+  }
+  return $best
+}
+
+# Fail unless each clock gate is the root of a subtree of its own: its clock comes through buffers and delay
+# cells only from a clock pin, and its output reaches through buffers only registers and no other gate
+proc check_gate_roots {} {
+  set gates 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::clock_gate_cell} {
+      continue
+    }
+    incr gates
+    set net [[$inst findITerm CLK] getNet]
+    while {![llength [$net getBTerms]]} {
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match sg13g2_buf_* [[$driver getMaster] getName]] && \
+          ![string match sg13g2_dlygate* [[$driver getMaster] getName]]} {
+        error "clock: [$inst getName] is clocked through [$driver getName], which is no buffer or delay cell"
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    set buffers 0
+    set registers 0
+    while {[llength $nets]} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [net_loads $net] {
+          set load [$iterm getInst]
+          set master [[$load getMaster] getName]
+          if {[string match sg13g2_buf_* $master]} {
+            incr buffers
+            lappend next [[$load findITerm X] getNet]
+          } elseif {$master eq $::clock_gate_cell || [[$load getMaster] isBlock]} {
+            error "clock: [$inst getName] drives [$load getName] within its subtree"
+          } else {
+            incr registers
+          }
+        }
+      }
+      set nets $next
+    }
+    puts "gate [$inst getName]: $buffers buffers, $registers registers"
+  }
+  puts "clock: $gates gates, each at the root of its own subtree"
+}
+
+# Return the level, among the groups' own arrivals at slow, to which the earlier groups are delayed so that
+# the registers' means at slow and fast come nearest their targets, the worse corner counted, from
+# {label inst registers slow fast} items
+proc best_level {plan target} {
+  lassign $target slow_target fast_target
+  set best 0
+  set best_error 1e9
+  foreach level [lsort -real [lmap item $plan {lindex $item 3}]] {
+    set count 0
+    set slow_sum 0.0
+    set fast_sum 0.0
     foreach item $plan {
-      set sum [expr {$sum + [llength [lindex $item 2]] * max([lindex $item 3], $middle)}]
+      lassign $item label inst size slow fast
+      lassign [chain_delay {*}[delay_cells [expr {max(0.0, $level - $slow)}]]] chain_slow chain_fast
+      incr count $size
+      set slow_sum [expr {$slow_sum + $size * ($slow + $chain_slow)}]
+      set fast_sum [expr {$fast_sum + $size * ($fast + $chain_fast)}]
     }
-    if {$sum / $count > $target} {
-      set high $middle
-    } else {
-      set low $middle
+    set error [expr {max(abs($slow_sum / $count - $slow_target), abs($fast_sum / $count - $fast_target))}]
+    if {$error < $best_error - 1e-6} {
+      set best $level
+      set best_error $error
     }
   }
-  return $low
+  return $best
+}
+
+# Return arrivals at slow and fast on the extraction as the global routes' estimates read them, and back
+# (the offsets of a branch, from a trial route)
+proc estimated {times branch} {
+  lassign $times slow fast
+  lassign [dict get $::estimate_offsets $branch] slow_offset fast_offset
+  return [list [expr {$slow + $slow_offset}] [expr {$fast + $fast_offset}]]
+}
+
+proc extracted {times branch} {
+  lassign $times slow fast
+  lassign [dict get $::estimate_offsets $branch] slow_offset fast_offset
+  return [list [expr {$slow - $slow_offset}] [expr {$fast - $fast_offset}]]
+}
+
+# Fit the delay cells' delays at slow and fast to chains as timed, each given as {coarse fine slow fast}, by
+# least squares, and keep the nominal delays where the chains can't tell the two cells apart
+proc fit_cell_delays {chains} {
+  foreach corner {slow fast} index {2 3} {
+    set a 0.0
+    set b 0.0
+    set c 0.0
+    set d 0.0
+    set e 0.0
+    foreach chain $chains {
+      lassign $chain coarse fine
+      set time [lindex $chain $index]
+      set a [expr {$a + $coarse * $coarse}]
+      set b [expr {$b + $coarse * $fine}]
+      set c [expr {$c + $fine * $fine}]
+      set d [expr {$d + $coarse * $time}]
+      set e [expr {$e + $fine * $time}]
+    }
+    set determinant [expr {$a * $c - $b * $b}]
+    if {abs($determinant) < 1e-9} {
+      continue
+    }
+    set coarse_delay [expr {($d * $c - $b * $e) / $determinant}]
+    set fine_delay [expr {($a * $e - $b * $d) / $determinant}]
+    if {$coarse_delay <= 0 || $fine_delay <= 0} {
+      continue
+    }
+    if {$corner eq "slow"} {
+      lset ::clock_coarse_delay 1 $coarse_delay
+      set ::clock_delay_delay $fine_delay
+    } else {
+      lset ::clock_coarse_delay 2 $coarse_delay
+      set ::clock_delay_fast $fine_delay
+    }
+  }
+  puts [format "clock: delay cells fitted to %d chains: coarse %.3f / %.3f ns, fine %.3f / %.3f ns" [llength $chains] \
+    [lindex $::clock_coarse_delay 1] [lindex $::clock_coarse_delay 2] $::clock_delay_delay $::clock_delay_fast]
+}
+
+# Return the coarse and fine cells in the chain ahead of an instance
+proc chain_cells {inst} {
+  lassign $::clock_coarse_delay coarse_cell
+  set coarse 0
+  set fine 0
+  foreach delay [delay_chain $inst] {
+    if {[[$delay getMaster] getName] eq $coarse_cell} {
+      incr coarse
+    } else {
+      incr fine
+    }
+  }
+  return [list $coarse $fine]
 }

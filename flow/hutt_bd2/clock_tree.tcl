@@ -27,14 +27,20 @@ foreach corner $timing_corners {
 }
 estimate_parasitics -placement
 
-# Read the engine's own insertion delay at the slow corner
+# Read the engine's own insertion delay at the slow and fast corners
 set handle [open $build/../hutt_engine/reports/6_clock_revision_slow.txt]
 set text [read $handle]
 close $handle
 if {![regexp -line {^registers: \d+, mean ([-0-9.]+) ns} $text -> engine_insertion]} {
   error "clock: the engine's clock report gives no register mean"
 }
-puts "clock: engine insertion $engine_insertion ns at slow"
+set handle [open $build/../hutt_engine/reports/6_clock_revision_fast.txt]
+set text [read $handle]
+close $handle
+if {![regexp -line {^registers: \d+, mean ([-0-9.]+) ns} $text -> engine_insertion_fast]} {
+  error "clock: the engine's clock report gives no register mean at fast"
+}
+puts "clock: engine insertion $engine_insertion ns at slow, $engine_insertion_fast ns at fast"
 
 # Take the memories', the engines' and the gates' clock pins off their nets, and move each gate to its registers
 set memories [detach_clock_pins $memory_clock_pins]
@@ -114,8 +120,9 @@ set engine_tree [build_equal_tree [[$core_end findITerm X] getNet] [lmap {iterm 
 set engine_entry [lindex $engine_tree end]
 puts "clock: [add_repeaters $engine_tree $engine_repeater_length $cts_root_buffer] repeaters on the engines' branch"
 set register_root [split_off_loads $core_end [list $engine_entry] $cts_root_buffer clk_core_register_root]
-set pads [list clk_core [split_off_loads $core_end [list $engine_entry] $clock_pad_buffer clk_core_pad] \
-  clk_fabric [dict get $trunk_ends clk_fabric]]
+set register_pad [split_off_loads $core_end [list $engine_entry] $clock_pad_buffer clk_core_pad]
+set engine_pins [lmap {iterm net} $engines {timer_pin $iterm}]
+set memory_pins [lmap {iterm net} $memories {timer_pin $iterm}]
 detailed_placement
 estimate_parasitics -placement
 
@@ -140,97 +147,170 @@ foreach {iterm net} $gates {
     [subtree_registers [[$inst findITerm GCLK] getNet]]]
 }
 
-# Bring each clock's registers to the released mean: the latest group by the padding and every other group
-# to it where that keeps the mean, or else the early groups to the floor that gives the mean
+# Balance the tree on global routes, in rounds: each group's registers to the latest group, then each clock's
+# registers to the released means at slow and fast by a padding, the engines to the registers' means less
+# their own insertion, and the memories ahead of the registers
+# Each round times the chains that are in place, takes them out of each group's arrival and sets every chain
+# anew from the cells' nominal delays.
 set delay_index 0
-foreach port {clk_core clk_fabric} {
-  set target [dict get $register_targets $port]
-  set plan {}
-  set count 0
-  foreach group [dict get $groups $port] {
-    lassign $group label inst pins
-    set mean [mean_clock_arrival_at $pins $port slow]
-    puts [format "clock: %s, %d registers, mean %.3f ns before padding" $label [llength $pins] $mean]
-    lappend plan [list $label $inst $pins $mean]
-    incr count [llength $pins]
-  }
-  set means [lmap item $plan {lindex $item 3}]
-  set latest [tcl::mathfunc::max {*}$means]
-  set floor [group_floor $plan $count $target]
-  puts [format "clock: %s groups from %.3f to %.3f ns, floor %.3f ns for a mean of %.3f ns" $port \
-    [tcl::mathfunc::min {*}$means] $latest $floor $target]
-  if {$floor > $latest} {
-    set latest_pins [lindex [lsearch -inline -real -index 3 $plan $latest] 2]
-    lassign [delay_to_target [dict get $pads $port] $latest_pins $port $floor $clock_balance_tolerance \
-      $clock_pad_buffer clock_pad $clock_pad_delay] added start reached
-    puts [format "clock: %s padded by %d buffers, latest group %.3f to %.3f ns" $port $added $start $reached]
-  }
-  foreach item $plan {
-    lassign $item label inst pins
-    lassign [delay_to_target $inst $pins $port $floor $clock_balance_tolerance $clock_delay_buffer clock_delay \
-      $clock_delay_delay] added start reached
-    puts [format "clock: %s at %.3f ns, %d buffers behind its entry, now %.3f ns against %.3f ns" $label $start $added \
-      $reached $floor]
-  }
-}
+set pads [dict create clk_core $register_pad]
+set aims {}
+set corrections {clk_core {0.0 0.0} clk_fabric {0.0 0.0}}
+for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+  route_for_estimates [expr {$round == 1}] 1
 
-# Bring the engines to the registers' mean less their own insertion, and the memories ahead of the registers
-set core_target [dict get $register_targets clk_core]
-set engine_pins [lmap {iterm net} $engines {timer_pin $iterm}]
-lassign [delay_to_target $engine_entry $engine_pins clk_core [expr {$core_target - $engine_insertion}] \
-  $clock_balance_tolerance $clock_delay_buffer clock_delay $clock_delay_delay] added start reached
-puts [format "clock: engine pins at %.3f ns, %d buffers behind their entry, now %.3f ns against %.3f ns" $start $added \
-  $reached [expr {$core_target - $engine_insertion}]]
-set memory_pins [lmap {iterm net} $memories {timer_pin $iterm}]
-lassign [delay_to_target $memory_root $memory_pins clk_core [expr {$core_target - $memory_lead}] \
-  $clock_balance_tolerance $clock_delay_buffer clock_delay $clock_delay_delay] added start reached
-puts [format "clock: memory pins at %.3f ns, %d buffers behind their root, now %.3f ns against %.3f ns" $start $added \
-  $reached [expr {$core_target - $memory_lead}]]
-check_gate_subtrees
-detailed_placement
-estimate_parasitics -placement
+  # Fit the delay cells' delays to the chains in place
+  set timed {}
+  foreach port {clk_core clk_fabric} {
+    foreach group [dict get $groups $port] {
+      set inst [lindex $group 1]
+      lassign [chain_cells $inst] coarse fine
+      if {$coarse + $fine} {
+        lappend timed [list $coarse $fine {*}[chain_timing $inst $port]]
+      }
+    }
+  }
+  foreach inst [list $register_pad $engine_entry $memory_root] {
+    lassign [chain_cells $inst] coarse fine
+    if {$coarse + $fine} {
+      lappend timed [list $coarse $fine {*}[chain_timing $inst clk_core]]
+    }
+  }
+  if {[llength $timed] >= 2} {
+    fit_cell_delays $timed
+  }
+  set means {}
+  foreach port {clk_core clk_fabric} {
+    set plan {}
+    set count 0
+    lassign [expr {[dict exists $pads $port] ? [chain_timing [dict get $pads $port] $port] : {0.0 0.0}}] pad_slow pad_fast
+    foreach group [dict get $groups $port] {
+      lassign $group label inst pins
+      lassign [corner_means $pins $port] slow fast
+      lassign [chain_timing $inst $port] chain_slow chain_fast
+      lappend plan [list $label $inst [llength $pins] [expr {$slow - $chain_slow - $pad_slow}] \
+        [expr {$fast - $chain_fast - $pad_fast}] $slow $fast]
+      incr count [llength $pins]
+    }
+
+    # Correct the targets by what the last round's aim missed
+    set measured_slow 0.0
+    set measured_fast 0.0
+    foreach item $plan {
+      lassign $item label inst size slow fast now_slow now_fast
+      set measured_slow [expr {$measured_slow + $size * $now_slow}]
+      set measured_fast [expr {$measured_fast + $size * $now_fast}]
+    }
+    if {[dict exists $aims $port]} {
+      lassign [dict get $aims $port] aim_slow aim_fast
+      lassign [dict get $corrections $port] slow_correction fast_correction
+      dict set corrections $port [list [expr {$slow_correction + $aim_slow - $measured_slow / $count}] \
+        [expr {$fast_correction + $aim_fast - $measured_fast / $count}]]
+    }
+
+    # Align every group to the latest one, or for a clock without padding to the level among the groups'
+    # arrivals that brings its means nearest the released ones
+    set latest [tcl::mathfunc::max {*}[lmap item $plan {lindex $item 3}]]
+    lassign [estimated [dict get $register_targets $port] $port] target_slow target_fast
+    lassign [dict get $corrections $port] slow_correction fast_correction
+    set target [list [expr {$target_slow + $slow_correction}] [expr {$target_fast + $fast_correction}]]
+    if {![dict exists $pads $port]} {
+      set latest [best_level $plan $target]
+    }
+    set slow_sum 0.0
+    set fast_sum 0.0
+    set chains {}
+    foreach item $plan {
+      lassign $item label inst size slow fast
+      set cells [delay_cells [expr {max(0.0, $latest - $slow)}]]
+      lassign [chain_delay {*}$cells] chain_slow chain_fast
+      set slow_sum [expr {$slow_sum + $size * ($slow + $chain_slow)}]
+      set fast_sum [expr {$fast_sum + $size * ($fast + $chain_fast)}]
+      dict set chains $inst $cells
+    }
+
+    # Pad the clock's registers towards the released means at both corners
+    set padding [expr {[dict exists $pads $port] ? [best_padding [list [expr {$slow_sum / $count}] \
+      [expr {$fast_sum / $count}]] $target 4 8] : {0 0}}]
+    lassign [chain_delay {*}$padding] pad_slow pad_fast
+    dict set means $port [list [expr {$slow_sum / $count + $pad_slow}] [expr {$fast_sum / $count + $pad_fast}]]
+    dict set aims $port [dict get $means $port]
+    foreach item $plan {
+      lassign $item label inst size slow fast now_slow now_fast
+      lassign [dict get $chains $inst] coarse fine
+      if {![dict exists $pads $port]} {
+        lassign [delay_cells [expr {max(0.0, $latest - $slow) + $pad_slow}]] coarse fine
+      }
+      puts [format "clock: round %d, %s, %d registers at %.3f / %.3f ns, %d coarse and %d fine delay cells" $round \
+        $label $size $now_slow $now_fast $coarse $fine]
+      set_delay_chain $inst $coarse $fine
+    }
+    if {[dict exists $pads $port]} {
+      set_delay_chain [dict get $pads $port] {*}$padding
+    }
+    puts [format "clock: round %d, %s registers aimed at %.3f / %.3f ns against %.3f / %.3f ns, padding of %d coarse and %d fine cells" \
+      $round $port {*}[dict get $means $port] {*}$target {*}$padding]
+  }
+
+  # Bring the engines to the registers' means less their own insertion, at both corners
+  lassign [corner_means $engine_pins clk_core] slow fast
+  lassign [chain_timing $engine_entry clk_core] chain_slow chain_fast
+  lassign [dict get $corrections clk_core] slow_correction fast_correction
+  lassign [extracted [list [expr {[lindex [dict get $means clk_core] 0] - $slow_correction}] \
+    [expr {[lindex [dict get $means clk_core] 1] - $fast_correction}]] clk_core] core_slow core_fast
+  set target [estimated [list [expr {$core_slow - $engine_insertion}] [expr {$core_fast - $engine_insertion_fast}]] \
+    engines]
+  set padding [best_padding [list [expr {$slow - $chain_slow}] [expr {$fast - $chain_fast}]] $target 4 8]
+  set_delay_chain $engine_entry {*}$padding
+  puts [format "clock: round %d, engine pins at %.3f / %.3f ns, aimed at %.3f / %.3f ns, %d coarse and %d fine cells" \
+    $round $slow $fast {*}$target {*}$padding]
+
+  # Clock the memories ahead of the registers at slow
+  lassign [corner_means $memory_pins clk_core] slow fast
+  lassign [chain_timing $memory_root clk_core] chain_slow chain_fast
+  set memory_target [lindex [estimated [list [expr {$core_slow - $memory_lead}] 0] memories] 0]
+  set cells [delay_cells [expr {$memory_target - $slow + $chain_slow}]]
+  set_delay_chain $memory_root {*}$cells
+  puts [format "clock: round %d, memory pins at %.3f / %.3f ns, aimed at %.3f ns, %d coarse and %d fine cells" \
+    $round $slow $fast $memory_target {*}$cells]
+}
+route_for_estimates 0 0
+foreach port {clk_core clk_fabric} {
+  set pins {}
+  foreach group [dict get $groups $port] {
+    lappend pins {*}[lindex $group 2]
+  }
+  puts [format "clock: %s registers at %.3f / %.3f ns after balancing" $port {*}[corner_means $pins $port]]
+}
+puts [format "clock: engine pins at %.3f / %.3f ns, memory pins at %.3f / %.3f ns after balancing" \
+  {*}[corner_means $engine_pins clk_core] {*}[corner_means $memory_pins clk_core]]
+check_gate_roots
+
+# Read the constraints again, so that the port budgets count from the balanced tree
+read_sdc flow/$::env(BLOCK)/func.sdc
+unset_case_analysis [get_ports {test_se test_mode}]
+estimate_parasitics -global_routing
 report_clock_arrival $macro_clock_pins
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_tns -min
-write_db $build/4_cts_tree.odb
 
-# Repair setup, then hold at both corners
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-
-# Strip the repair's buffer chains, and repair again by sizing alone
-if {[remove_buffer_chains 4]} {
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin -skip_buffering
-  remove_buffer_chains 4
-}
-
-# Leave hold repair only the delay cell, so that it lengthens paths without sharpening their drivers
-free_reset_nets
-set plain_buffers {}
-foreach cell [get_lib_cells {*/sg13g2_buf_* */sg13g2_dlygate*}] {
-  if {[get_name $cell] ne $hold_buffer} {
-    lappend plain_buffers $cell
+# Keep the balance's groups for the trim on the extraction after routing
+set handle [open $build/4_cts_groups.tcl w]
+puts $handle "# Groups of the clock balance, written by the clock tree stage"
+foreach port {clk_core clk_fabric} {
+  foreach group [dict get $groups $port] {
+    puts $handle [list lappend trim_groups $port [lindex $group 0] [[lindex $group 1] getName]]
   }
 }
-set_dont_use $plain_buffers
-repair_timing -hold -hold_margin $hold_margin
-unset_dont_use $plain_buffers
-set_dont_use $dont_use_cells
-report_design_area
+puts $handle [list set trim_engine_entry [$engine_entry getName]]
+puts $handle [list set trim_memory_root [$memory_root getName]]
+close $handle
 
-# Legalize
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-check_supplies
-estimate_parasitics -placement
-report_clock_arrival $macro_clock_pins
-report_worst_slack -max
-report_worst_slack -min
+# Free the reset trees' nets, which repair now finds within their limits, for the hold and antenna repairs of
+# the routing stage
+free_reset_nets
 
 write_db $build/4_cts.odb
 save_layout_image $build/reports/4_cts.png

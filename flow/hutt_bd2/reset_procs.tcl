@@ -34,7 +34,7 @@ proc keep_reset_cells {insts} {
   }
 }
 
-# Place each engine's release register under the engine's reset pin
+# Place each engine's release register and its test-mode bypass under the engine's reset pin
 proc place_release_registers {} {
   for {set index 0} {$index < 4} {incr index} {
     set pin [[find_instance u_engine_$index] findITerm rst_core_n]
@@ -42,6 +42,10 @@ proc place_release_registers {} {
     set register [find_instance u_engine_port_$index/release_engine_reg]
     set height [[$register getMaster] getHeight]
     $register setLocation $x [expr {$y - [ord::microns_to_dbu $::macro_halo] - 4 * $height}]
+
+    # Stand the test-mode bypass that drives the pin beside it, so that the pin's net stays short
+    set bypass [[[$pin getNet] getFirstOutput] getInst]
+    $bypass setLocation $x [expr {$y - [ord::microns_to_dbu $::macro_halo] - 3 * $height}]
     puts [format "reset: u_engine_port_%d/release_engine_reg under its engine's reset pin at (%.1f, %.1f) um" $index \
       [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }

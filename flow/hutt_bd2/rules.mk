@@ -64,7 +64,8 @@ BD2_CLOCK := flow/hutt_bd2/clock.tcl flow/hutt_bd/clock.tcl flow/hutt_bd2/clock_
   flow/hutt_engine_lp/clock_procs.tcl flow/hutt_engine_lp/tree_procs.tcl flow/lib/late_procs.tcl flow/lib/parasitics.tcl
 
 $(BD2)/4_cts.hash: $(BD2)/3_place.odb FORCE
-	$(call stamp,$< $(BD2_SETUP) $(BD2_CLOCK) $(LP_ENGINE)/reports/6_clock_revision_slow.txt $(BD2_SDC))
+	$(call stamp,$< $(BD2_SETUP) $(BD2_CLOCK) $(LP_ENGINE)/reports/6_clock_revision_slow.txt \
+	  $(LP_ENGINE)/reports/6_clock_revision_fast.txt $(BD2_SDC))
 
 $(BD2)/4_cts.odb: $(BD2)/4_cts.hash
 	$(call eco_session,hutt_bd2,$(BD2),4_cts,$(OPENROAD) flow/hutt_bd2/clock_tree.tcl)
@@ -145,25 +146,122 @@ bd2-selftest:
 
 .PHONY: bd2-selftest
 
+# Clock balance on the extraction: each group's delay chain set anew, and its nets routed again
+$(BD2)/5_4_clock.hash: $(BD2)/5_3_eco.odb $(BD2)/5_3_eco.spef FORCE
+	$(call stamp,$(BD2)/5_3_eco.hash $(BD2)/5_3_eco.spef $(BD2)/4_cts_groups.tcl $(BD2_SETUP) $(BD2_CLOCK) \
+	  flow/hutt_bd2/clock_trim.tcl flow/lib/eco_procs.tcl $(LP_ENGINE)/reports/6_clock_revision_slow.txt \
+	  $(LP_ENGINE)/reports/6_clock_revision_fast.txt $(BD2_SDC))
+
+$(BD2)/5_4_clock.odb: $(BD2)/5_4_clock.hash
+	$(call eco_session,hutt_bd2,$(BD2),5_4_clock,$(OPENROAD) flow/hutt_bd2/clock_trim.tcl,SOURCE=5_3_eco TARGET=5_4_clock)
+	@grep -E "^clock: " $(BD2)/logs/5_4_clock.log
+
 # Timing repair of the routed base on its extracted parasitics, in two rounds, the second on the first one's
 # extraction
 BD2_ECO := $(BD2_SETUP) flow/hutt_bd2/clock.tcl flow/hutt_bd/clock.tcl flow/lib/eco_timing.tcl flow/lib/eco_procs.tcl \
   flow/lib/late_procs.tcl flow/lib/parasitics.tcl $(BD2_SDC)
 
-$(BD2)/5_4_eco.hash: $(BD2)/5_3_eco.odb $(BD2)/5_3_eco.spef FORCE
-	$(call stamp,$(BD2)/5_3_eco.hash $(BD2)/5_3_eco.spef $(BD2_ECO))
-
-$(BD2)/5_4_eco.odb: $(BD2)/5_4_eco.hash
-	$(call eco_session,hutt_bd2,$(BD2),5_4_eco,$(OPENROAD) flow/lib/eco_timing.tcl,SOURCE=5_3_eco TARGET=5_4_eco)
-	@grep -E "^eco: (setup|cells|wires|[0-9]+ misses)" $(BD2)/logs/5_4_eco.log | tail -8
-
-$(BD2)/5_5_eco.hash: $(BD2)/5_4_eco.odb FORCE
-	$(call stamp,$(BD2)/5_4_eco.hash $(BD2)/5_4_eco.spef $(BD2_ECO))
+$(BD2)/5_5_eco.hash: $(BD2)/5_4_clock.odb FORCE
+	$(call stamp,$(BD2)/5_4_clock.hash $(BD2)/5_4_clock.spef $(BD2_ECO))
 
 $(BD2)/5_5_eco.odb: $(BD2)/5_5_eco.hash
-	$(call eco_session,hutt_bd2,$(BD2),5_5_eco,$(OPENROAD) flow/lib/eco_timing.tcl,SOURCE=5_4_eco TARGET=5_5_eco)
+	$(call eco_session,hutt_bd2,$(BD2),5_5_eco,$(OPENROAD) flow/lib/eco_timing.tcl,SOURCE=5_4_clock TARGET=5_5_eco)
 	@grep -E "^eco: (setup|cells|wires|[0-9]+ misses)" $(BD2)/logs/5_5_eco.log | tail -8
 
-bd2-eco: $(BD2)/5_5_eco.odb
+$(BD2)/5_6_eco.hash: $(BD2)/5_5_eco.odb FORCE
+	$(call stamp,$(BD2)/5_5_eco.hash $(BD2)/5_5_eco.spef $(BD2_ECO))
+
+$(BD2)/5_6_eco.odb: $(BD2)/5_6_eco.hash
+	$(call eco_session,hutt_bd2,$(BD2),5_6_eco,$(OPENROAD) flow/lib/eco_timing.tcl,SOURCE=5_5_eco TARGET=5_6_eco)
+	@grep -E "^eco: (setup|cells|wires|[0-9]+ misses)" $(BD2)/logs/5_6_eco.log | tail -8
+
+bd2-eco: $(BD2)/5_6_eco.odb
 
 .PHONY: bd2-eco
+
+# Final database, GDS, reports and views, from the last routed stage
+BD2_LAST ?= 5_7_headroom
+BD2_VIEWS := $(BD2)/hutt_bd.lef $(BD2)/hutt_bd_slow.lib $(BD2)/hutt_bd_fast.lib $(BD2)/hutt_bd_typ.lib
+
+$(BD2)/6_final.hash: $(BD2)/$(BD2_LAST).odb FORCE
+	$(call stamp,$(BD2)/$(BD2_LAST).hash $(BD2_SETUP) flow/lib/final.tcl flow/lib/late_procs.tcl,$(BD2_LAST))
+
+$(BD2)/6_final.odb: $(BD2)/6_final.hash
+	$(call eco_session,hutt_bd2,$(BD2),6_final,$(OPENROAD) flow/lib/final.tcl,SOURCE=$(BD2_LAST))
+
+$(BD2)/6_final.gds: $(BD2)/6_final.odb flow/lib/stream.py $(LP_ENGINE)/6_final.gds
+	$(call eco_session,hutt_bd2,$(BD2),6_stream,klayout -b -r flow/lib/stream.py -rd design=$(BD2)/6_final.def \
+	  -rd views=$(BD2)/6_final.views -rd output=$@)
+	@grep "^stream:" $(BD2)/logs/6_stream.log
+
+$(BD2)/6_report.hash: $(BD2)/6_final.odb FORCE
+	$(call stamp,$(BD2)/6_final.hash $(BD2_SETUP) flow/lib/report.tcl flow/lib/late_procs.tcl $(BD2_SDC) $(LP_VIEWS))
+
+$(BD2)/6_report.done: $(BD2)/6_report.hash
+	$(call eco_session,hutt_bd2,$(BD2),6_final_report_func_slow,$(OPENROAD) flow/lib/report.tcl,STAGE=6_final MODE=func CORNER=slow)
+	$(call eco_session,hutt_bd2,$(BD2),6_final_report_func_fast,$(OPENROAD) flow/lib/report.tcl,STAGE=6_final MODE=func CORNER=fast)
+	$(call eco_session,hutt_bd2,$(BD2),6_final_report_shift_slow,$(OPENROAD) flow/lib/report.tcl,STAGE=6_final MODE=shift CORNER=slow)
+	$(call eco_session,hutt_bd2,$(BD2),6_final_report_shift_fast,$(OPENROAD) flow/lib/report.tcl,STAGE=6_final MODE=shift CORNER=fast)
+	@grep -H . $(BD2)/reports/6_final_*.summary.txt
+	@touch $@
+
+# Clock and reset trees against release 1.2's subsystem at slow and fast (scripts/top_clock_report.tcl,
+# scripts/top_reset_report.tcl)
+$(BD2)/6_trees.hash: $(BD2)/6_final.odb FORCE
+	$(call stamp,$(BD2)/6_final.hash $(BD2_REFERENCE)/6_final.hash scripts/top_clock_report.tcl \
+	  scripts/top_reset_report.tcl $(BD2_SETUP) $(BD2_SDC) $(LP_VIEWS))
+
+$(BD2)/6_trees.done: $(BD2)/6_trees.hash
+	@for corner in slow fast; do \
+	  for side in reference second; do \
+	    folder=$$([ $$side = reference ] && echo $(BD2_REFERENCE) || echo $(BD2)); \
+	    check=$$([ $$side = reference ] && echo "" || echo "CHECK=1 REFERENCE=$(BD2)/reports/6_clock_reference_$$corner.txt"); \
+	    echo "hutt_bd2: clock report of the $$side at $$corner"; \
+	    env ODB=$$folder/6_final.odb SPEF=$$folder/6_final.spef CORNER=$$corner ENGINE=$(LP_ENGINE) \
+	      OUT=$(BD2)/reports/6_clock_$${side}_$$corner.txt $$check \
+	      $(OPENROAD) scripts/top_clock_report.tcl > $(BD2)/logs/6_clock_$${side}_$$corner.log 2>&1 \
+	      || { grep "top_clock:" $(BD2)/logs/6_clock_$${side}_$$corner.log | tail -12; exit 1; }; \
+	    grep -E "top_clock: (clk_|engine|.*against|PASS)" $(BD2)/logs/6_clock_$${side}_$$corner.log; \
+	    echo "hutt_bd2: reset report of the $$side at $$corner"; \
+	    env ODB=$$folder/6_final.odb SPEF=$$folder/6_final.spef CORNER=$$corner ENGINE=$(LP_ENGINE) \
+	      OUT=$(BD2)/reports/6_reset_$${side}_$$corner.txt $$([ $$side = second ] && echo CHECK=1) \
+	      $(OPENROAD) scripts/top_reset_report.tcl > $(BD2)/logs/6_reset_$${side}_$$corner.log 2>&1 \
+	      || { grep "top_reset:" $(BD2)/logs/6_reset_$${side}_$$corner.log | tail -12; exit 1; }; \
+	    grep "top_reset:" $(BD2)/logs/6_reset_$${side}_$$corner.log; \
+	  done; \
+	done
+	@touch $@
+
+# Timing views from the routed base, each corner in a session of its own
+$(BD2)/abstract.hash: $(BD2)/6_final.odb FORCE
+	$(call stamp,$(BD2)/6_final.hash $(BD2)/6_final.spef $(BD2_SETUP) flow/lib/abstract.tcl flow/lib/late_procs.tcl \
+	  $(BD2_SDC) $(LP_VIEWS))
+
+$(BD2_VIEWS) &: $(BD2)/abstract.hash
+	$(call eco_session,hutt_bd2,$(BD2),7_abstract_slow,$(OPENROAD) flow/lib/abstract.tcl,CORNER=slow)
+	$(call eco_session,hutt_bd2,$(BD2),7_abstract_fast,$(OPENROAD) flow/lib/abstract.tcl,CORNER=fast)
+	$(call eco_session,hutt_bd2,$(BD2),7_abstract_typ,$(OPENROAD) flow/lib/abstract.tcl,CORNER=typ)
+
+# The abstract against the released top's, and the timing views against release 1.2's subsystem, port by port
+$(BD2)/reports/views_compare.done: $(BD2_VIEWS) scripts/lef_compare.py scripts/view_compare.py
+	python3 scripts/lef_compare.py $(BD2_REFERENCE)/hutt_bd.lef $(BD2)/hutt_bd.lef > $(BD2)/reports/lef_compare.txt
+	@tail -3 $(BD2)/reports/lef_compare.txt
+	@status=0; for corner in slow fast typ; do \
+	  python3 scripts/view_compare.py $(BD2_REFERENCE)/hutt_bd_$$corner.lib $(BD2)/hutt_bd_$$corner.lib \
+	    --out $(BD2)/reports/view_compare_$$corner.txt | tail -1 || status=1; \
+	done; exit $$status
+	@touch $@
+
+bd2-final: $(BD2)/6_final.gds $(BD2)/6_report.done $(BD2)/6_trees.done $(BD2_VIEWS)
+bd2-views: $(BD2)/reports/views_compare.done
+
+.PHONY: bd2-final bd2-views
+
+# Headroom on the extraction: every pin at or under 95% of its load and slew limits, and the plan's margins
+$(BD2)/5_7_headroom.hash: $(BD2)/5_6_eco.odb FORCE
+	$(call stamp,$(BD2)/5_6_eco.hash $(BD2)/5_6_eco.spef $(BD2_SETUP) flow/hutt_bd2/clock.tcl flow/hutt_bd/clock.tcl \
+	  flow/hutt_bd2/headroom.tcl flow/lib/eco_procs.tcl flow/lib/late_procs.tcl flow/lib/parasitics.tcl $(BD2_SDC))
+
+$(BD2)/5_7_headroom.odb: $(BD2)/5_7_headroom.hash
+	$(call eco_session,hutt_bd2,$(BD2),5_7_headroom,$(OPENROAD) flow/hutt_bd2/headroom.tcl,SOURCE=5_6_eco TARGET=5_7_headroom)
+	@grep -hE "^headroom: (start|end|worst|[0-9]+ nets|every)|^eco: (setup|[0-9]+ misses)" $(BD2)/logs/5_7_headroom.log

@@ -1,0 +1,95 @@
+Second base of the subsystem
+============================
+
+The second base ``hutt_bd2`` is built afresh from its RTL with the flow of ``flow/hutt_bd2/`` in ``build/bd2/hutt_bd2``, beside a link to the revision's engine, at 8 threads (``make bd2-route``). This record follows its clock and reset trees from the first placement to the routed layout. The figures of release 1.2's subsystem come from ``bd2-ref-1``.
+
+Release 1.2's subsystem (bd2-ref-1)
+-----------------------------------
+
+``scripts/top_clock_report.tcl`` and ``scripts/top_reset_report.tcl`` were run on ``build/hutt_bd_lp/6_final.odb`` with its extraction, scaled as sign-off scales it (capacitance 1.12 at slow and 0.88 at fast), the revision's timing views and the functional constraints. The clock report takes the mean arrival as sign-off does, midway between early and late, at the top's own registers, and the registers on port paths are those in the fanout of a data input or the fanin of an output::
+
+    top_clock: clk_core registers: 4644, mean 3.257 ns, from 2.932 to 4.000 ns, spread 1.068 ns
+    top_clock: clk_core port registers: 416, mean 3.264 ns, from 2.990 to 3.653 ns
+    top_clock: clk_fabric registers: 925, mean 1.409 ns, from 1.271 to 1.438 ns, spread 0.167 ns
+    top_clock: clk_core registers and memory pins: 4652, from 2.881 to 4.000 ns, spread 1.120 ns
+    top_clock: engine: u_engine_0 clock pin at 1.226 ns, registers at 3.066 ns, -0.191 ns from the top's mean
+
+At fast the ``clk_core`` mean is 1.429 ns (1.427 ns on port paths) and the ``clk_fabric`` mean 0.597 ns. The reset report on the same layout fails its own check, as it must, because every reset net there was built by repair::
+
+    top_reset: fabric from ahb_hresetn, 527 pins at depth 1 at 1, 7 at 3, 12 at 4, 110 at 5, 268 at 6, 121 at 7, 8 at 8
+    top_reset: fabric worst late slack +0.506 ns at u_regs/threshold[17]_reg/RESET_B
+    top_reset: core worst slew 0.913 ns at u_validator/queue_count[6]_reg/RESET_B
+    top_reset: engine_0 worst slew 1.051 ns at u_engine_3/rst_core_n
+    top_reset: engine_1 shares the net u_engine_port_0\/engine_rst_n with engine_0
+
+The self-tests of both reports (``make bd2-selftest``) use this layout: a reference whose ``clk_core`` mean is moved by 0.1 ns, and these reset nets, each rejected.
+
+Clock tree trials
+-----------------
+
+The tree was built eight times on the same placement before its structure held. Each trial is a run of ``flow/hutt_bd2/clock_tree.tcl`` at 8 threads, judged on the placement's estimates and, from ``bd2-cts-9`` on, on global routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Structure
+     - ``clk_core`` registers at slow
+     - ``clk_fabric`` at slow
+     - Engine pins at slow
+   * - ``bd2-cts-1``
+     - tree builder on each band, band roots at the bands' middles
+     - mean 3.617 ns, 3.086 to 5.564 ns
+     - 2.453 ns
+     - 2.241 ns
+   * - ``bd2-cts-2``
+     - band roots at the trunk's end, engines on a tree of their own
+     - mean 3.324 ns, 3.195 to 3.965 ns
+     - 2.263 ns
+     - 1.600 ns
+   * - ``bd2-cts-4``
+     - gaps of the memory rows kept free, fabric on a tree of equal depth
+     - mean 3.314 ns, 3.097 to 3.971 ns
+     - 1.731 ns
+     - 1.438 ns
+   * - ``bd2-cts-6``
+     - the tree builder's own clustering of the released top
+     - mean 3.263 ns, 3.052 to 3.662 ns
+     - 1.592 ns
+     - 1.432 ns
+   * - ``bd2-cts-9``
+     - every band on trees of equal depth, each subtree of up to 320 registers delayed on its own
+     - mean 3.247 ns, 3.094 to 3.439 ns
+     - 1.537 ns
+     - 1.432 ns
+   * - ``bd2-cts-10``
+     - coarse delay gates, the bus gate clocked ahead of the fabric trunk's last buffer
+     - mean 3.242 ns, 3.126 to 3.414 ns
+     - 1.493 ns
+     - 1.447 ns
+
+The tree builder left the late registers of every trial up to ``bd2-cts-6``. Its last level drove leaf buffers up to 1.4 mm apart, and some leaves drove registers 0.5 mm apart, so their registers came 0.4 to 0.7 ns late (``clkbuf_6_47__f`` in ``bd2-cts-4`` drove leaves from x = 2,364 to 3,811 um). The released tree had the same tail where its branches crossed a memory row. From ``bd2-cts-9`` on, each band is a tree of equal depth whose leaves hold at most eight registers within 120 um, and the balance delays each subtree of up to 320 registers on its own, which took the tail away.
+
+The placement's estimates and the extraction disagree on the tree. ``bd2-cts-10`` was routed (``make bd2-route``) and measured on its extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow / fast
+     - Placement estimates
+     - Global routes
+     - Extraction
+   * - ``clk_core`` registers, mean
+     - 3.242 / 1.486 ns
+     - 3.182 / 1.439 ns
+     - 3.038 / 1.303 ns
+   * - ``clk_fabric`` registers, mean
+     - 1.493 / 0.744 ns
+     - 1.356 / 0.626 ns
+     - 1.250 / 0.532 ns
+   * - Engine clock pins
+     - 1.431 / 0.793 ns
+     - 1.262 / 0.660 ns
+     - 1.138 / 0.510 ns
+
+The clock's long wires take the upper layers, whose resistance the placement's single wire value overstates, so the tree is balanced on global routes, and its targets there are the released means plus what the global routes read over the extraction in this trial (``estimate_offsets`` in ``flow/hutt_bd2/clock.tcl``).

@@ -565,6 +565,33 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 0
      - 0
      - 43 of 43 steps in 15,240 s; SIGNOFF PASS under the release bars at all six configurations, nothing pending, ``record`` passed at all six; every layout rebuilt byte for byte (``runs/make_signoff.rst``)
+   * - ``bd2-ref-1``
+     - top, release 1.2's subsystem
+     - the project's clock and reset reports on ``hutt_bd_lp``'s layout, the second base's reference
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``clk_core`` 3.257 / 1.429 ns (slow / fast), spread 1.120 ns; fabric reset recovery +0.506 ns; engine reset slew 1.051 ns (``runs/bd2.rst``)
+   * - ``bd2-verify-1``
+     - top, second base
+     - RTL and placed netlist: report stream, resets, scan shift, four-state reset check, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,115 report beats equal the late change's in content, order and cycle; reset tests, scan shift and reset check pass (``runs/bd2_verification.rst``)
+   * - ``bd2-cts-1`` to ``bd2-cts-10``
+     - top, second base
+     - clock tree trials on one placement; ``bd2-cts-10`` routed and extracted
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - ``clk_core`` spread 2.48 ns at first, 0.29 ns at last on the placement's estimates, 0.46 ns on ``bd2-cts-10``'s extraction (``runs/bd2.rst``)
 
 Records
 -------
@@ -587,6 +614,8 @@ Records
 - ``lp_breakdown.rst``: the power of release 1.1's engine late change by group, unit and register bank, the bank duties and memory accesses of the workload, what each planned change can recover, and the project's own target.
 - ``lp_engine.rst``: the low-power engine revision from RTL to sign-off, its power before and after by group and unit, its clock insertion delay and reset tree against release 1.1's, its abstract against the released one, and the subsystem with it.
 - ``release_1_1.rst``: release 1.1, with sign-off on the kit's own cell views, the overloaded pin and the last headroom stage, the tie cells, the documents' check, the record and the release run.
+- ``bd2_verification.rst``: the second base's RTL and placed netlist against the late change's top, its reset tests, scan shift, reset check, coverage and mutants.
+- ``bd2.rst``: the second base of the subsystem, release 1.2's clock and reset figures, and its clock tree from the first trials to the routed layout.
 - ``release_history.rst``: the status of releases 1.0 to 1.2 as the README gave it, the fuller targets table of release 1.2, the detail of the late change and the low-power engine revision, and the known weaknesses in full.
 
 Pictures of the placed and routed levels are in ``pictures/``. They are shrunk copies of the flow's own pictures (``build/BLOCK/reports/3_place.png`` and ``6_final.png``), made with ImageMagick (``convert -resize 360x -colors 64``, 900 pixels wide for the routed top). The flow's pictures of the placed top show the macros and regions but not the standard cells.

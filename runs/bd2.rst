@@ -93,3 +93,61 @@ The placement's estimates and the extraction disagree on the tree. ``bd2-cts-10`
      - 1.138 / 0.510 ns
 
 The clock's long wires take the upper layers, whose resistance the placement's single wire value overstates, so the tree is balanced on global routes, and its targets there are the released means plus what the global routes read over the extraction in this trial (``estimate_offsets`` in ``flow/hutt_bd2/clock.tcl``).
+
+First routed base (bd2-route-1)
+-------------------------------
+
+``bd2-route-1`` is the flow of this record through the trim stage and the timing rounds, at 8 threads: the tree balanced on global routes in four rounds, routed (0 violations after the router's optimization, no antenna violation), extracted, and trimmed on the extraction (``5_4_clock``). The balance on global routes had left the registers' mean 0.12 ns early at slow on the extraction, and one subtree of 171 registers (``clock_north_2_15``, the latest on the global routes, with no delay cells) 0.14 ns earlier than the rest, because the global routes read its long repeated wires slower than the extraction does. The trim stage timed every group and chain on the extraction, fitted the delay cells (``sg13g2_dlygate4sd3_1`` 0.651 / 0.285 ns, ``sg13g2_buf_4`` 0.136 / 0.058 ns at slow / fast) and changed 14 chains::
+
+    clock: clk_core groups to 3.262 ns at slow, means aimed at 3.267 / 1.407 ns against 3.257 / 1.429 ns
+    clock: clk_fabric groups to 1.359 ns at slow, means aimed at 1.414 / 0.603 ns against 1.409 / 0.597 ns
+    clock: 14 chains changed
+    eco: cells 34 added, 29 removed, 0 resized, 0 moved, 14 reconnected
+
+The project's clock report on the trimmed extraction, against ``bd2-ref-1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow / fast
+     - ``hutt_bd_lp``
+     - ``bd2-route-1``
+     - Target
+   * - ``clk_core`` registers, mean
+     - 3.257 / 1.429 ns
+     - 3.271 / 1.409 ns
+     - within 0.05 ns
+   * - ``clk_core`` port registers, mean
+     - 3.264 / 1.427 ns
+     - 3.282 / 1.419 ns
+     - within 0.05 ns
+   * - ``clk_fabric`` registers, mean
+     - 1.409 / 0.597 ns
+     - 1.416 / 0.604 ns
+     - within 0.05 ns
+   * - ``clk_fabric`` port registers, mean
+     - 1.400 / 0.586 ns
+     - 1.424 / 0.609 ns
+     - within 0.05 ns
+   * - ``clk_core`` spread, registers alone
+     - 1.068 / 0.633 ns
+     - 0.275 / 0.133 ns
+     - 
+   * - ``clk_core`` spread with the memory clock pins
+     - 1.120 / 0.667 ns
+     - 0.376 / 0.181 ns
+     - at most 0.35 ns at slow
+   * - Engine registers against the top's mean
+     - -0.191 to +0.130 / -0.056 to +0.064 ns
+     - -0.042 to -0.015 / +0.026 to +0.042 ns
+     - within 0.10 ns
+
+The spread with the memory clock pins misses by 0.026 ns, because the memories were aimed 0.15 ns ahead of the registers and the registers spread over 0.275 ns. The memories are now aimed 0.10 ns ahead.
+
+The reset report passes at fast and fails at slow on ``u_engine_0/rst_core_n``: slew 0.564 ns and setup +0.666 ns at the pin. The release register stood under the pin, but synthesis also takes its output, and its inverse, into the scheduler's logic across the strip, so the register drove 0.232 pF with a slew of 1.460 ns and the inverter ahead of the bypass another 0.232 pF::
+
+    1.337    4.785 ^ u_engine_port_0/release_engine_reg/Q (sg13g2_sdfrbpq_1)
+    1.854    6.640 v _25557_/Y (sg13g2_inv_1)
+    0.846    7.486 ^ _25558_/Y (sg13g2_o21ai_1)
+
+The reset stage now stands the inverter beside the bypass, hangs the other loads of the register and the inverter on buffers of their own, and drives each engine pin through a ``sg13g2_buf_4`` beside it. Every other reset figure passes: the fabric reset's 526 pins and the core reset's 384 at depth 5, slews at most 0.130 and 0.112 ns, recovery at least +2.864 ns and +4.044 ns at slow, removal at least +0.441 ns and +0.755 ns at fast.

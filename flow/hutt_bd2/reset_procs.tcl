@@ -43,9 +43,40 @@ proc place_release_registers {} {
     set height [[$register getMaster] getHeight]
     $register setLocation $x [expr {$y - [ord::microns_to_dbu $::macro_halo] - 4 * $height}]
 
-    # Stand the test-mode bypass that drives the pin beside it, so that the pin's net stays short
+    # Stand the test-mode bypass that drives the pin beside it, with the inverters between the two, and give the
+    # register's and the inverters' other loads a buffer of their own, so that the pin's path stays short
+    # Synthesis also takes the release register's output into the scheduler's logic across the strip, and that
+    # wire put 0.23 pF on the register in a trial route.
     set bypass [[[$pin getNet] getFirstOutput] getInst]
     $bypass setLocation $x [expr {$y - [ord::microns_to_dbu $::macro_halo] - 3 * $height}]
+    set path [list $bypass]
+    foreach iterm [$bypass getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+        set inverter [$driver getInst]
+        $inverter setLocation [expr {$x + 4 * $height}] [expr {$y - [ord::microns_to_dbu $::macro_halo] - 3 * $height}]
+        lappend path $inverter
+      }
+    }
+    foreach driver [list $register {*}[lrange $path 1 end]] {
+      set output [expr {$driver eq $register ? [$register findITerm Q] : [$driver findITerm Y]}]
+      set others {}
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ni $path} {
+          lappend others $iterm
+        }
+      }
+      if {[llength $others]} {
+        lassign [$driver getLocation] driver_x driver_y
+        set buffer [add_tree_buffer $::engine_reset_buffer engine_reset_${index}_fanout_[llength $path] $driver_x $driver_y \
+          $others SIGNAL]
+        [$buffer findITerm A] connect [$output getNet]
+        lappend path $buffer
+      }
+    }
     puts [format "reset: u_engine_port_%d/release_engine_reg under its engine's reset pin at (%.1f, %.1f) um" $index \
       [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
@@ -63,12 +94,13 @@ proc engine_reset_hold {lib} {
   return $hold
 }
 
-# Give each engine's reset net the stages that its least delay needs, each a kept buffer beside the pin
+# Give each engine's reset net the stages that its least delay needs, at least one, each a kept buffer beside the
+# pin, so that the pin's slew stays with the buffer
 proc build_engine_reset_nets {hold} {
   set least [expr {$hold + $::engine_clock_arrival_fast + 0.05 + $::engine_reset_margin - $::register_clock_arrival_fast}]
-  set stages [expr {$least > 0 ? int(ceil($least / $::engine_reset_stage_delay)) : 0}]
-  puts [format "reset: engine hold arc %.3f ns at fast, least delay %+.3f ns before clock-to-output, %d stages" $hold \
-    $least $stages]
+  set stages [expr {$least > 0 ? max(1, int(ceil($least / $::engine_reset_stage_delay))) : 1}]
+  puts [format "reset: engine hold arc %.3f ns at fast, least delay %+.3f ns before clock-to-output, %d stages, a buffer at the pin at least" \
+    $hold $least $stages]
   for {set index 0} {$index < 4} {incr index} {
     set pin [[find_instance u_engine_$index] findITerm rst_core_n]
     set net [$pin getNet]

@@ -156,8 +156,9 @@ $(BD2)/5_4_clock.odb: $(BD2)/5_4_clock.hash
 	$(call eco_session,hutt_bd2,$(BD2),5_4_clock,$(OPENROAD) flow/hutt_bd2/clock_trim.tcl,SOURCE=5_3_eco TARGET=5_4_clock)
 	@grep -E "^clock: " $(BD2)/logs/5_4_clock.log
 
-# Timing repair of the routed base on its extracted parasitics, in two rounds, the second on the first one's
-# extraction
+# Timing repair of the routed base on its extracted parasitics
+# A second round on the first one's extraction stopped with RSZ-0074 in bd2-route-1, on a net whose global route
+# the first round's incremental routing had left without one of its pins; the headroom stage follows instead.
 BD2_ECO := $(BD2_SETUP) flow/hutt_bd2/clock.tcl flow/hutt_bd/clock.tcl flow/lib/eco_timing.tcl flow/lib/eco_procs.tcl \
   flow/lib/late_procs.tcl flow/lib/parasitics.tcl $(BD2_SDC)
 
@@ -168,19 +169,12 @@ $(BD2)/5_5_eco.odb: $(BD2)/5_5_eco.hash
 	$(call eco_session,hutt_bd2,$(BD2),5_5_eco,$(OPENROAD) flow/lib/eco_timing.tcl,SOURCE=5_4_clock TARGET=5_5_eco)
 	@grep -E "^eco: (setup|cells|wires|[0-9]+ misses)" $(BD2)/logs/5_5_eco.log | tail -8
 
-$(BD2)/5_6_eco.hash: $(BD2)/5_5_eco.odb FORCE
-	$(call stamp,$(BD2)/5_5_eco.hash $(BD2)/5_5_eco.spef $(BD2_ECO))
-
-$(BD2)/5_6_eco.odb: $(BD2)/5_6_eco.hash
-	$(call eco_session,hutt_bd2,$(BD2),5_6_eco,$(OPENROAD) flow/lib/eco_timing.tcl,SOURCE=5_5_eco TARGET=5_6_eco)
-	@grep -E "^eco: (setup|cells|wires|[0-9]+ misses)" $(BD2)/logs/5_6_eco.log | tail -8
-
-bd2-eco: $(BD2)/5_6_eco.odb
+bd2-eco: $(BD2)/5_5_eco.odb
 
 .PHONY: bd2-eco
 
 # Final database, GDS, reports and views, from the last routed stage
-BD2_LAST ?= 5_7_headroom
+BD2_LAST ?= 5_6_headroom
 BD2_VIEWS := $(BD2)/hutt_bd.lef $(BD2)/hutt_bd_slow.lib $(BD2)/hutt_bd_fast.lib $(BD2)/hutt_bd_typ.lib
 
 $(BD2)/6_final.hash: $(BD2)/$(BD2_LAST).odb FORCE
@@ -258,10 +252,10 @@ bd2-views: $(BD2)/reports/views_compare.done
 .PHONY: bd2-final bd2-views
 
 # Headroom on the extraction: every pin at or under 95% of its load and slew limits, and the plan's margins
-$(BD2)/5_7_headroom.hash: $(BD2)/5_6_eco.odb FORCE
-	$(call stamp,$(BD2)/5_6_eco.hash $(BD2)/5_6_eco.spef $(BD2_SETUP) flow/hutt_bd2/clock.tcl flow/hutt_bd/clock.tcl \
+$(BD2)/5_6_headroom.hash: $(BD2)/5_5_eco.odb FORCE
+	$(call stamp,$(BD2)/5_5_eco.hash $(BD2)/5_5_eco.spef $(BD2_SETUP) flow/hutt_bd2/clock.tcl flow/hutt_bd/clock.tcl \
 	  flow/hutt_bd2/headroom.tcl flow/lib/eco_procs.tcl flow/lib/late_procs.tcl flow/lib/parasitics.tcl $(BD2_SDC))
 
-$(BD2)/5_7_headroom.odb: $(BD2)/5_7_headroom.hash
-	$(call eco_session,hutt_bd2,$(BD2),5_7_headroom,$(OPENROAD) flow/hutt_bd2/headroom.tcl,SOURCE=5_6_eco TARGET=5_7_headroom)
-	@grep -hE "^headroom: (start|end|worst|[0-9]+ nets|every)|^eco: (setup|[0-9]+ misses)" $(BD2)/logs/5_7_headroom.log
+$(BD2)/5_6_headroom.odb: $(BD2)/5_6_headroom.hash
+	$(call eco_session,hutt_bd2,$(BD2),5_6_headroom,$(OPENROAD) flow/hutt_bd2/headroom.tcl,SOURCE=5_5_eco TARGET=5_6_headroom)
+	@grep -hE "^headroom: (start|end|worst|[0-9]+ nets|every)|^eco: (setup|[0-9]+ misses)" $(BD2)/logs/5_6_headroom.log

@@ -592,6 +592,15 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 0
      - 0
      - ``clk_core`` spread 2.48 ns at first, 0.29 ns at last on the placement's estimates, 0.46 ns on ``bd2-cts-10``'s extraction (``runs/bd2.rst``)
+   * - ``bd2-route-1``
+     - top, second base
+     - routed, clock trim on the extraction, one timing round (``make bd2-eco`` at 8 threads)
+     - +0.056
+     - 0
+     - +0.045 (fast)
+     - 0
+     - 0
+     - insertion delays within 0.05 ns of release 1.2's at slow and fast, register spread 0.275 ns, 0.376 ns with the memory pins; an engine reset pin at 0.564 ns of slew (``runs/bd2.rst``)
 
 Records
 -------

@@ -151,3 +151,23 @@ The reset report passes at fast and fails at slow on ``u_engine_0/rst_core_n``: 
     0.846    7.486 ^ _25558_/Y (sg13g2_o21ai_1)
 
 The reset stage now stands the inverter beside the bypass, hangs the other loads of the register and the inverter on buffers of their own, and drives each engine pin through a ``sg13g2_buf_4`` beside it. Every other reset figure passes: the fabric reset's 526 pins and the core reset's 384 at depth 5, slews at most 0.130 and 0.112 ns, recovery at least +2.864 ns and +4.044 ns at slow, removal at least +0.441 ns and +0.755 ns at fast.
+
+The first timing round (``5_5_eco``, ``flow/lib/eco_timing.tcl`` as in the released top) took setup from -1.606 ns to +0.068 ns on its estimates, buffering 30 overloaded nets, and its extraction reads::
+
+    eco: setup 0.056 ns, hold 0.045 ns, 1 overloaded nets, 0 slow clock pins, 0 late port registers
+
+A second round on that extraction stopped in repair with RSZ-0074 on ``net2156``, whose global route the first round's incremental routing had left without one of its five pins, so the flow runs the headroom stage (``flow/hutt_bd2/headroom.tcl``) after the first round instead. That stage buffers every net with a pin over 93% of a load or slew limit, repairs setup with a margin of 0.15 ns and hold with 0.07 ns, and fails above 95% of a limit. The plan's margins of +0.10 ns and +0.05 ns are not yet met.
+
+The headroom stage ran on a copy of ``bd2-route-1``'s first timing round at 4 threads. It buffered the 15 nets over 93%, repaired setup and hold on the global routes' estimates (+0.093 / +0.070 ns there), routed the changes with no violation and extracted::
+
+    headroom: end: worst capacitance 95.922% at _20267_/X (0.287765 of 0.300000)
+    headroom: end: worst slew 88.338% at u_soft_buffer/u_bank_1_sram_1/u_macro/A_DIN[28] (0.525788 of 0.595200)
+    eco: setup 0.067 ns, hold 0.066 ns, 0 overloaded nets, 0 slow clock pins, 0 late port registers
+
+The stage failed, as it must, on the one pin over 95%. Hold now keeps the plan's +0.05 ns, while setup keeps +0.067 ns on ``u_scheduler/size_index[0]_reg``, short of +0.10 ns, because the extraction of the new wires took back about 0.03 ns of the repair's margin. A second round on the first one's extraction (``5_7_headroom``) buffered that net, repaired again and, on its own extraction::
+
+    headroom: end: worst capacitance 92.806% at _19423_/X (0.278418 of 0.300000)
+    headroom: every pin at or under 95.0% of its capacitance and slew limits
+    eco: setup 0.071 ns, hold 0.070 ns, 0 overloaded nets, 0 slow clock pins, 0 late port registers
+
+Every pin now stands at or under 95% of its limits and hold keeps +0.070 ns. One setup path stays short of the plan's +0.10 ns: ``u_scheduler/size_index[0]_reg`` to ``u_scheduler/decodes[10]_reg`` at +0.071 ns, the next at +0.138 ns. It runs through the decode counter's ripple of nine ``sg13g2_and2`` cells (2.0 ns), behind a ``sg13g2_a22oi_1`` that drives a long wire (1.1 ns), and its capturing register's clock arrives 0.46 ns before its launching register's at slow (0.21 ns after common-path pessimism removal). The flow now runs the headroom stage twice and fails only in the second round.

@@ -216,10 +216,21 @@ close $handle
 set misses [report_misses $clock_slew_limit]
 puts "eco: $misses misses left"
 set over [lmap entry $entries {expr {[lindex $entry 4] > $guard_ratio ? $entry : [continue]}}]
+set faults {}
 if {[llength $over]} {
-  error "headroom: [llength $over] pins over [expr {100 * $guard_ratio}]% of a limit, first [lindex $over 0]"
+  lappend faults "[llength $over] pins over [expr {100 * $guard_ratio}]% of a limit, first [lindex $over 0]"
+} else {
+  puts "headroom: every pin at or under [expr {100 * $guard_ratio}]% of its capacitance and slew limits"
 }
-puts "headroom: every pin at or under [expr {100 * $guard_ratio}]% of its capacitance and slew limits"
 if {$misses} {
-  error "headroom: $misses timing, limit or clock misses left on the stage's extraction"
+  lappend faults "$misses timing, limit or clock misses left on the stage's extraction"
+}
+
+# Fail in the last round only, since each round routes its own changes and the next one repairs what their
+# extraction shows
+if {[llength $faults] && [info exists ::env(LAST_ROUND)] && $::env(LAST_ROUND)} {
+  error "headroom: [join $faults {; }]"
+}
+foreach fault $faults {
+  puts "headroom: left to the next round: $fault"
 }

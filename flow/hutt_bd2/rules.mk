@@ -174,7 +174,7 @@ bd2-eco: $(BD2)/5_5_eco.odb
 .PHONY: bd2-eco
 
 # Final database, GDS, reports and views, from the last routed stage
-BD2_LAST ?= 5_6_headroom
+BD2_LAST ?= 5_7_headroom
 BD2_VIEWS := $(BD2)/hutt_bd.lef $(BD2)/hutt_bd_slow.lib $(BD2)/hutt_bd_fast.lib $(BD2)/hutt_bd_typ.lib
 
 $(BD2)/6_final.hash: $(BD2)/$(BD2_LAST).odb FORCE
@@ -251,11 +251,24 @@ bd2-views: $(BD2)/reports/views_compare.done
 
 .PHONY: bd2-final bd2-views
 
-# Headroom on the extraction: every pin at or under 95% of its load and slew limits, and the plan's margins
+# Headroom on the extraction, in two rounds, the second on the first one's extraction: every pin at or under 95%
+# of its load and slew limits, and the plan's margins
+# In bd2-route-1 the first round left one pin at 95.9% of its capacitance limit on its own new wires, and the
+# second took it to 92.8%.
+BD2_HEADROOM := $(BD2_SETUP) flow/hutt_bd2/clock.tcl flow/hutt_bd/clock.tcl flow/hutt_bd2/headroom.tcl flow/lib/eco_procs.tcl \
+  flow/lib/late_procs.tcl flow/lib/parasitics.tcl $(BD2_SDC)
+
 $(BD2)/5_6_headroom.hash: $(BD2)/5_5_eco.odb FORCE
-	$(call stamp,$(BD2)/5_5_eco.hash $(BD2)/5_5_eco.spef $(BD2_SETUP) flow/hutt_bd2/clock.tcl flow/hutt_bd/clock.tcl \
-	  flow/hutt_bd2/headroom.tcl flow/lib/eco_procs.tcl flow/lib/late_procs.tcl flow/lib/parasitics.tcl $(BD2_SDC))
+	$(call stamp,$(BD2)/5_5_eco.hash $(BD2)/5_5_eco.spef $(BD2_HEADROOM))
 
 $(BD2)/5_6_headroom.odb: $(BD2)/5_6_headroom.hash
 	$(call eco_session,hutt_bd2,$(BD2),5_6_headroom,$(OPENROAD) flow/hutt_bd2/headroom.tcl,SOURCE=5_5_eco TARGET=5_6_headroom)
-	@grep -hE "^headroom: (start|end|worst|[0-9]+ nets|every)|^eco: (setup|[0-9]+ misses)" $(BD2)/logs/5_6_headroom.log
+	@grep -hE "^headroom: (start|end|worst|[0-9]+ nets|every|left)|^eco: (setup|[0-9]+ misses)" $(BD2)/logs/5_6_headroom.log
+
+$(BD2)/5_7_headroom.hash: $(BD2)/5_6_headroom.odb FORCE
+	$(call stamp,$(BD2)/5_6_headroom.hash $(BD2)/5_6_headroom.spef $(BD2_HEADROOM))
+
+$(BD2)/5_7_headroom.odb: $(BD2)/5_7_headroom.hash
+	$(call eco_session,hutt_bd2,$(BD2),5_7_headroom,$(OPENROAD) flow/hutt_bd2/headroom.tcl,SOURCE=5_6_headroom \
+	  TARGET=5_7_headroom LAST_ROUND=1)
+	@grep -hE "^headroom: (start|end|worst|[0-9]+ nets|every|left)|^eco: (setup|[0-9]+ misses)" $(BD2)/logs/5_7_headroom.log

@@ -171,3 +171,46 @@ The stage failed, as it must, on the one pin over 95%. Hold now keeps the plan's
     eco: setup 0.071 ns, hold 0.070 ns, 0 overloaded nets, 0 slow clock pins, 0 late port registers
 
 Every pin now stands at or under 95% of its limits and hold keeps +0.070 ns. One setup path stays short of the plan's +0.10 ns: ``u_scheduler/size_index[0]_reg`` to ``u_scheduler/decodes[10]_reg`` at +0.071 ns, the next at +0.138 ns. It runs through the decode counter's ripple of nine ``sg13g2_and2`` cells (2.0 ns), behind a ``sg13g2_a22oi_1`` that drives a long wire (1.1 ns), and its capturing register's clock arrives 0.46 ns before its launching register's at slow (0.21 ns after common-path pessimism removal). The flow now runs the headroom stage twice and fails only in the second round.
+
+Second routed base (bd2-route-2)
+--------------------------------
+
+``bd2-route-2`` is the flow rebuilt from the reset stage with each engine pin behind its own buffer, the release register's far loads split off, and the memories aimed 0.10 ns ahead. After the trim on its extraction (17 chains changed) the reset report passes at slow and fast, with every engine pin's slew at 0.066 ns or less, and the clock report gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow / fast
+     - ``hutt_bd_lp``
+     - ``bd2-route-2``
+     - Target
+   * - ``clk_core`` registers, mean
+     - 3.257 / 1.429 ns
+     - 3.275 / 1.414 ns
+     - within 0.05 ns
+   * - ``clk_core`` port registers, mean
+     - 3.264 / 1.427 ns
+     - 3.288 / 1.422 ns
+     - within 0.05 ns
+   * - ``clk_fabric`` registers, mean
+     - 1.409 / 0.597 ns
+     - 1.420 / 0.603 ns
+     - within 0.05 ns
+   * - ``clk_fabric`` port registers, mean
+     - 1.400 / 0.586 ns
+     - 1.434 / 0.611 ns
+     - within 0.05 ns
+   * - ``clk_core`` spread, registers alone
+     - 1.068 / 0.633 ns
+     - 0.268 / 0.125 ns
+     - 
+   * - ``clk_core`` spread with the memory clock pins
+     - 1.120 / 0.667 ns
+     - 0.365 / 0.168 ns
+     - at most 0.35 ns at slow
+   * - Engine registers against the top's mean
+     - -0.191 to +0.130 / -0.056 to +0.064 ns
+     - -0.051 to -0.022 / +0.019 to +0.042 ns
+     - within 0.10 ns
+
+The spread with the memory pins still misses by 0.015 ns. The trim aimed the memories at 3.177 ns and they came to 3.085 to 3.144 ns, 0.06 ns early, because one ``sg13g2_buf_4`` step (0.134 ns at slow) is coarser than the residual, and the latest group of registers stands at 3.449 ns. A finer last step and a second trim round are the next attempts.

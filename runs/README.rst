@@ -601,6 +601,15 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 0
      - 0
      - insertion delays within 0.05 ns of release 1.2's at slow and fast, register spread 0.275 ns, 0.376 ns with the memory pins; an engine reset pin at 0.564 ns of slew (``runs/bd2.rst``)
+   * - ``bd2-route-2``
+     - top, second base
+     - GDS, reports, views and the routed netlist's checks, after one timing and one headroom round (``make bd2-final bd2-views`` at 8 threads)
+     - +0.161
+     - 0
+     - +0.064 (fast)
+     - 0
+     - 0
+     - insertion delays within 0.05 ns at slow and fast, spread 0.365 ns with the memory pins; reset report passes; every pin at or under 92.7% of its limits; LEF equal, timing views 950 arcs over 0.05 ns; reset tests fail on the routed netlist (``runs/bd2.rst``)
 
 Records
 -------

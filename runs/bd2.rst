@@ -214,3 +214,47 @@ Second routed base (bd2-route-2)
      - within 0.10 ns
 
 The spread with the memory pins still misses by 0.015 ns. The trim aimed the memories at 3.177 ns and they came to 3.085 to 3.144 ns, 0.06 ns early, because one ``sg13g2_buf_4`` step (0.134 ns at slow) is coarser than the residual, and the latest group of registers stands at 3.449 ns. A finer last step and a second trim round are the next attempts.
+
+After the trim, one timing round (``5_5_eco``: 192 cells added, setup +0.132 ns and hold +0.048 ns on its extraction) and one headroom round (``5_6_headroom``: 313 cells added on 24 nets over 93% of a limit) the base meets the plan's margins in the flow's own reports on its extraction, the engines by their views::
+
+    headroom: end: worst capacitance 92.659% at _24882_/X (0.277976 of 0.300000)
+    headroom: end: worst slew 91.003% at u_soft_buffer/u_bank_1_sram_1/u_macro/A_DIN[39] (0.541648 of 0.595200)
+    eco: setup 0.161 ns, hold 0.064 ns, 0 overloaded nets, 0 slow clock pins, 0 late port registers
+    headroom: every pin at or under 95.0% of its capacitance and slew limits
+
+.. image:: pictures/hutt_bd2_final.png
+   :alt: The routed second base, four engines in a row over the strip, bd2-route-2
+
+The final database was made from this round, before the flow gained its second headroom round. Its reports (``make bd2-final``), the abstract and the views (``make bd2-views``), and the checks of the routed netlist gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Setup / hold, ``func``, slow
+     - +0.161 / +0.264 ns
+   * - Setup / hold, ``func``, fast
+     - +1.714 / +0.064 ns
+   * - Setup / hold, ``shift``, slow and fast
+     - +0.625 / +0.264 ns and +1.714 / +0.064 ns
+   * - Clock report, slow (``6_clock_second_slow``)
+     - FAIL on the spread with the memory pins, 0.365 ns; means and engines within their targets
+   * - Clock report, fast
+     - PASS
+   * - Reset report, slow and fast
+     - PASS; fabric recovery +2.958 ns, removal +0.397 ns; core +4.078 ns and +0.747 ns; slews at most 0.132 ns
+   * - LEF against ``hutt_bd_lp``'s (``scripts/lef_compare.py``)
+     - PASS, 0 differences in outline, pins or obstructions
+   * - Timing views against ``hutt_bd_lp``'s (``scripts/view_compare.py``)
+     - FAIL at every corner: 950 arcs over 0.05 ns at slow (679 later or larger, 271 earlier or smaller), 720 at fast, 826 at typical, none missing
+   * - Scan shift, routed netlist (``make bd2-scan``)
+     - PASS, 36 chains of 362 to 465 flops
+   * - Four-state reset check, routed netlist (``make bd2-xcheck``)
+     - PASS
+   * - Reset tests, routed netlist (``make bd2-resets``)
+     - FAIL: the 28 RTL runs pass, the 21 netlist runs fail with ``rpt_tvalid`` unknown from about core cycle 848
+
+The timing views differ from ``hutt_bd_lp``'s on most port arcs, because each port path of a new placement has other cells and wires. The largest are ``ahb_hrdata[9]``'s clock-to-output, 1.126 ns later at slow, and the scan inputs' hold constraints, up to 0.926 ns larger. The plan's target of 0.05 ns for every arc is not met, and the comparison's rule, which fails an earlier clock-to-output as well as a later one, still has to be weighed against the port budgets.
+
+The reset tests passed on the placed netlist, which has no clock tree, and fail on the routed one. The cause was not traced. The scan shift check gives its flop models a delay from clock to output, because otherwise registers on clock branches of different depth race in a simulation without delays, and the reset bench does not yet. The test stays in as a listed miss.

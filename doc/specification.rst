@@ -745,7 +745,7 @@ Each clock runs a trunk of ``sg13g2_buf_16`` from its pin on the south edge nort
 
 Every branch is a tree of equal depth built by the flow from the registers' places: each leaf, a ``sg13g2_buf_4``, drives at most eight registers within 120 um, width and height together, and each level above groups at most eight of the level below by halving the longer side of their spread. Branches longer than 450 um get ``sg13g2_buf_16`` repeaters. Each gate's subtree has its root beside the gate, which stands at the middle of its registers. The engines' four clock pins hang on a tree of their own with repeaters every 600 um, and the eight memory clock pins on a tree that pairs the two memories of each column.
 
-The tree keeps the released insertion delay at the top's registers, because chip integration has balanced its clock to it and the port budgets count from it. The targets are ``hutt_bd_lp``'s means above: 3.257 ns (slow) and 1.429 ns (fast) for ``clk_core`` and 1.409 ns and 0.597 ns for ``clk_fabric``. The means at the registers on port paths lie within 0.01 ns of these, so one target serves both. The engines' registers must arrive at the top's mean within 0.10 ns, because the engine budgets count from the engine's mean arrival. The revision's own insertion at its registers is 1.840 ns at slow and 0.821 ns at fast, so the engines' clock pins are aimed at 3.257 - 1.840 = 1.417 ns at slow and 1.429 - 0.821 = 0.608 ns at fast. The soft-buffer memories are clocked 0.10 ns ahead of the registers at slow, so that their read data, which leaves about 2 ns after the clock, reaches its registers in time, while the registers and memory pins together stay within the spread of 0.35 ns.
+The tree keeps the released insertion delay at the top's registers, because chip integration has balanced its clock to it and the port budgets count from it. The targets are ``hutt_bd_lp``'s means above: 3.257 ns (slow) and 1.429 ns (fast) for ``clk_core`` and 1.409 ns and 0.597 ns for ``clk_fabric``. The means at the registers on port paths lie within 0.01 ns of these, so one target serves both. The engines' registers must arrive at the top's mean within 0.10 ns, because the engine budgets count from the engine's mean arrival. The revision's own insertion at its registers is 1.840 ns at slow and 0.821 ns at fast, so the engines' clock pins are aimed at 3.257 - 1.840 = 1.417 ns at slow and 1.429 - 0.821 = 0.608 ns at fast. The soft-buffer memories are clocked 0.05 ns ahead of the registers' mean at slow, so that their read data, which leaves about 2 ns after the clock, gains a little time, while the registers and memory pins together stay within the spread of 0.35 ns.
 
 The flow balances the tree on global routes, whose estimates come closer to the extraction than the placement's, in four rounds. Each round delays every subtree of at most 320 registers and each gate to the latest group by delay cells ahead of its entry, ``sg13g2_dlygate4sd3_1`` for coarse steps and ``sg13g2_buf_4`` for fine ones, and chooses the padding of each clock and the engines' branch that brings the means nearest their targets at slow and fast together, the worse corner counted. A delay gate's delay at slow is about 2.2 times its delay at fast and a buffer's about 1.9 times, so the mix of the two sets the two corners apart. The global routes still read the clock later than the extraction, so the targets there are the released means plus what a routed trial measured between the two (``runs/bd2.rst``). Once the base is routed and extracted, a trim stage sets every chain anew from the extraction, with the same aims, and routes the changed nets again.
 

@@ -258,3 +258,10 @@ The final database was made from this round, before the flow gained its second h
 The timing views differ from ``hutt_bd_lp``'s on most port arcs, because each port path of a new placement has other cells and wires. The largest are ``ahb_hrdata[9]``'s clock-to-output, 1.126 ns later at slow, and the scan inputs' hold constraints, up to 0.926 ns larger. The plan's target of 0.05 ns for every arc is not met, and the comparison's rule, which fails an earlier clock-to-output as well as a later one, still has to be weighed against the port budgets.
 
 The reset tests passed on the placed netlist, which has no clock tree, and fail on the routed one. The cause was not traced. The scan shift check gives its flop models a delay from clock to output, because otherwise registers on clock branches of different depth race in a simulation without delays, and the reset bench does not yet. The test stays in as a listed miss.
+
+The trim stage was run once more on a copy of ``bd2-route-2``'s routed database (``5_3_eco``) with the memories aimed 0.05 ns ahead of the registers' mean instead of 0.10 ns (``bd2-trim-3``, at 8 threads). The memory pins came to 3.209 to 3.268 ns and the registers to 3.181 to 3.449 ns, so the spread with the memory pins fell to 0.269 ns and the clock report passes at slow::
+
+    top_clock: clk_core registers and memory pins: 4655, from 3.181 to 3.449 ns, spread 0.269 ns
+    top_clock: PASS
+
+The flow now aims the memories 0.05 ns ahead. Its effect on the memory read paths' setup has not yet been timed through the timing and headroom rounds.

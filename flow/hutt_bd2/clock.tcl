@@ -34,7 +34,7 @@ set trunk_waypoints {clk_core {2156 590} clk_fabric {2156 940 2740 940}}
 # Mean arrival at the top's registers at slow and fast, as in the released subsystem, in ns
 # The engines' branches arrive earlier by the engine's own insertion, and the memories' by a lead at slow.
 set register_targets {clk_core {3.257 1.429} clk_fabric {1.409 0.597}}
-set memory_lead 0.10
+set memory_lead 0.05
 
 # What the global routes' estimates read over the extraction at slow and fast, in ns, for the registers of each
 # clock, the engines' clock pins and the memories' clock pins, from the first routed trial (bd2-cts-10)

@@ -609,7 +609,7 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - +0.064 (fast)
      - 0
      - 0
-     - insertion delays within 0.05 ns at slow and fast, spread 0.365 ns with the memory pins; reset report passes; every pin at or under 92.7% of its limits; LEF equal, timing views 950 arcs over 0.05 ns; reset tests fail on the routed netlist (``runs/bd2.rst``)
+     - insertion delays within 0.05 ns at slow and fast, spread 0.365 ns with the memory pins; reset report passes; every pin at or under 92.7% of its limits; LEF equal, timing views 950 arcs over 0.05 ns; reset tests pass on the routed netlist once the bench's flops have a clock-to-output delay (``runs/bd2.rst``)
 
 Records
 -------

@@ -253,11 +253,11 @@ The final database was made from this round, before the flow gained its second h
    * - Four-state reset check, routed netlist (``make bd2-xcheck``)
      - PASS
    * - Reset tests, routed netlist (``make bd2-resets``)
-     - FAIL: the 28 RTL runs pass, the 21 netlist runs fail with ``rpt_tvalid`` unknown from about core cycle 848
+     - first FAIL: the 28 RTL runs passed, the 21 netlist runs failed with ``rpt_tvalid`` unknown from about core cycle 848; PASS, 21 of 21, once the bench's flop models had a delay from clock to output
 
 The timing views differ from ``hutt_bd_lp``'s on most port arcs, because each port path of a new placement has other cells and wires. The largest are ``ahb_hrdata[9]``'s clock-to-output, 1.126 ns later at slow, and the scan inputs' hold constraints, up to 0.926 ns larger. The plan's target of 0.05 ns for every arc is not met, and the comparison's rule, which fails an earlier clock-to-output as well as a later one, still has to be weighed against the port budgets.
 
-The reset tests passed on the placed netlist, which has no clock tree, and fail on the routed one. The cause was not traced. The scan shift check gives its flop models a delay from clock to output, because otherwise registers on clock branches of different depth race in a simulation without delays, and the reset bench does not yet. The test stays in as a listed miss.
+The reset tests passed on the placed netlist, which has no clock tree, and failed on the routed one. The cause was a race in the bench's simulation: without delays, a flop on a shallow clock branch changed its output before a flop 3 cells deeper took the same edge, so the fetch response ran a cycle ahead of its memory data (``runs/bd2_verification.rst``, Reset tests on the routed netlist). The bench now gives its flop models a delay of 0.1 ns from clock to output for netlist runs, as the scan shift check does, and all 21 netlist runs pass, on the routed and the placed netlist alike.
 
 The trim stage was run once more on a copy of ``bd2-route-2``'s routed database (``5_3_eco``) with the memories aimed 0.05 ns ahead of the registers' mean instead of 0.10 ns (``bd2-trim-3``, at 8 threads). The memory pins came to 3.209 to 3.268 ns and the registers to 3.181 to 3.449 ns, so the spread with the memory pins fell to 0.269 ns and the clock report passes at slow::
 

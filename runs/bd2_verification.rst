@@ -246,6 +246,45 @@ The self-test breaks copies in the scratch folder. Each fails as expected.
      - ``power``
      - ``engine reset pins 0100, expected 0000``
 
+Reset tests on the routed netlist
+---------------------------------
+
+On ``build/bd2/hutt_bd2/6_final.v`` (SHA-256 opening with ``95762494``) every one of the 21 netlist runs first failed with ``unknown core output: llr_ready 1 rpt_tvalid x`` from core cycle 848 or 859, while the RTL runs passed. The cause is a race in the bench's simulation, not in the design. The routed netlist carries a built clock tree, and the kit's flop models have no delay without timing annotation, so a flop on a shallow branch changes its output before a flop on a deeper branch has taken the same edge. The first flop that differs from a run with delayed flop outputs is ``u_fetch/data_pending[0]_reg``, 19 cells below ``clk_core``. At core edge 458 it took the new value of ``u_engine_port_0/fetch_req_ready`` from ``u_fetch/read_pending[0]_reg``, 16 cells below ``clk_core``, one cycle early. The fetch response then ran a cycle ahead of its memory data, and the unknown data reached ``u_validator/report_valid`` and ``rpt_tvalid``.
+
+For a netlist run, ``scripts/bd2_resets.py`` now writes the kit's cell models into its work folder with a 0.1 ns delay on the outputs of the 9 flop models, as the scan shift check does, and compiles the bench with that copy. The RTL runs are unchanged. The delay is far below the 0.2 ns by which the bench samples ahead of each edge. The option ``--no-q-delay`` restores the kit's models and brings the failure back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist run
+     - Runs passed
+     - Subframes checked
+     - Settings copies timed (worst, ns)
+     - Cycles of engine pins checked
+   * - ``6_final.v``, kit's flop models
+     - 0 of 21
+     - 0
+     - 0
+     - 0
+   * - ``6_final.v``, 0.1 ns Q delay
+     - 21 of 21
+     - 591
+     - 567 (118.2)
+     - 406,655
+   * - ``3_place.v``, 0.1 ns Q delay
+     - 21 of 21
+     - 591
+     - 567 (118.2)
+     - 406,655
+
+.. code-block:: text
+
+    bd2_resets: 28 runs, 28 passed, 788 subframes checked, 688 aborted summaries, 756 settings copies timed (worst 116.5 ns), 541767 cycles of engine pins checked
+    bd2_resets: Q delay of 0.1 ns on 9 flop models
+    bd2_resets: 21 runs, 21 passed, 591 subframes checked, 516 aborted summaries, 567 settings copies timed (worst 118.2 ns), 406655 cycles of engine pins checked
+
+``make bd2-resets-selftest`` with the routed netlist also passed with the delayed models. The four faults fail with the same first failures as in the table above. ``--no-q-delay --tests power`` on the routed netlist failed in all three seeds at core cycle 848, 859 and 849, as before the change.
+
 Scan shift and four-state reset check
 -------------------------------------
 
@@ -273,7 +312,7 @@ What failed and what was not run
 --------------------------------
 
 - ``gatesim`` failed on the final netlist, which does not exist yet. It passed on the synthesized netlist.
-- Nothing ran on a routed netlist of the second base. The reset tests, the scan shift and the four-state check ran on ``3_place.v`` without delays, so the clock tree, the repairs after placement and any delay cells that hold repair puts on the reset nets are not yet in any simulation.
+- The reset tests ran on the routed netlist with a single Q delay on every flop and no other delays. The scan shift and the four-state check in this record ran on ``3_place.v``, and again on ``6_final.v`` of ``bd2-route-2``, where both passed (``runs/bd2.rst``). No timing annotation from the routed database is in any simulation, so the skew of the clock tree and any delay cells that hold repair puts on the reset nets are not yet simulated.
 - Sign-off counts survivor 20 although the project's reset bench catches it, and survivors 3 and 17 rest on the reasoning above.
 - The reset bench reaches an engine's pins only through the top, so it cannot offer an engine a candidate in the first cycle after that engine's reset ends. The earliest dispatch after a core reset comes hundreds of cycles later, after the settings copy and a subframe.
 - In four-state simulation of the RTL, ``fetch_rsp_valid`` at the engine pins is unknown after reset, because ``bd_fetch`` indexes its grants with a fetch address that has no reset and Icarus gives an unknown result for an unknown index. The netlist resolves it to 0. The reset bench therefore runs the RTL in Verilator from random starts, and only the netlist from unknown values.

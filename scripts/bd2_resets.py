@@ -39,6 +39,10 @@ RTL_STARTS = [("random1", ["+verilator+seed+1", "+verilator+rand+reset+2"], 1),
 # The netlist runs start from unknown values in Icarus, with the bench's seed picking the order of release
 NETLIST_SEEDS = [1, 2, 3]
 
+# Flop output delay of the netlist runs in ns. The kit's models have no delay without timing annotation, so a flop on
+# a shallow branch of a built clock tree would change before a flop on a deeper branch has taken its clock edge.
+Q_DELAY_NS = 0.1
+
 # Seconds that one run may take, in Verilator and in Icarus
 RTL_TIMEOUT = 300
 NETLIST_TIMEOUT = 3600
@@ -158,7 +162,34 @@ def netlist_sources(netlist, design):
     return rtl, sorted(defined), probe
 
 
-def build_netlist(label, netlist, design, work):
+def write_cell_models(work, q_delay):
+    """Write the kit's cell models with a delay on every flop output, and return the file or None."""
+    if not q_delay:
+        return CELL_MODELS[0]
+    with open(CELL_MODELS[0]) as handle:
+        text = handle.read()
+    patched = 0
+
+    def delay_outputs(match):
+        nonlocal patched
+        body = match.group(0)
+        if "ihp_dff" not in body:
+            return body
+        patched += 1
+        return re.sub(r"\bbuf\s*\((Q|Q_N),", lambda found: f"buf #({q_delay}) ({found.group(1)},", body)
+
+    text = re.sub(r"\bmodule\s+\w+.*?\bendmodule", delay_outputs, text, flags=re.S)
+    if patched == 0:
+        say(f"bd2_resets: FAIL, no flop model in {CELL_MODELS[0]} took the Q delay")
+        return None
+    path = os.path.join(work, "sg13g2_stdcell_q_delay.v")
+    with open(path, "w") as handle:
+        handle.write(text)
+    say(f"bd2_resets: Q delay of {q_delay} ns on {patched} flop models")
+    return path
+
+
+def build_netlist(label, netlist, design, work, q_delay):
     """Compile the bench on a netlist with the engine's RTL under it, and return the command or None."""
     if not os.path.isfile(netlist):
         say(f"{label}: FAIL, the netlist {netlist} is missing")
@@ -171,9 +202,12 @@ def build_netlist(label, netlist, design, work):
         say(f"{label}: FAIL, {netlist} has no net settings_valid, where the bench times the settings copy")
         return None
     os.makedirs(work, exist_ok=True)
+    cells = write_cell_models(work, q_delay)
+    if cells is None:
+        return None
     binary = os.path.join(work, f"{label}.vvp")
     command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DBD2_COPY_VALID=dut.settings_valid", "-s", BENCH_TOP,
-               "-o", binary, BENCH, netlist, *rtl, *CELL_MODELS, *SRAM_MODELS]
+               "-o", binary, BENCH, netlist, *rtl, cells, *CELL_MODELS[1:], *SRAM_MODELS]
     start = time.time()
     if command_log(command, os.path.join(work, f"{label}_compile.log"), 3600) is None:
         return None
@@ -258,7 +292,7 @@ def netlist_runs(command, tests, label):
 def check(arguments, design):
     """Run every test on the RTL or on the netlist, and print one line for each run."""
     if arguments.netlist:
-        command = build_netlist("netlist", arguments.netlist, design, arguments.work)
+        command = build_netlist("netlist", arguments.netlist, design, arguments.work, arguments.q_delay)
         if command is None:
             return False
         runs = netlist_runs(command, arguments.tests, "netlist")
@@ -341,7 +375,7 @@ def selftest(arguments, design):
         copy = broken_netlist(arguments.work, arguments.netlist, instance)
         if copy is None:
             return False
-        command = build_netlist(fault, copy, design, arguments.work)
+        command = build_netlist(fault, copy, design, arguments.work, arguments.q_delay)
         if command is None:
             return False
         runs.append(([*command, "+test=power", "+seed=1"], f"selftest.{fault}"))
@@ -366,7 +400,9 @@ def main():
     parser.add_argument("--work", help="scratch folder (default build/bd2_verify/resets_rtl or resets_netlist)")
     parser.add_argument("--jobs", type=int, default=4, help="build threads and parallel runs")
     parser.add_argument("--selftest", action="store_true", help="break copies of the design and expect failures")
+    parser.add_argument("--no-q-delay", action="store_true", help="use the kit's flop models without a Q delay")
     arguments = parser.parse_args()
+    arguments.q_delay = 0 if arguments.no_q_delay else Q_DELAY_NS
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
     arguments.tests = [test for test in arguments.tests.split(",") if test]
     unknown = [test for test in arguments.tests if test not in TESTS]

@@ -98,8 +98,8 @@ reason = "NONSEQ and SEQ are served alike and BUSY as IDLE, so only HTRANS[1] co
 # Clock-domain crossings of the register block
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.copy_request_reg", "u_regs.settings_acknowledge_reg", "u_regs.settings_request_reg", "u_report.reports_count[15]_reg", "u_report.reports_gray[*]_reg", "u_report.subframes_count[15]_reg", "u_report.subframes_gray[*]_reg"]
-reason = "settings request and acknowledge, the core's copy request, and the Gray-coded report and subframe counts (synthesis shares each count's top bit with its Gray code), each into a two-stage synchronizer"
+from = ["u_regs.copy_request_reg", "u_regs.settings_acknowledge_reg", "u_regs.settings_request_reg", "u_report.reports_gray[*]_reg", "u_report.subframes_gray[*]_reg"]
+reason = "settings request and acknowledge, the core's copy request, and the Gray-coded report and subframe counts, each into a two-stage synchronizer (the second base's synthesis keeps each count's top bit apart from its Gray code)"
 
 [[crossing]]
 scheme = "reset"

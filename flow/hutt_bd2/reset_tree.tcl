@@ -16,7 +16,27 @@ set block [ord::get_db_block]
 place_release_registers
 
 # Build the fabric reset's tree from its pin and the core reset's from its test-mode bypass
-build_reset_net [[$block findBTerm ahb_hresetn] getNet] fabric_reset
+set port_net [[$block findBTerm ahb_hresetn] getNet]
+build_reset_net $port_net fabric_reset
+
+# The core's synchroniser of the fabric reset reads the port too: hang it behind the trunk buffer, so that the
+# port meets that buffer alone, as sign-off's electrical rule for ports wants
+set trunk [find_instance fabric_reset_trunk]
+set trunk_net [[$trunk findITerm X] getNet]
+$port_net setDoNotTouch 0
+$trunk_net setDoNotTouch 0
+foreach iterm [$port_net getITerms] {
+  if {[$iterm getInst] ne $trunk && [$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $trunk_net
+    puts "reset: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from ahb_hresetn behind fabric_reset_trunk"
+  }
+}
+if {[llength [$port_net getITerms]] != 1} {
+  error "reset: ahb_hresetn still meets [llength [$port_net getITerms]] pins"
+}
+$port_net setDoNotTouch 1
+$trunk_net setDoNotTouch 1
 set core [$block findNet core_rst_n]
 if {$core eq "NULL"} {
   error "reset: no net core_rst_n"

@@ -11,6 +11,7 @@ import tempfile
 LIMIT = 0.05
 EPSILON = 1e-9
 CHECKS = {f"{check}_{edge}" for check in ("setup", "recovery", "hold", "removal") for edge in ("rising", "falling")}
+EDGES = {"rising_edge", "falling_edge"}
 TABLES = {"cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint"}
 TIME_SCALE = {"ps": 0.001, "ns": 1.0, "us": 1000.0}
 
@@ -353,13 +354,20 @@ def differences(reference, new):
         f"interpolated on the {side} index, templates {reference['template']} and {new['template']}"
 
 
-def judge(timing_type, kind, found, limit):
+def judge(timing_type, kind, found, limit, binding=None):
     if found is None:
         return "FAIL"
     if max(abs(entry) for entry in found) <= limit + EPSILON:
         return "pass"
     if timing_type in CHECKS and kind.endswith("_constraint") and max(found) <= limit + EPSILON:
         return "better"
+
+    # A clock-to-output delay that only fell leaves the receiver more setup time, and one that only rose more hold
+    if timing_type in EDGES and kind in ("cell_rise", "cell_fall"):
+        if binding == "setup" and max(found) <= limit + EPSILON:
+            return "better"
+        if binding == "hold" and min(found) >= -limit - EPSILON:
+            return "better"
     return "FAIL"
 
 
@@ -369,7 +377,7 @@ def arc_name(pin, key):
     return f"{pin} {related} {timing_type} {sense} {kind}{repeat}"
 
 
-def compare(reference_path, new_path, limit=LIMIT):
+def compare(reference_path, new_path, limit=LIMIT, binding=None):
     """Compare two views and return the listing lines and the counts."""
     reference = read_view(reference_path)
     new = read_view(new_path)
@@ -441,7 +449,7 @@ def compare(reference_path, new_path, limit=LIMIT):
                 continue
             result["arcs"] += 1
             found, note = differences(before["arcs"][key], after["arcs"][key])
-            verdict = judge(key[1], key[4], found, limit)
+            verdict = judge(key[1], key[4], found, limit, binding)
             if "interpolated" in note:
                 result["interpolated"] += 1
             if found is None:
@@ -484,17 +492,18 @@ def summary(result, limit):
     return lines
 
 
-def run(reference_path, new_path, limit, out_path):
-    say(f"view_compare: reference {reference_path}, new {new_path}, limit {limit:g} ns")
+def run(reference_path, new_path, limit, out_path, binding=None):
+    side = f", clock-to-output judged on the {binding} side" if binding else ""
+    say(f"view_compare: reference {reference_path}, new {new_path}, limit {limit:g} ns{side}")
     try:
-        result = compare(reference_path, new_path, limit)
+        result = compare(reference_path, new_path, limit, binding)
     except (ViewError, OSError) as error:
         say(f"view_compare: FAIL, {error}")
         return 1
     closing = summary(result, limit)
     if out_path:
         with open(out_path, "w") as handle:
-            say(f"view_compare: reference {reference_path}, new {new_path}, limit {limit:g} ns", handle)
+            say(f"view_compare: reference {reference_path}, new {new_path}, limit {limit:g} ns{side}", handle)
             for level, text in result["lines"]:
                 say(text, handle)
             for text in closing:
@@ -597,16 +606,26 @@ def selftest(view_path):
         ("unknown line in a timing group",
          lines[:timing.line] + ['        sdf_cond : "test_mode";'] + lines[timing.line:], "ERROR", (0, 0, 0), None),
         ("time_unit 1ps", replaced(unit_line, '  time_unit : "1ps";'), "ERROR", (0, 0, 0), None),
+        ("delay 0.2 ns earlier, setup side", shifted(lines, delay[1], -0.2), "PASS", (0, 0, 0),
+         (delay[0], "better", -0.2), "setup"),
+        ("delay 0.2 ns later, setup side", shifted(lines, delay[1], 0.2), "FAIL", (1, 0, 0),
+         (delay[0], "FAIL", 0.2), "setup"),
+        ("delay 0.2 ns later, hold side", shifted(lines, delay[1], 0.2), "PASS", (0, 0, 0),
+         (delay[0], "better", 0.2), "hold"),
+        ("delay 0.2 ns earlier, hold side", shifted(lines, delay[1], -0.2), "FAIL", (1, 0, 0),
+         (delay[0], "FAIL", -0.2), "hold"),
+        ("setup 0.06 ns higher, setup side", shifted(lines, setup[1], 0.06), "FAIL", (1, 0, 0),
+         (setup[0], "FAIL", 0.06), "setup"),
     ]
 
     misses = 0
     with tempfile.TemporaryDirectory(prefix="view_compare_") as folder:
-        for number, (name, text, verdict, counts, arc) in enumerate(cases):
+        for number, (name, text, verdict, counts, arc, *side) in enumerate(cases):
             path = os.path.join(folder, f"case_{number}.lib")
             with open(path, "w", encoding="utf-8") as handle:
                 handle.write("\n".join(text))
             try:
-                result = compare(view_path, path)
+                result = compare(view_path, path, LIMIT, side[0] if side else None)
                 got = summary(result, LIMIT)[-1]
                 found = (result["failed"], result["missing"], result["other"])
             except ViewError as error:
@@ -640,12 +659,16 @@ def main():
     parser = argparse.ArgumentParser(
         description="Compare a block's Liberty view with a reference of the same corner, pin by pin and arc by arc. "
         "An arc passes when every table entry is within the limit of the reference's. Beyond it, a setup, "
-        "recovery, hold or removal constraint passes as better when it only fell. Any other change, a pin or arc "
+        "recovery, hold or removal constraint passes as better when it only fell, and with --binding a "
+        "clock-to-output delay passes as better when it only fell (setup) or only rose (hold). Any other change, a "
+        "pin or arc "
         "in one view alone, a pin of another direction or a line not understood fails. Differences are new minus "
         "reference, in ns.")
     parser.add_argument("files", nargs="+", help="REFERENCE.lib NEW.lib, or the view for --selftest")
     parser.add_argument("--limit", type=float, default=LIMIT, help="largest difference of an arc in ns (0.05)")
     parser.add_argument("--out", help="write the listing of every pin and arc here")
+    parser.add_argument("--binding", choices=["setup", "hold"],
+                        help="the check that binds at this corner, which decides when a clock-to-output delay is better")
     parser.add_argument("--selftest", action="store_true", help="check the verdicts on bad copies of one view")
     arguments = parser.parse_args()
     if arguments.limit <= 0:
@@ -660,7 +683,7 @@ def main():
             return 1
     if len(arguments.files) != 2:
         parser.error("give the reference and the new view")
-    return run(arguments.files[0], arguments.files[1], arguments.limit, arguments.out)
+    return run(arguments.files[0], arguments.files[1], arguments.limit, arguments.out, arguments.binding)
 
 
 if __name__ == "__main__":

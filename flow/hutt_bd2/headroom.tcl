@@ -6,6 +6,7 @@ source flow/$::env(BLOCK)/clock.tcl
 source flow/lib/procs.tcl
 source flow/lib/late_procs.tcl
 source flow/lib/eco_procs.tcl
+source flow/hutt_bd2/port_targets.tcl
 set build $::env(BUILD)
 set source $::env(SOURCE)
 set target $::env(TARGET)
@@ -104,6 +105,27 @@ proc nets_over {entries threshold} {
   return [dict keys $nets]
 }
 
+# Return the nets whose driver slews over a limit in ns on a path with less setup slack than a margin
+proc short_path_nets {limit margin} {
+  set nets {}
+  foreach end [sta::find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[sta::pin_direction $pin] ne "output" || [sta::is_clock $pin]} {
+        continue
+      }
+      set vertex [lindex [$pin vertices] 0]
+      set slew [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
+      if {$slew > $limit} {
+        puts [format "headroom: %s slews %.3f ns on a path under the margin" [get_full_name $pin] $slew]
+        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
 # Read the routed block with its extraction at every corner
 read_db $build/$source.odb
 read_timing_views {slow fast typ}
@@ -134,8 +156,14 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "headroom: worst setup %+.3f ns, worst hold %+.3f ns" $setup_slack $hold_slack]
 set short [expr {$setup_slack < 0.10 || $hold_slack < 0.05}]
 
+# Aim the ports at release 1.2's subsystem's slacks, within 0.03 ns, while repairing
+# The timing views are compared with that subsystem's arc by arc, and repair at the constraints' own budgets
+# leaves paths that meet them with far less slack than the released layout had.
+set port_reference [expr {[info exists ::env(PORT_REFERENCE)] ? $::env(PORT_REFERENCE) : ""}]
+set port_tolerance 0.03
+
 set state [layout_state]
-if {$misses || [llength $nets] || $short} {
+if {$misses || [llength $nets] || $short || $port_reference ne ""} {
 
   # Free the rows and take the routes for estimates on changed nets
   # Extraction stays on every untouched net, and repair estimates only the nets that it changes.
@@ -147,14 +175,23 @@ if {$misses || [llength $nets] || $short} {
     read_extracted_parasitics $build $corner $source
   }
 
-  # Buffer the drivers of the nets near a limit and of long nets on failing paths
-  set nets [lsort -unique [concat $nets [overloaded_nets] [slow_path_nets 1.0]]]
+  # Buffer the drivers of the nets near a limit and of long nets on paths under the setup margin
+  # In bd2-route-3 a gate that slewed 1.28 ns into 0.098 pF held the worst path at +0.095 ns through two rounds,
+  # since repair buffered its load and the new wires gave the gain back.
+  set nets [lsort -unique [concat $nets [overloaded_nets] [short_path_nets 1.0 $headroom_setup_margin]]]
   if {[llength $nets]} {
     buffer_drivers $nets sg13g2_buf_4 headroom
   }
 
   # Repair setup with a margin for the estimates on changed nets, then hold with the delay cell alone
+  if {$port_reference ne ""} {
+    set port_budgets [tighten_port_budgets $port_reference max $headroom_setup_margin $port_tolerance]
+  }
   repair_timing -setup -setup_margin $headroom_setup_margin -skip_pin_swap
+  if {$port_reference ne ""} {
+    report_port_misses $port_budgets
+    restore_port_budgets $port_budgets
+  }
   set plain_buffers {}
   foreach cell [get_lib_cells {*/sg13g2_buf_* */sg13g2_dlygate*}] {
     if {[get_name $cell] ne $hold_buffer} {
@@ -162,7 +199,14 @@ if {$misses || [llength $nets] || $short} {
     }
   }
   set_dont_use $plain_buffers
-  repair_timing -hold -hold_margin $headroom_hold_margin
+  if {$port_reference ne ""} {
+    set port_budgets [tighten_port_budgets $port_reference min $headroom_hold_margin $port_tolerance]
+  }
+  repair_timing -hold -hold_margin $headroom_hold_margin -setup_margin $headroom_setup_margin
+  if {$port_reference ne ""} {
+    report_port_misses $port_budgets
+    restore_port_budgets $port_budgets
+  }
   unset_dont_use $plain_buffers
   set_dont_use $dont_use_cells
   report_misses $clock_slew_limit

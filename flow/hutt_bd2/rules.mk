@@ -9,6 +9,9 @@ BD2_RTL := $(shell echo 'source flow/hutt_bd2/setup.tcl; puts $$rtl_files' | tcl
 BD2_SDC := flow/hutt_bd2/func.sdc flow/hutt_bd2/shift.sdc flow/hutt_bd/func.sdc flow/hutt_bd/shift.sdc
 BD2_ENGINE := $(LP_VIEWS) $(LP_ENGINE)/6_final.gds
 
+# Every stage runs at 8 threads, whatever the caller gives, since a run repeats exactly only at a fixed count
+$(BD2)/%: override THREADS := 8
+
 # Link to the revision's engine
 $(BD2_ROOT)/hutt_engine:
 	@mkdir -p $(BD2_ROOT)
@@ -237,12 +240,13 @@ $(BD2_VIEWS) &: $(BD2)/abstract.hash
 	$(call eco_session,hutt_bd2,$(BD2),7_abstract_typ,$(OPENROAD) flow/lib/abstract.tcl,CORNER=typ)
 
 # The abstract against the released top's, and the timing views against release 1.2's subsystem, port by port
+# A clock-to-output delay is judged on the side that binds at its corner: setup at slow, hold at fast.
 $(BD2)/reports/views_compare.done: $(BD2_VIEWS) scripts/lef_compare.py scripts/view_compare.py
 	python3 scripts/lef_compare.py $(BD2_REFERENCE)/hutt_bd.lef $(BD2)/hutt_bd.lef > $(BD2)/reports/lef_compare.txt
 	@tail -3 $(BD2)/reports/lef_compare.txt
-	@status=0; for corner in slow fast typ; do \
-	  python3 scripts/view_compare.py $(BD2_REFERENCE)/hutt_bd_$$corner.lib $(BD2)/hutt_bd_$$corner.lib \
-	    --out $(BD2)/reports/view_compare_$$corner.txt | tail -1 || status=1; \
+	@status=0; for corner in slow:--binding=setup fast:--binding=hold typ:; do \
+	  python3 scripts/view_compare.py $(BD2_REFERENCE)/hutt_bd_$${corner%%:*}.lib $(BD2)/hutt_bd_$${corner%%:*}.lib \
+	    $${corner#*:} --out $(BD2)/reports/view_compare_$${corner%%:*}.txt | tail -1 || status=1; \
 	done; exit $$status
 	@touch $@
 
@@ -272,3 +276,31 @@ $(BD2)/5_7_headroom.odb: $(BD2)/5_7_headroom.hash
 	$(call eco_session,hutt_bd2,$(BD2),5_7_headroom,$(OPENROAD) flow/hutt_bd2/headroom.tcl,SOURCE=5_6_headroom \
 	  TARGET=5_7_headroom LAST_ROUND=1)
 	@grep -hE "^headroom: (start|end|worst|[0-9]+ nets|every|left)|^eco: (setup|[0-9]+ misses)" $(BD2)/logs/5_7_headroom.log
+
+# Trial of port targets: the first headroom round on a copy of the timing round's database, with each port's
+# budgets tightened in turn, setup then hold, to release 1.2's subsystem's slack less 0.03 ns, then the views
+BD2_PORT_TRIAL := $(BD2_ROOT)/trial_ports
+
+$(BD2_ROOT)/port_reference.txt: $(BD2_REFERENCE)/6_final.odb flow/hutt_bd2/port_reference.tcl flow/hutt_bd2/port_targets.tcl
+	BLOCK=hutt_bd BUILD=$(BD2_REFERENCE) REFERENCE=$(BD2_REFERENCE) ENGINE=$(LP_ENGINE) OUT=$@ \
+	  $(OPENROAD) flow/hutt_bd2/port_reference.tcl > $(BD2_ROOT)/port_reference.log 2>&1
+	@grep "^port_reference:" $(BD2_ROOT)/port_reference.log
+
+bd2-port-trial: $(BD2_ROOT)/port_reference.txt $(BD2)/5_5_eco.odb
+	rm -rf $(BD2_PORT_TRIAL)
+	mkdir -p $(BD2_PORT_TRIAL)/logs $(BD2_PORT_TRIAL)/reports
+	cp $(BD2)/5_5_eco.odb $(BD2_PORT_TRIAL)/
+	cp $(BD2)/5_5_eco.spef $(BD2_PORT_TRIAL)/
+	BLOCK=hutt_bd2 BUILD=$(BD2_PORT_TRIAL) SOURCE=5_5_eco TARGET=6_final PORT_REFERENCE=$(BD2_ROOT)/port_reference.txt \
+	  THREADS=4 $(OPENROAD) flow/hutt_bd2/headroom.tcl > $(BD2_PORT_TRIAL)/logs/headroom.log 2>&1 \
+	  || { grep -E "^port_targets|^eco: setup|DPL-00|Error" $(BD2_PORT_TRIAL)/logs/headroom.log; exit 1; }
+	for corner in slow fast; do \
+	  BLOCK=hutt_bd2 BUILD=$(BD2_PORT_TRIAL) CORNER=$$corner THREADS=4 $(OPENROAD) flow/lib/abstract.tcl \
+	    > $(BD2_PORT_TRIAL)/logs/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+	python3 scripts/view_compare.py $(BD2_REFERENCE)/hutt_bd_slow.lib $(BD2_PORT_TRIAL)/hutt_bd_slow.lib --binding setup \
+	  --out $(BD2_PORT_TRIAL)/reports/view_compare_slow.txt | tail -1 || true
+	python3 scripts/view_compare.py $(BD2_REFERENCE)/hutt_bd_fast.lib $(BD2_PORT_TRIAL)/hutt_bd_fast.lib --binding hold \
+	  --out $(BD2_PORT_TRIAL)/reports/view_compare_fast.txt | tail -1 || true
+
+.PHONY: bd2-port-trial

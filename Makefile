@@ -440,3 +440,4 @@ include flow/hutt_engine_lp/rules.mk
 include flow/hutt_bd_lp/rules.mk
 include flow/hutt_bd2/rules.mk
 include flow/hutt_bd2/verify.mk
+include flow/hutt_bd2/checks.mk

@@ -105,6 +105,9 @@ def main():
     parser.add_argument("--selftest", action="store_true", help="check a run that read another copy")
     parser.add_argument("--root", default="build/signoff", help="folder of the sign-off runs")
     parser.add_argument("--lp", action="store_true", help="check the two runs of the low-power revision instead")
+    parser.add_argument("--bd2", nargs="?", const=os.environ.get("BD2_SIGNOFF", "build/signoff/hutt_bd2"),
+                        metavar="FOLDER", help="check the second base's run instead, in FOLDER, else in $BD2_SIGNOFF, "
+                        "else in build/signoff/hutt_bd2")
     arguments = parser.parse_args()
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
     if arguments.selftest:
@@ -113,9 +116,14 @@ def main():
         return 0 if passed else 1
     kit = kit_folder()
     failures = []
-    configurations = LP_CONFIGURATIONS if arguments.lp else CONFIGURATIONS
-    for name in configurations:
-        read, found = problems(os.path.join(arguments.root, name), kit)
+    runs = {name: os.path.join(arguments.root, name) for name in CONFIGURATIONS}
+    if arguments.lp:
+        runs = {name: os.path.join(arguments.root, name) for name in LP_CONFIGURATIONS}
+    if arguments.bd2:
+        runs = {f"hutt_bd2 in {arguments.bd2}": arguments.bd2}
+    configurations = list(runs)
+    for name, run in runs.items():
+        read, found = problems(run, kit)
         for line in read:
             print(f"cell views: {name}: {line}")
         failures.extend(found)

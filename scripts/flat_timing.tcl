@@ -12,6 +12,7 @@ set corner $::env(CORNER)
 set out $::env(OUT)
 set clocks [expr {[info exists ::env(CLOCKS)] ? $::env(CLOCKS) : "propagated"}]
 set period_cut [expr {[info exists ::env(PERIOD_CUT)] ? $::env(PERIOD_CUT) : 0.0}]
+set release_check [expr {[info exists ::env(RELEASE_REGISTERS)] && $::env(RELEASE_REGISTERS) eq "1"}]
 set engines {u_engine_0 u_engine_1 u_engine_2 u_engine_3}
 set label "$mode $corner"
 set failures {}
@@ -334,6 +335,24 @@ foreach level [concat top $engines] {
   puts "flat $label: $level has [llength $groups($level)] registers, memories and clock gates"
 }
 
+# Find each engine's reset release register in the top
+if {$release_check} {
+  foreach inst $groups(top) {
+    if {[regexp {^u_engine_port_(\d)/release_engine_reg$} [string map {\\ {}} [sta::get_full_name $inst]] -> number]} {
+      lappend release(u_engine_$number) $inst
+    }
+  }
+  foreach engine $engines {
+    if {![info exists release($engine)]} {
+      set release($engine) {}
+    }
+    if {[llength $release($engine)] != 1} {
+      lappend failures "[llength $release($engine)] reset release registers for $engine"
+      set release($engine) {}
+    }
+  }
+}
+
 # Split the engine pins by direction, leaving out the clock and the test controls
 foreach engine $engines {
   set pins_in($engine) {}
@@ -375,6 +394,14 @@ foreach side {max min} {
     lappend classes "$engine inside" [list -from $groups($engine) -to $groups($engine)]
     lappend classes "top to $engine" [list -through $pins_in($engine)]
     lappend classes "$engine to top" [list -through $pins_out($engine)]
+  }
+  if {$release_check && $side eq "min"} {
+    foreach engine $engines {
+      if {[llength $release($engine)]} {
+        lappend classes "$engine release" [list -from $release($engine) -to $groups($engine)]
+      }
+      lappend classes "$engine reset pin" [list -through [sta::find_pin $engine/rst_core_n] -to $groups($engine)]
+    }
   }
   set paths [open $prefix.$check.txt w]
   foreach {class filter} $classes {

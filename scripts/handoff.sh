@@ -1,22 +1,24 @@
 #!/bin/bash
-# Hand-off views of the frozen design, of the late change and of the late change with the low-power engine
+# Hand-off views of the frozen design, of the late change, of the late change with the low-power engine and of
+# the second base
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
 out=build/handoff
 rm -rf "$out"
-mkdir -p "$out/frozen" "$out/eco" "$out/lp"
+mkdir -p "$out/frozen" "$out/eco" "$out/lp" "$out/bd2"
 
 # Build both levels and both designs to GDS and views
 make final-engine abstract-engine final-top build/hutt_bd/hutt_bd.lef THREADS="$threads"
 make eco-engine eco-top THREADS="$threads"
 make lp-engine THREADS=8
 make lp-top lp-top-views THREADS="$threads"
+make bd2-final bd2-views
 
 # Collect one design's views
 # $1: folder of the engine, $2: folder of the top, $3: sign-off run suffix, $4: target folder, $5: flow folder of
-# the engine's constraints
+# the engine's constraints, $6: the top's sign-off run, where it is not named by the suffix
 collect() {
   local engine=$1 top=$2 suffix=$3 target=$4 engine_flow=${5:-flow/hutt_engine}
   for pair in "hutt_engine:$engine" "hutt_bd:$top"; do
@@ -40,7 +42,7 @@ collect() {
 
   # Time the engine budgets in all four placements, and both levels flat
   local run_engine=build/signoff/hutt_engine$suffix
-  local run_top=build/signoff/hutt_bd$suffix
+  local run_top=${6:-build/signoff/hutt_bd$suffix}
   for path in "$run_engine/layout/final.v" "$run_top/layout/final.v"; do
     if [ ! -f "$path" ]; then
       echo "handoff: $path is missing; run signoff at that level first"
@@ -59,6 +61,7 @@ collect() {
 collect build/hutt_engine build/hutt_bd "" "$out/frozen"
 collect build/eco/hutt_engine build/eco/hutt_bd _eco "$out/eco"
 collect build/hutt_engine_lp build/hutt_bd_lp _lp "$out/lp" flow/hutt_engine_lp
+collect build/hutt_engine_lp build/bd2/hutt_bd2 _lp "$out/bd2" flow/hutt_engine_lp build/signoff/hutt_bd2
 
 # Add the late change's before-and-after table
 python3 scripts/eco_table.py --out "$out/eco/before_after.rst"

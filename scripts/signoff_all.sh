@@ -28,6 +28,16 @@ step() {
   tail -4 "$logs/$name.log"
 }
 
+# Wait until each named step of another branch has written its verdict
+wait_for() {
+  local name
+  for name in "$@"; do
+    until [ -e "$logs/$name.status" ]; do
+      sleep 30
+    done
+  done
+}
+
 # Run a step after the steps that it needs, or fail it at once when one of them has failed
 after() {
   local needed=$1
@@ -65,6 +75,22 @@ wait $engine_side
   after "top_eco_build engine_eco_signoff" top_eco_signoff signoff run signoff/hutt_bd_eco.toml -j $side $flags
 ) &
 eco_side=$!
+
+# Build the low-power engine revision and the released top late change with it as soon as the top late change is
+# built, beside that top's sign-off, and the second base right after them, so that one 8-thread build runs beside
+# one sign-off at a time. At make-signoff-6's step times and 80 minutes for the second base's build, that build
+# ends 4 h 20 min into the run and the run about half an hour later.
+# The revision's flow keeps 8 threads, as its recorded runs did, and its last stage fails when its mean clock
+# insertion delay or its reset tree strays from the released engine's. The second base's build compares its trees
+# and timing views with the subsystem with the revision, whose timing views are therefore built here too.
+(
+  wait_for top_eco_build
+  after "top_eco_build" lp_engine_build make lp-engine THREADS=8
+  after "lp_engine_build top_eco_build" lp_top_build make lp-top THREADS=8
+  after "lp_top_build" lp_top_views make lp-top-views THREADS=8
+  after "lp_engine_build lp_top_views" bd2_build make bd2-final bd2-views
+) &
+bd2_side=$!
 after "top_build" top_signoff signoff run signoff/hutt_bd.toml -j $cores $flags
 
 # Check the targets that sign-off does not measure, on the frozen levels
@@ -103,12 +129,9 @@ step eco_engine_budgets_engine env LEVEL=engine ODB=build/eco/hutt_engine/6_fina
   SPEF=build/eco/hutt_engine/6_final_slow.spef CLOCKS=propagated openroad -no_init -exit scripts/engine_budgets.tcl
 step eco_table python3 scripts/eco_table.py --out build/eco/before_after.rst
 
-# Build the low-power engine revision and sign it off, then the released top late change with it in all
-# four places. The revision's flow keeps 8 threads, as its recorded runs did, and its last stage fails when
-# its mean clock insertion delay or its reset tree strays from the released engine's.
-after "top_eco_build" lp_engine_build make lp-engine THREADS=8
+# Sign off the low-power engine revision, then the released top late change with it in all four places
+wait_for lp_engine_build lp_top_build
 after "lp_engine_build" lp_engine_signoff signoff run signoff/hutt_engine_lp.toml -j $cores $flags
-after "lp_engine_build top_eco_build" lp_top_build make lp-top THREADS=8
 after "lp_top_build lp_engine_signoff" lp_top_signoff signoff run signoff/hutt_bd_lp.toml -j $cores $flags
 
 # Check the revision against the released engine: abstract, clock insertion delay, reset tree, and its own
@@ -139,6 +162,25 @@ after "lp_engine_signoff" lp_power_table python3 scripts/power_breakdown.py buil
   --after-name "hutt_engine_lp in this run" --out build/lp_breakdown/release
 after "lp_engine_signoff lp_top_signoff" lp_cell_views python3 scripts/check_cell_views.py --lp
 after "lp_engine_signoff lp_top_signoff" lp_limit_ratios bash scripts/limit_ratios.sh --lp
+
+# Sign off the second base once it is built, with its layout checks beside the sign-off, then the checks that
+# read the sign-off's outputs
+wait $bd2_side
+bd2_netlist=build/bd2/hutt_bd2/6_final.v
+(
+  after "bd2_build" bd2_capture_stages make bd2-capture
+  after "bd2_build" bd2_engine_budgets_top make bd2-budgets
+  after "bd2_build" bd2_scan_shift make bd2-scan BD2_NETLIST=$bd2_netlist
+  after "bd2_build" bd2_reset_unknowns make bd2-xcheck BD2_NETLIST=$bd2_netlist
+  after "bd2_build" bd2_resets make bd2-resets BD2_NETLIST=$bd2_netlist
+) &
+bd2_layout=$!
+after "bd2_build lp_engine_signoff" bd2_signoff signoff run signoff/hutt_bd2.toml -j $cores $flags
+after "bd2_signoff" bd2_flat_timing make bd2-flat
+after "bd2_signoff" bd2_cell_views make bd2-cells
+after "bd2_signoff" bd2_limit_ratios make bd2-ratios
+after "bd2_signoff lp_top_signoff" bd2_power_table make bd2-power
+wait $bd2_layout
 
 # Count the steps
 passed=$(grep -l "^passed" "$logs"/*.status | wc -l)

@@ -1,7 +1,7 @@
 Hutt-BD design review
 =====================
 
-The plan was reviewed before any design work, from the statement of work and the plan alone, by passes that each worked concrete cases through it: normal operation, limits and mode changes, and budgets. A second review of the plan added six cases (S1 to S6), and a review of the low-power engine revision five more (P1 to P5). The table keeps each fault with its failing case, its severity, the fix, and the test or run that covers it. A test that can only run after routing or at sign-off names its planned run and stays open.
+The plan was reviewed before any design work, from the statement of work and the plan alone, by passes that each worked concrete cases through it: normal operation, limits and mode changes, and budgets. A second review of the plan added six cases (S1 to S6), a review of the low-power engine revision five more (P1 to P5), and a review of the second base of the subsystem five more (B1 to B5). The table keeps each fault with its failing case, its severity, the fix, and the test or run that covers it. A test that can only run after routing or at sign-off names its planned run and stays open.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,28 @@ The plan was reviewed before any design work, from the statement of work and the
      - medium
      - The bound is four engines at the floor and the top's own power with 2% allowed, 208.1 mW.
      - The power goal of ``hutt_bd_lp`` in ``lp-top-record-1``: 170.35 mW, of which the top's own 63.12 mW. Passes.
+   * - B1
+     - A new tree that bounds only its spread and the engines' balance could move the top's mean insertion, about 3.3 ns at slow, by 0.4 ns. The capture bus would then sample 0.4 ns early against the west neighbour and the east neighbour would lose 0.4 ns of hold, while port checks referred to the new mean still pass.
+     - high
+     - The mean insertion at the top's port registers stays within 0.05 ns of ``hutt_bd_lp``'s at slow and fast for both clocks, the trunk is padded where the tree comes out short, the constraints keep the released reference, and the timing views are compared with ``hutt_bd_lp``'s port by port.
+     - Clock report of ``bd2-route-4`` (``make bd2-final``): ``clk_core`` port registers 3.250 and 1.406 ns against 3.264 and 1.427 ns, ``clk_fabric`` 1.407 and 0.595 ns against 1.400 and 0.586 ns, at slow and fast. Passes. The view comparison (``make bd2-views``) fails: 636, 623 and 817 of 2,142 arcs over 0.05 ns at slow, fast and typical, because the port registers no longer spread as widely as the released ones (``runs/bd2.rst``). Open.
+   * - B2
+     - A release register under an engine's reset pin leaves a net of tens of microns with no delay, while the engine's capturing registers see about 0.15 ns of skew at fast, and repair was barred from reset nets.
+     - high
+     - The reset script builds each engine reset net to a least delay sized from the engine's hold arc and the clock report, and hold repair may add delay cells to reset nets where flat timing needs it.
+     - Flat timing of ``bd2-route-4`` (``make bd2-flat`` on ``bd2-record-1``'s outputs): removal from each release register into its engine at fast in ``func`` +0.545 to +0.580 ns, and through each engine's reset pin in ``shift``, where test mode bypasses the register, +0.802 to +1.254 ns, against at least +0.10 ns. Pass.
+   * - B3
+     - Flat timing includes paths with both ends in an engine, whose slack is the engine's own, +0.069 ns and +0.049 ns, so a flat margin of +0.10 and +0.05 ns would fail on the revision's unchanged layout.
+     - high
+     - The margins apply to paths with at least one end in the top. Paths with both ends in one engine are held to at least 0 and reported beside the revision's sign-off.
+     - Flat timing of ``bd2-route-4`` split by where each path starts and ends: with an end in the top +0.182 ns setup at slow and +0.051 ns hold at fast in ``func``, +0.356 and +0.051 ns in ``shift``; inside each engine +0.070 and +0.049 ns, beside +0.070 and +0.050 ns in the revision's sign-off. Pass.
+   * - B4
+     - Release 1.2's 170.35 mW with 2% gives 173.76 mW, while the bound read 174.0 mW.
+     - medium
+     - The bound is 170.35 mW plus 2%, rounded down, 173.7 mW.
+     - The power goal of ``hutt_bd2`` in ``bd2-record-1``: 157.33 mW on the workload run, of which the top's own 50.10 mW. Passes.
+   * - B5
+     - A release register added to the fabric reset to root its tree would hold the fabric logic one cycle longer in reset, and a write in the first cycle after ``ahb_hresetn`` rises would be lost.
+     - medium
+     - The fabric reset tree starts at the pin, with no register, and its recovery is timed from the 5.0 ns input delay.
+     - The statement of work's reset tests, an access in the first cycle after each reset ends included: 28 runs on the RTL (``bd2-verify-1``) and 21 on the routed netlist of ``bd2-route-4`` (``make bd2-resets``). Pass. Recovery at slow in sign-off (``bd2-record-1``), and +2.764 ns in the reset report of ``bd2-route-4``. Passes.

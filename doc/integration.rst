@@ -3,7 +3,7 @@ Hutt-BD integration notes
 
 Hutt-BD is delivered as a hardened block ``hutt_bd`` of 4,312 by 2,536 um that contains four copies of the hardened engine ``hutt_engine``. For release 1.2, chip integration takes the subsystem with the low-power engine revision (``hutt_bd_lp``), which is the late change's top with its layout unchanged and the revision in all four places. It was signed off in ``lp-top-signoff-1``, with its engine in ``lp-signoff-2``, and the release run ``make-signoff-6`` rebuilt both levels byte for byte on a clean checkout of commit ``4b454c3`` and signed them off again. Take its views from ``build/handoff/lp``, where ``make handoff`` in that checkout collects them. The block and its engine keep the names ``hutt_bd`` and ``hutt_engine``, so the files are the abstract ``hutt_bd.lef``, the timing views ``hutt_bd_slow.lib``, ``hutt_bd_typ.lib`` and ``hutt_bd_fast.lib``, the layout ``hutt_bd.gds`` with the engine's layout merged in, the netlists ``hutt_bd.v`` and ``hutt_engine.v``, the parasitics ``hutt_bd_slow.spef``, ``hutt_bd_typ.spef`` and ``hutt_bd_fast.spef`` with the engine's own beside them, and the constraints ``hutt_bd_func.sdc`` and ``hutt_bd_shift.sdc``.
 
-Hutt-BD exists in three designs. The frozen design is the RTL of the freeze, and the late change is the same layout with format 0 and transmit antenna selection added by an ECO on the routed databases (the specification, Late change). The subsystem with the revision is the late change's top with a low-power revision of the engine (the specification, Low-power engine revision). ``make handoff`` builds the views of each at both levels and collects them in ``build/handoff/frozen``, ``build/handoff/eco`` and ``build/handoff/lp``:
+Hutt-BD exists in four designs. The frozen design is the RTL of the freeze, and the late change is the same layout with format 0 and transmit antenna selection added by an ECO on the routed databases (the specification, Late change). The subsystem with the revision is the late change's top with a low-power revision of the engine (the specification, Low-power engine revision), and the second base is that subsystem built afresh with the same engine layout (the specification, Second base of the subsystem). ``make handoff`` builds the views of each at both levels and collects them in ``build/handoff/frozen``, ``build/handoff/eco``, ``build/handoff/lp`` and ``build/handoff/bd2``:
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +50,18 @@ The low-power engine revision
 - Reset. The engine's reset reaches only its 245 control-state registers, through a tree of depth 4 from the release register beside the pin, with recovery +5.24 ns at slow and removal +0.39 ns at fast. The datapath registers start unknown and are never observed before a valid qualifies them.
 - Scan. The engine has 2,187 scan registers in chains of 362 to 365 (Hutt-BD interface, Scan chains). Every clock gate is open while ``test_se`` is 1.
 - Timing margins. The engine keeps setup +0.070 ns and hold +0.050 ns in sign-off, less than the late change's engine (+0.160 and +0.087 ns). Its worst port takes 2.592 ns of the 2.75 ns inside the engine.
+
+The second base
+~~~~~~~~~~~~~~~
+
+The second base ``hutt_bd2`` is the subsystem built afresh as the base of the next tape-out (the specification, Second base of the subsystem), and from release 2.0 it is the design for new integrations. ``make handoff`` collects its views in ``build/handoff/bd2``. Its engines are the revision's release 1.2 layout, unchanged, so ``hutt_engine``'s files equal those of ``build/handoff/lp``. An integration of ``hutt_bd_lp`` takes it without a floorplan change:
+
+- The abstract equals ``hutt_bd_lp``'s in outline, pin names, positions and layers, and obstructions, and the supply straps and the constraints are the same. The function at the pins is the late change's, cycle for cycle: every report leaves in the same cycle with the same content.
+- The mean clock insertion delay at the top's port registers stays within 0.05 ns of ``hutt_bd_lp``'s for both clocks at slow and fast, so a chip tree balanced to release 1.2 serves. The top's registers now arrive within 0.270 ns of each other at slow, against 1.120 ns, so the views' clock-tree arcs differ: the latest register arrives 0.753 ns sooner and the earliest 0.167 ns later.
+- The port arcs of the timing views differ from ``hutt_bd_lp``'s, by more than 0.05 ns on 636 of 2,142 arcs at slow and 623 at fast, up to 0.962 ns later (``ahb_hrdata[9]``'s clock-to-output at slow). Every port still meets its budget in sign-off, but a chip that timed its neighbours against release 1.2's views must time them again against these (``runs/bd2.rst``, Timing views against release 1.2's subsystem).
+- The input capacitance of ``clk_core`` is 0.056 pF against 0.179 pF, of ``clk_fabric`` 0.113 pF against 0.172 pF, and of ``ahb_hresetn`` 0.011 pF against 0.024 pF, because each pin now drives one trunk buffer.
+- The top's ``clk_core`` scan chains hold 3 more registers and are balanced differently (Hutt-BD interface, Scan chains).
+- Power on the workload run is 157.33 mW against 170.35 mW (``bd2-record-1``). The top's own falls from 63.12 to 50.10 mW, nearly all in the clock network (17.38 against 30.19 mW), the group of the clock tree's cells and wires.
 
 Placement and pins
 ------------------

@@ -183,6 +183,24 @@ The chains of an engine differ between the engine designs, because their registe
      - 365 each
      - 362
 
+The top's own chains differ too. The second base (``hutt_bd2``) balances its ``clk_core`` chains, which hold three more registers than the late change's, because each engine has a reset release register of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Chains 24 to 33 (``clk_core``)
+     - Chains 34 and 35 (``clk_fabric``)
+   * - Frozen design
+     - 450 each, 444 in chain 33
+     - 463 and 462
+   * - Late change, and the subsystem with the low-power revision
+     - 450, 450, 450, 450, 559, 456, 454, 478, 453 and 444
+     - 463 and 462
+   * - Second base
+     - 465 each, 462 in chain 33
+     - 463 and 462
+
 In the low-power revision most registers are clocked through clock gates. In ``shift`` the gates' test enable (``test_se`` = 1) holds every gate open, so every chain shifts on every ``clk_core`` edge as in the other designs.
 
 LLR stream

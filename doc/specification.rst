@@ -754,7 +754,7 @@ Reset trees
 
 Each reset net is built like a clock tree, in equal depth from its root, with ``sg13g2_buf_4`` leaves of at most eight pins within 120 um, ``sg13g2_buf_8`` branches and a ``sg13g2_buf_8`` root and trunk:
 
-- The fabric reset from the ``ahb_hresetn`` pin, with no register, because the system releases it synchronously and the first transfer after it must be accepted (design review findings R7 and B5). The test-mode bypass is not needed, because the pin itself is controlled in test. Its recovery is timed from the pin's input delay, so the tree and the recovery time share 10 - 5.0 - 0.25 = 4.75 ns, and the plan keeps +1.0 ns of it.
+- The fabric reset from the ``ahb_hresetn`` pin, with no register, because the system releases it synchronously and the first transfer after it must be accepted (design review findings R7 and B5). The test-mode bypass is not needed, because the pin itself is controlled in test. Its recovery is timed from the pin's input delay, so the tree and the recovery time share 10 - 5.0 - 0.25 = 4.75 ns, and the plan keeps +1.0 ns of it. The core's synchronizer of the fabric reset takes it behind the trunk buffer, so the pin drives that buffer alone.
 - The core reset from the test-mode bypass behind its synchronizer, to the top's core registers and the four release registers.
 - Each engine's reset pin from its own release register through its test-mode bypass and a ``sg13g2_buf_4`` beside the pin. The register, the bypass and the inverter between them stand under the pin, and the register's and the inverter's other loads, which synthesis takes into the scheduler's logic, hang on a buffer of their own, so the pin's path has almost no wire. The flow sizes the net's least delay at fast from the engine's hold arc at ``rst_core_n`` (0.249 ns after the engine's clock pin) and the planned arrivals: 0.249 + 0.608 + 0.05 (hold uncertainty) + 0.15 (margin) - 1.429 = -0.372 ns before the release register's clock-to-output, so the net needs no delay stage beyond the buffer at the pin. Flat timing checks the removal at the engine's registers.
 
@@ -810,3 +810,5 @@ These are the project's own targets. The locked limits hold the statement of wor
    * - Port arcs of the timing views
      - ``hutt_bd_lp``'s
      - each within 0.05 ns, or better
+
+A setup or hold constraint of a view is better when it is lower. A clock-to-output delay is better when it is lower at slow, where the receiver's setup binds, and higher at fast, where its hold binds. The last target cannot hold at every port together with the spread of 0.35 ns: ``hutt_bd_lp``'s 416 ``clk_core`` registers on port paths arrive over 0.663 ns at slow, and each port's pair of arcs moves with its register's arrival. The differences are listed in the run record of the second base.

@@ -610,6 +610,69 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 0
      - 0
      - insertion delays within 0.05 ns at slow and fast, spread 0.365 ns with the memory pins; reset report passes; every pin at or under 92.7% of its limits; LEF equal, timing views 950 arcs over 0.05 ns; reset tests pass on the routed netlist once the bench's flops have a clock-to-output delay (``runs/bd2.rst``)
+   * - ``bd2-trial-1``
+     - top, second base
+     - sign-off of ``bd2-route-2`` without the release bars (6 cores)
+     - +0.161
+     - 0
+     - +0.064 (fast)
+     - 
+     - 0
+     - SIGNOFF FAIL: ``electrical`` (``ahb_hresetn`` meets logic unbuffered) and ``crossings`` (two names that cross nothing); the kit's extra DRC rules pass (``runs/bd2.rst``)
+   * - ``bd2-route-3``
+     - top, second base
+     - GDS, reports and views, rebuilt from the reset stage with the port fix and the memories 0.05 ns ahead
+     - +0.095
+     - 0
+     - +0.070 (fast)
+     - 0
+     - 0
+     - spread 0.270 ns with the memory pins, clock and reset reports pass; setup short of +0.10 ns behind a gate slewing 1.28 ns (``runs/bd2.rst``)
+   * - ``bd2-ports-1``
+     - top, second base
+     - first headroom round on a copy of ``bd2-route-2``'s, port budgets tightened to release 1.2's slacks, both sides at once, and views
+     - -0.584
+     - 
+     - -0.032
+     - 
+     - 
+     - hold cells at the ports broke setup; 705 and 644 view arcs over 0.05 ns; not adopted (``runs/bd2.rst``)
+   * - ``bd2-ports-2``
+     - top, second base
+     - as ``bd2-ports-1``, setup and hold sides in turn
+     - 
+     - 
+     - 
+     - 
+     - 
+     - DPL-0036: 3 of 100 hold cells without a legal site; not adopted (``runs/bd2.rst``)
+   * - ``bd2-route-4``
+     - top, second base
+     - GDS, reports, views and the routed netlist's checks, headroom rounds rerun with the slow drivers buffered (``make bd2-final`` at 8 threads)
+     - +0.182
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - insertion delays within 0.025 ns at slow and fast, spread 0.270 ns with the memory pins; clock and reset reports pass; every pin at or under 91.0% of its limits; LEF equal, timing views 636 arcs over 0.05 ns at slow (``runs/bd2.rst``)
+   * - ``bd2-record-1``
+     - top, second base
+     - sign-off of ``bd2-route-4`` with ``--record``, without the release bars (10 cores)
+     - +0.182
+     - 0
+     - +0.051 (fast)
+     - 
+     - 0
+     - SIGNOFF PASS, 30 checks, the kit's extra DRC rules included; 157.33 mW; flat timing and own checks pass (``runs/bd2.rst``)
+   * - ``bd2-signoff-1``
+     - top, second base
+     - sign-off of ``bd2-route-4`` under the release bars (8 cores)
+     - +0.182
+     - 0
+     - +0.051 (fast)
+     - 
+     - 0
+     - SIGNOFF PASS, 31 checks, ``record`` 18 of 18 (``runs/bd2.rst``)
 
 Records
 -------
@@ -633,7 +696,7 @@ Records
 - ``lp_engine.rst``: the low-power engine revision from RTL to sign-off, its power before and after by group and unit, its clock insertion delay and reset tree against release 1.1's, its abstract against the released one, and the subsystem with it.
 - ``release_1_1.rst``: release 1.1, with sign-off on the kit's own cell views, the overloaded pin and the last headroom stage, the tie cells, the documents' check, the record and the release run.
 - ``bd2_verification.rst``: the second base's RTL and placed netlist against the late change's top, its reset tests, scan shift, reset check, coverage and mutants.
-- ``bd2.rst``: the second base of the subsystem, release 1.2's clock and reset figures, and its clock tree from the first trials to the routed layout.
+- ``bd2.rst``: the second base of the subsystem, release 1.2's clock and reset figures, its clock tree from the first trials to the routed layout, the timing views against release 1.2's, and its sign-off and own checks.
 - ``release_history.rst``: the status of releases 1.0 to 1.2 as the README gave it, the fuller targets table of release 1.2, the detail of the late change and the low-power engine revision, and the known weaknesses in full.
 
 Pictures of the placed and routed levels are in ``pictures/``. They are shrunk copies of the flow's own pictures (``build/BLOCK/reports/3_place.png`` and ``6_final.png``), made with ImageMagick (``convert -resize 360x -colors 64``, 900 pixels wide for the routed top). The flow's pictures of the placed top show the macros and regions but not the standard cells.

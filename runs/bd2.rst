@@ -265,3 +265,243 @@ The trim stage was run once more on a copy of ``bd2-route-2``'s routed database 
     top_clock: PASS
 
 The flow now aims the memories 0.05 ns ahead. Its effect on the memory read paths' setup has not yet been timed through the timing and headroom rounds.
+
+Third and fourth routed bases (bd2-route-3, bd2-route-4)
+--------------------------------------------------------
+
+A sign-off run of ``bd2-route-2``'s layout without the release bars (``bd2-trial-1``, 6 cores) failed two checks and passed the rest, the kit's extra DRC rules included (4,183 s). ``electrical`` found ``ahb_hresetn`` meeting logic with no buffer between: the reset script had built the fabric tree from the pin and left the core's synchronizer of the fabric reset on the pin's net. That synchronizer now hangs behind the trunk buffer, so the pin meets that buffer alone. ``crossings`` found two names of the synchronizer entry that cross nothing, ``u_report.reports_count[15]_reg`` and ``subframes_count[15]_reg``: the second base's synthesis keeps each count's top bit apart from its Gray code, which the released top shares, so the entry no longer names them.
+
+``bd2-route-3`` is the flow rebuilt from the reset stage with that fix and with the memories aimed 0.05 ns ahead. The clock report passes at slow and fast. Setup came to +0.095 ns at slow in the flow's own reports, short of the plan's +0.10 ns. The worst path ran through ``_15862_`` (``sg13g2_a22oi_1``), which drove 0.098 pF with a slew of 1.284 ns, and both headroom rounds left it. Each repaired the endpoint with two buffers on the load side, and the new wires took the gain back. The headroom rounds now put a ``sg13g2_buf_4`` beside every driver that slews over 1 ns on a path under the setup margin of 0.15 ns, and hold repair keeps that setup margin too.
+
+``bd2-route-4`` reruns the headroom rounds of ``bd2-route-3`` with that change. The first round buffered 18 nets (three of them for slews of 1.28 to 1.75 ns), added 124 cells and routed 245 changed nets, and the second found nothing to repair::
+
+    headroom: worst setup +0.056 ns, worst hold +0.035 ns
+    headroom: _15862_/Y slews 1.284 ns on a path under the margin
+    eco: setup 0.182 ns, hold 0.051 ns, 0 overloaded nets, 0 slow clock pins, 0 late port registers
+    headroom: end: worst capacitance 90.996% at _21098_/X (0.272987 of 0.300000)
+    headroom: every pin at or under 95.0% of its capacitance and slew limits
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow / fast
+     - ``hutt_bd_lp``
+     - ``bd2-route-4``
+     - Target
+   * - ``clk_core`` registers, mean
+     - 3.257 / 1.429 ns
+     - 3.269 / 1.404 ns
+     - within 0.05 ns
+   * - ``clk_core`` port registers, mean
+     - 3.264 / 1.427 ns
+     - 3.250 / 1.406 ns
+     - within 0.05 ns
+   * - ``clk_fabric`` registers, mean
+     - 1.409 / 0.597 ns
+     - 1.421 / 0.599 ns
+     - within 0.05 ns
+   * - ``clk_fabric`` port registers, mean
+     - 1.400 / 0.586 ns
+     - 1.407 / 0.595 ns
+     - within 0.05 ns
+   * - ``clk_core`` spread with the memory clock pins
+     - 1.120 / 0.667 ns
+     - 0.270 / 0.115 ns
+     - at most 0.35 ns at slow
+   * - Engine registers against the top's mean
+     - -0.191 to +0.130 / -0.056 to +0.064 ns
+     - -0.036 to -0.017 / +0.039 to +0.054 ns
+     - within 0.10 ns
+   * - Fabric reset: pins, depth, slew, recovery at slow, removal at fast
+     - 526 pins at depths 1 to 8, 0.498 ns, +0.506 ns, +0.352 ns
+     - 526 pins at depth 5, 0.132 ns, +2.764 ns, +0.456 ns
+     - recovery at least +1.0 ns, removal +0.10 ns, slew 0.5 ns
+   * - Core reset: pins, depth, slew, recovery, removal
+     - 381 pins at depths 2 to 7, 0.913 ns, +1.583 ns, +0.600 ns
+     - 384 pins at depth 5, 0.110 ns, +3.966 ns, +0.810 ns
+     - as above
+   * - Engine reset pins: slew, removal at fast
+     - 1.051 ns, +0.904 ns
+     - 0.059 to 0.065 ns, +0.646 to +0.680 ns
+     - as above
+   * - Setup / hold in the flow's reports, ``func``
+     - +0.061 / +0.008 ns (sign-off)
+     - +0.182 / +0.051 ns
+     - +0.10 / +0.05 ns
+
+With the memories 0.05 ns ahead, the worst setup path through a memory's read data keeps +1.090 ns at slow (``u_soft_buffer/u_bank_1_sram_3/read_data[22]_reg``), timed on the final database with its extraction and the functional constraints. The LEF equals ``hutt_bd_lp``'s in outline, pins and obstructions, and ``make bd2-capture`` and ``make bd2-budgets`` pass on the routed layout. The views differ as the next section explains.
+
+.. image:: pictures/hutt_bd2_final.png
+   :alt: The routed second base, four engines in a row over the strip, bd2-route-4
+
+Timing views against release 1.2's subsystem
+--------------------------------------------
+
+``scripts/view_compare.py`` compares every arc of the new views with ``hutt_bd_lp``'s at each corner. A setup or hold constraint that only fell counts as better. A clock-to-output delay counts as better when it only fell at slow, where the receiver's setup binds, or only rose at fast, where its hold binds. At typical either change beyond 0.05 ns fails. On ``bd2-route-4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Within 0.05 ns
+     - Better
+     - Over 0.05 ns
+     - Largest over the limit
+   * - Slow
+     - 781
+     - 725
+     - 636
+     - ``ahb_hrdata[9]`` clock-to-output +0.962 ns, ``scan_in[26]`` hold +0.851 ns, ``cap_in_data[77]`` setup +0.704 ns
+   * - Fast
+     - 1,021
+     - 498
+     - 623
+     - ``rpt_tdata[12]`` clock-to-output -0.502 ns, ``llr_data[5]`` setup +0.408 ns, ``ahb_hwdata[19]`` hold +0.330 ns
+   * - Typical
+     - 911
+     - 414
+     - 817
+     - 
+   
+Of 2,142 arcs, no arc is missing, and the ``clk_core`` clock-tree arcs differ by design: the latest register now arrives 0.753 ns sooner at slow and the earliest 0.167 ns later, since the spread fell from 1.120 to 0.270 ns. The listings are ``build/bd2/hutt_bd2/reports/view_compare_*.txt``.
+
+Most differences follow the clock arrival at each port's register. In ``hutt_bd_lp`` the 416 ``clk_core`` registers on port paths arrive from 2.990 to 3.653 ns at slow, a span of 0.663 ns, and in the second base from 3.159 to 3.429 ns. A port's setup and hold constraints, or its clock-to-output delays at slow and fast, move together with its register's arrival, so a data path can shift the pair but not close both. Matching every arc within 0.05 ns would need each port register at its released arrival, which is a span twice the plan's spread of 0.35 ns. The rest comes from data paths that repair left with less slack than the released layout had, such as ``ahb_hrdata[9]``, whose path meets its budget with +0.349 ns where ``hutt_bd_lp``'s had +1.518 ns.
+
+Two trials aimed repair at the released slacks (``make bd2-port-trial``, flow/hutt_bd2/port_targets.tcl). ``flow/hutt_bd2/port_reference.tcl`` measured every budgeted port's worst setup and hold slack on ``hutt_bd_lp`` (532 ports, 14 untimed). The first headroom round on a copy of ``bd2-route-2``'s timing round then tightened each port's budgets to ask for those slacks less 0.03 ns, repaired, and put the constraints' budgets back before routing:
+
+- ``bd2-ports-1`` tightened both sides at once. The targeted arcs improved (``ahb_hrdata[9]`` at slow from +0.448 to +0.138 ns, ``cap_in_data[108]``'s setup from +0.680 to -0.322 ns), but hold repair at the ports took setup down to -0.584 ns at ``rpt_tready``, and the hold constraints of the inputs rose. 705 and 644 arcs were over the limit at slow and fast, against 693 and 555 for ``bd2-route-2``'s own first headroom round, from which its final layout came.
+- ``bd2-ports-2`` tightened the setup side for setup repair and then the hold side for hold repair, with the real setup budgets in force. Repair left 19 ports short of their setup target and 22 of their hold target, but 3 of its 100 hold cells found no legal site (DPL-0036). A retry in the same round that let the new cells move 200 um, not kept in the flow, failed the same way.
+
+Neither trial was adopted, and the target of 0.05 ns on every arc stays open. The port budgets of the constraints hold at sign-off at every port, and the integration notes list what an integrator sees differ.
+
+Sign-off and own checks of bd2-route-4
+--------------------------------------
+
+``bd2-record-1`` is ``signoff run signoff/hutt_bd2.toml --record`` on ``bd2-route-4`` (10 cores, without the release bars, so the kit's extra DRC rules ran), and wrote the configuration's rows of ``runs/signoff.csv``::
+
+    PASS  drc          3 of 3 items passed, 3326 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS hutt_bd2: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``bd2-signoff-1`` is the same configuration under the release bars (8 cores). Its DRC left out the kit's extra rules, as the bars do on designs of over 10,000 cells, and ``record`` compared its figures with ``bd2-record-1``'s rows::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS hutt_bd2: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``hutt_bd_lp``, release 1.2
+     - ``hutt_bd2``, ``bd2-record-1``
+     - Target
+   * - Setup / hold, ``func``, slow / fast
+     - +0.061 / +0.008 ns
+     - +0.182 / +0.051 ns
+     - +0.10 / +0.05 ns
+   * - Setup / hold, ``shift``
+     - +0.517 / +0.008 ns
+     - +0.356 / +0.051 ns
+     - +0.10 / +0.05 ns
+   * - Power on the workload run
+     - 170.35 mW
+     - 157.33 mW
+     - at most 173.7 mW
+   * - Workload: subframe cycles, decodes, run length
+     - 76,659, 1,320, 2,576,470 ns
+     - 76,659, 1,320, 2,576,470 ns
+     - 
+   * - Static IR drop, worst
+     - 0.125%
+     - 0.084%
+     - 1.5%
+   * - Coverage, lines and branches
+     - 
+     - 99.4% and 97.6%
+     - 90%
+   * - Mutants, all and control
+     - 
+     - 27 of 30, 20 of 20
+     - 85% and 70%
+   * - Cells after synthesis, placed cells
+     - 
+     - 21,488, 28,006
+     - 
+
+The project's own checks on the same layout, with the sign-off outputs of ``bd2-record-1`` where they need them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing (``make bd2-flat``), paths with an end in the top
+     - PASS: setup +0.182 ns at slow and hold +0.051 ns at fast in ``func``, +0.356 and +0.051 ns in ``shift``
+   * - Flat timing, paths inside each engine
+     - PASS: +0.070 / +0.049 ns in both modes, beside +0.070 / +0.050 ns in the revision's sign-off
+   * - Flat timing, each engine's reset release at fast
+     - PASS: removal +0.545 to +0.580 ns from the release registers in ``func``, +0.802 to +1.254 ns through the engine reset pins in ``shift``
+   * - Engine budgets in all four placements (``make bd2-budgets``)
+     - PASS: worst ``u_engine_0/cand_data[6]``, 2.380 ns of 4.50 ns on the top's side
+   * - Capture-bus stages (``make bd2-capture``)
+     - PASS: stage 1 at 30.5 to 36.2% of the die width, stage 2 at 63.9 to 69.9%
+   * - Scan shift, routed netlist (``make bd2-scan``)
+     - PASS: 36 chains of 362 to 465 flops
+   * - Four-state reset check, routed netlist (``make bd2-xcheck``)
+     - PASS
+   * - Reset tests, routed netlist (``make bd2-resets``)
+     - PASS: 21 of 21 runs
+   * - Limit ratios (``make bd2-ratios``)
+     - PASS: worst capacitance 90.996% at ``_21098_/X`` and slew 90.393% at ``_19352_/B``, both at slow
+   * - Cell views (``make bd2-cells``)
+     - PASS: every timing and power run read the kit's views, revision 0.1.4
+   * - Clock and reset reports (``make bd2-final``)
+     - PASS at slow and fast (section above)
+   * - LEF against ``hutt_bd_lp``'s
+     - PASS
+   * - Timing views against ``hutt_bd_lp``'s
+     - FAIL: 636, 623 and 817 of 2,142 arcs over 0.05 ns (section above)
+
+The top's own power by group, against ``hutt_bd_lp`` (``make bd2-power``, written by ``scripts/power_breakdown.py`` from both sign-off runs, each engine at its own run's 26.808 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - ``hutt_bd_lp`` (mW)
+     - ``hutt_bd2`` (mW)
+     - Difference (mW)
+   * - Clock network
+     - 30.194
+     - 17.384
+     - -12.810
+   * - Registers
+     - 24.455
+     - 24.304
+     - -0.151
+   * - Logic
+     - 6.633
+     - 6.576
+     - -0.056
+   * - Soft-buffer memories
+     - 1.835
+     - 1.834
+     - -0.000
+   * - Leakage, within the groups above
+     - 0.0106
+     - 0.0091
+     - -0.0015
+   * - The top's own
+     - 63.117
+     - 50.099
+     - -13.018
+   * - Four engines
+     - 107.230
+     - 107.230
+     - +0.000
+   * - Total
+     - 170.347
+     - 157.329
+     - -13.018
+
+The worst paths in sign-off's reports of ``bd2-record-1``: setup at slow runs inside the scheduler (``u_scheduler/decode_bank_reg`` to ``u_scheduler/decode_sequence[0]_reg``, +0.182 ns), and hold at fast from ``llr_data[20]`` to ``u_ingress/input_data[20]_reg`` (+0.051 ns), the thinnest margin of the layout and 1 ps over the plan's +0.05 ns.

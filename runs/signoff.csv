@@ -15,6 +15,22 @@ hutt_bd,setup_slack_ns,0.055533
 hutt_bd,synth_cells,20112
 hutt_bd,timed_endpoints,25113
 hutt_bd,wire_length_um,4.33041e+06
+hutt_bd2,bench_decodes,1320
+hutt_bd2,bench_subframe_cycles,76659
+hutt_bd2,cell_area_um2,601543
+hutt_bd2,core_area_um2,1.06847e+07
+hutt_bd2,die_area_um2,1.09352e+07
+hutt_bd2,die_aspect_width_to_height,1.70032
+hutt_bd2,excepted_endpoints,1718
+hutt_bd2,exceptions,26
+hutt_bd2,hold_slack_ns,0.05107
+hutt_bd2,max_delays_ns,7.5
+hutt_bd2,period_ns,7.5
+hutt_bd2,power_mw,157.329
+hutt_bd2,setup_slack_ns,0.182045
+hutt_bd2,synth_cells,21488
+hutt_bd2,timed_endpoints,25741
+hutt_bd2,wire_length_um,4.27958e+06
 hutt_bd_eco,bench_decodes,1320
 hutt_bd_eco,bench_subframe_cycles,76659
 hutt_bd_eco,cell_area_um2,649022

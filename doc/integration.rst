@@ -30,6 +30,8 @@ Hutt-BD exists in four designs. The frozen design is the RTL of the freeze, and 
      - Flat timing of the top with its four engines, each engine with its own parasitics, in both modes at the slow and fast corners
    * - ``before_after.rst`` (late change only)
      - The ECO's figures against the frozen design's, at both levels
+   * - ``view_compare_slow.txt``, ``_fast.txt``, ``_typ.txt`` (second base only)
+     - Its timing views against ``hutt_bd_lp``'s, arc by arc
 
 Which views to take
 -------------------

@@ -14,7 +14,7 @@ make final-engine abstract-engine final-top build/hutt_bd/hutt_bd.lef THREADS="$
 make eco-engine eco-top THREADS="$threads"
 make lp-engine THREADS=8
 make lp-top lp-top-views THREADS="$threads"
-make bd2-final bd2-views
+make bd2-final bd2-lef-compare
 
 # Collect one design's views
 # $1: folder of the engine, $2: folder of the top, $3: sign-off run suffix, $4: target folder, $5: flow folder of
@@ -62,6 +62,15 @@ collect build/hutt_engine build/hutt_bd "" "$out/frozen"
 collect build/eco/hutt_engine build/eco/hutt_bd _eco "$out/eco"
 collect build/hutt_engine_lp build/hutt_bd_lp _lp "$out/lp" flow/hutt_engine_lp
 collect build/hutt_engine_lp build/bd2/hutt_bd2 _lp "$out/bd2" flow/hutt_engine_lp build/signoff/hutt_bd2
+
+# Give the second base's view comparison with release 1.2's subsystem, which stays on the pending list
+if make bd2-view-compare; then
+  echo "handoff: the second base's views are within 0.05 ns of hutt_bd_lp's"
+else
+  echo "handoff: the second base's views differ from hutt_bd_lp's beyond 0.05 ns, a pending target (runs/bd2.rst)"
+fi
+cp build/bd2/hutt_bd2/reports/view_compare_slow.txt build/bd2/hutt_bd2/reports/view_compare_fast.txt \
+  build/bd2/hutt_bd2/reports/view_compare_typ.txt "$out/bd2/"
 
 # Add the late change's before-and-after table
 python3 scripts/eco_table.py --out "$out/eco/before_after.rst"

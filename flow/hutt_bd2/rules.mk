@@ -241,9 +241,13 @@ $(BD2_VIEWS) &: $(BD2)/abstract.hash
 
 # The abstract against the released top's, and the timing views against release 1.2's subsystem, port by port
 # A clock-to-output delay is judged on the side that binds at its corner: setup at slow, hold at fast.
-$(BD2)/reports/views_compare.done: $(BD2_VIEWS) scripts/lef_compare.py scripts/view_compare.py
-	python3 scripts/lef_compare.py $(BD2_REFERENCE)/hutt_bd.lef $(BD2)/hutt_bd.lef > $(BD2)/reports/lef_compare.txt
+$(BD2)/reports/lef_compare.done: $(BD2_VIEWS) scripts/lef_compare.py
+	python3 scripts/lef_compare.py $(BD2_REFERENCE)/hutt_bd.lef $(BD2)/hutt_bd.lef > $(BD2)/reports/lef_compare.txt \
+	  || { tail -3 $(BD2)/reports/lef_compare.txt; exit 1; }
 	@tail -3 $(BD2)/reports/lef_compare.txt
+	@touch $@
+
+$(BD2)/reports/views_compare.done: $(BD2_VIEWS) scripts/view_compare.py
 	@status=0; for corner in slow:--binding=setup fast:--binding=hold typ:; do \
 	  python3 scripts/view_compare.py $(BD2_REFERENCE)/hutt_bd_$${corner%%:*}.lib $(BD2)/hutt_bd_$${corner%%:*}.lib \
 	    $${corner#*:} --out $(BD2)/reports/view_compare_$${corner%%:*}.txt | tail -1 || status=1; \
@@ -251,9 +255,11 @@ $(BD2)/reports/views_compare.done: $(BD2_VIEWS) scripts/lef_compare.py scripts/v
 	@touch $@
 
 bd2-final: $(BD2)/6_final.gds $(BD2)/6_report.done $(BD2)/6_trees.done $(BD2_VIEWS)
-bd2-views: $(BD2)/reports/views_compare.done
+bd2-lef-compare: $(BD2)/reports/lef_compare.done
+bd2-view-compare: $(BD2)/reports/views_compare.done
+bd2-views: bd2-lef-compare bd2-view-compare
 
-.PHONY: bd2-final bd2-views
+.PHONY: bd2-final bd2-views bd2-lef-compare bd2-view-compare
 
 # Headroom on the extraction, in two rounds, the second on the first one's extraction: every pin at or under 95%
 # of its load and slew limits, and the plan's margins

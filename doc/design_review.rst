@@ -141,7 +141,7 @@ The plan was reviewed before any design work, from the statement of work and the
      - A new tree that bounds only its spread and the engines' balance could move the top's mean insertion, about 3.3 ns at slow, by 0.4 ns. The capture bus would then sample 0.4 ns early against the west neighbour and the east neighbour would lose 0.4 ns of hold, while port checks referred to the new mean still pass.
      - high
      - The mean insertion at the top's port registers stays within 0.05 ns of ``hutt_bd_lp``'s at slow and fast for both clocks, the trunk is padded where the tree comes out short, the constraints keep the released reference, and the timing views are compared with ``hutt_bd_lp``'s port by port.
-     - Clock report of ``bd2-route-4`` (``make bd2-final``): ``clk_core`` port registers 3.250 and 1.406 ns against 3.264 and 1.427 ns, ``clk_fabric`` 1.407 and 0.595 ns against 1.400 and 0.586 ns, at slow and fast. Passes. The view comparison (``make bd2-views``) fails: 636, 623 and 817 of 2,142 arcs over 0.05 ns at slow, fast and typical, because the port registers no longer spread as widely as the released ones (``runs/bd2.rst``). Open.
+     - Clock report of ``bd2-route-4`` (``make bd2-final``): ``clk_core`` port registers 3.250 and 1.406 ns against 3.264 and 1.427 ns, ``clk_fabric`` 1.407 and 0.595 ns against 1.400 and 0.586 ns, at slow and fast. Passes. The view comparison (``make bd2-views``) fails: 636, 623 and 817 of 2,142 arcs over 0.05 ns at slow, fast and typical, mostly because the new placement's port paths carry other cells and wires (``runs/bd2.rst``). Open.
    * - B2
      - A release register under an engine's reset pin leaves a net of tens of microns with no delay, while the engine's capturing registers see about 0.15 ns of skew at fast, and repair was barred from reset nets.
      - high

@@ -811,4 +811,4 @@ These are the project's own targets. The locked limits hold the statement of wor
      - ``hutt_bd_lp``'s
      - each within 0.05 ns, or better
 
-A setup or hold constraint of a view is better when it is lower. A clock-to-output delay is better when it is lower at slow, where the receiver's setup binds, and higher at fast, where its hold binds. The last target cannot hold at every port together with the spread of 0.35 ns: ``hutt_bd_lp``'s 416 ``clk_core`` registers on port paths arrive over 0.663 ns at slow, and each port's pair of arcs moves with its register's arrival. The differences are listed in the run record of the second base.
+A setup or hold constraint of a view is better when it is lower. A clock-to-output delay is better when it is lower at slow, where the receiver's setup binds, and higher at fast, where its hold binds. The differences are listed, with their causes, in the run record of the second base.

@@ -365,7 +365,7 @@ Timing views against release 1.2's subsystem
    
 Of 2,142 arcs, no arc is missing, and the ``clk_core`` clock-tree arcs differ by design: the latest register now arrives 0.753 ns sooner at slow and the earliest 0.167 ns later, since the spread fell from 1.120 to 0.270 ns. The listings are ``build/bd2/hutt_bd2/reports/view_compare_*.txt``.
 
-Most differences follow the clock arrival at each port's register. In ``hutt_bd_lp`` the 416 ``clk_core`` registers on port paths arrive from 2.990 to 3.653 ns at slow, a span of 0.663 ns, and in the second base from 3.159 to 3.429 ns. A port's setup and hold constraints, or its clock-to-output delays at slow and fast, move together with its register's arrival, so a data path can shift the pair but not close both. Matching every arc within 0.05 ns would need each port register at its released arrival, which is a span twice the plan's spread of 0.35 ns. The rest comes from data paths that repair left with less slack than the released layout had, such as ``ahb_hrdata[9]``, whose path meets its budget with +0.349 ns where ``hutt_bd_lp``'s had +1.518 ns.
+Part of the differences follows the clock arrival at each port's register. Of the 396 ``clk_core`` registers on port paths that both layouts share, 190 arrive more than 0.05 ns from their released arrival at slow (96 earlier and 94 later), 34 by more than 0.15 ns and 9 by up to 0.455 ns, measured with the clock report's arrivals on both layouts. The larger differences come from the data paths of the new placement. Input paths carry hold cells that the released layout did not need (``cap_in_data[108]``: a 0.601 ns delay cell ahead of its first register), output registers drive longer wires (``cap_out_data[74]``: 0.156 pF on the register's output, 1.027 ns against 0.591 ns), and repair left paths with far less slack than the released layout had (``ahb_hrdata[9]``: +0.349 ns against +1.518 ns on its budget).
 
 Two trials aimed repair at the released slacks (``make bd2-port-trial``, flow/hutt_bd2/port_targets.tcl). ``flow/hutt_bd2/port_reference.tcl`` measured every budgeted port's worst setup and hold slack on ``hutt_bd_lp`` (532 ports, 14 untimed). The first headroom round on a copy of ``bd2-route-2``'s timing round then tightened each port's budgets to ask for those slacks less 0.03 ns, repaired, and put the constraints' budgets back before routing:
 

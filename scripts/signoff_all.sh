@@ -104,7 +104,7 @@ eco_side=$!
   after "lp_engine_build top_eco_build" lp_top_build make lp-top THREADS=8
   after "lp_top_build" lp_top_views make lp-top-views THREADS=8
   after "lp_engine_build lp_top_views" bd2_build make bd2-final bd2-lef-compare
-  pending_after "bd2_build" bd2_views "the plan's 0.05 ns on every port arc, which the port registers' clock arrivals rule out (runs/bd2.rst)" \
+  pending_after "bd2_build" bd2_views "the plan's 0.05 ns on every port arc of the views, missed by the new layout's port paths (runs/bd2.rst)" \
     make bd2-view-compare
 ) &
 bd2_side=$!

@@ -673,6 +673,15 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 
      - 0
      - SIGNOFF PASS, 31 checks, ``record`` 18 of 18 (``runs/bd2.rst``)
+   * - ``bd2-repro-1``
+     - top, second base
+     - ``make bd2-final`` from synthesis on a clean clone of ``c670663`` (8 threads)
+     - +0.182
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - GDS, database, netlist, DEF, LEF and views equal ``bd2-route-4``'s byte for byte (``runs/bd2.rst``)
 
 Records
 -------

@@ -79,12 +79,16 @@ bd2-cts: $(BD2)/4_cts.odb
 .PHONY: bd2-cts
 
 # Global and detailed routing, antennas and extraction, as in the released top
+# A trial build folder may route with port targets (flow/hutt_bd2/port_trial.tcl, bd2-port-grt-trial).
+BD2_GRT_SCRIPT ?= flow/lib/global_route.tcl
+BD2_GRT_SCRIPTS ?= flow/lib/global_route.tcl
+
 $(BD2)/5_1_grt.hash: $(BD2)/4_cts.odb FORCE
-	$(call stamp,$< $(BD2_SETUP) flow/hutt_bd2/clock.tcl flow/hutt_bd/clock.tcl flow/lib/global_route.tcl \
+	$(call stamp,$< $(BD2_SETUP) flow/hutt_bd2/clock.tcl flow/hutt_bd/clock.tcl $(BD2_GRT_SCRIPTS) \
 	  flow/lib/late_procs.tcl flow/lib/parasitics.tcl $(BD2_SDC))
 
 $(BD2)/5_1_grt.odb: $(BD2)/5_1_grt.hash
-	$(call eco_session,hutt_bd2,$(BD2),5_1_grt,$(OPENROAD) flow/lib/global_route.tcl)
+	$(call eco_session,hutt_bd2,$(BD2),5_1_grt,$(OPENROAD) $(BD2_GRT_SCRIPT))
 	@grep -E "^worst slack|^tns|^antenna|Total +[0-9]|overflow" $(BD2)/logs/5_1_grt.log | tail -16
 
 $(BD2)/5_2_route.hash: $(BD2)/5_1_grt.odb FORCE
@@ -310,3 +314,18 @@ bd2-port-trial: $(BD2_ROOT)/port_reference.txt $(BD2)/5_5_eco.odb
 	  --out $(BD2_PORT_TRIAL)/reports/view_compare_fast.txt | tail -1 || true
 
 .PHONY: bd2-port-trial
+
+# Trial of port targets on the global routes: the second base from its clock tree on, in a folder of its own,
+# with each repair on the routes aimed at release 1.2's subsystem's port slacks, then its view comparison
+BD2_GRT_TRIAL := $(BD2_ROOT)/trial_grt
+
+bd2-port-grt-trial: $(BD2_ROOT)/port_reference.txt $(BD2)/4_cts.odb
+	rm -rf $(BD2_GRT_TRIAL)
+	mkdir -p $(BD2_GRT_TRIAL)/logs $(BD2_GRT_TRIAL)/reports
+	cp -p $(BD2)/1_synth.* $(BD2)/2_floorplan.* $(BD2)/3_1_global.* $(BD2)/3_place.* $(BD2)/4_cts* $(BD2)/abc.constr \
+	  $(BD2_GRT_TRIAL)/
+	$(MAKE) bd2-final bd2-view-compare BD2=$(BD2_GRT_TRIAL) BD2_GRT_SCRIPT=flow/hutt_bd2/port_trial.tcl \
+	  BD2_GRT_SCRIPTS="flow/lib/global_route.tcl flow/hutt_bd2/port_trial.tcl flow/hutt_bd2/port_targets.tcl" \
+	  PORT_TARGETS=$(BD2_ROOT)/port_reference.txt
+
+.PHONY: bd2-port-grt-trial

@@ -646,6 +646,15 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 
      - 
      - DPL-0036: 3 of 100 hold cells without a legal site; not adopted (``runs/bd2.rst``)
+   * - ``bd2-ports-3``
+     - top, second base
+     - ``bd2-route-4`` rebuilt from its clock tree with the port targets on the global routes' repairs, to views (``make bd2-port-grt-trial``)
+     - +0.141
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0
+     - clock and reset reports pass; 635, 859 and 959 view arcs over 0.05 ns at slow, fast and typical; not adopted (``runs/bd2.rst``)
    * - ``bd2-route-4``
      - top, second base
      - GDS, reports, views and the routed netlist's checks, headroom rounds rerun with the slow drivers buffered (``make bd2-final`` at 8 threads)

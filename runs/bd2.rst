@@ -367,12 +367,14 @@ Of 2,142 arcs, no arc is missing, and the ``clk_core`` clock-tree arcs differ by
 
 Part of the differences follows the clock arrival at each port's register. Of the 396 ``clk_core`` registers on port paths that both layouts share, 190 arrive more than 0.05 ns from their released arrival at slow (96 earlier and 94 later), 34 by more than 0.15 ns and 9 by up to 0.455 ns, measured with the clock report's arrivals on both layouts. The larger differences come from the data paths of the new placement. Input paths carry hold cells that the released layout did not need (``cap_in_data[108]``: a 0.601 ns delay cell ahead of its first register), output registers drive longer wires (``cap_out_data[74]``: 0.156 pF on the register's output, 1.027 ns against 0.591 ns), and repair left paths with far less slack than the released layout had (``ahb_hrdata[9]``: +0.349 ns against +1.518 ns on its budget).
 
-Two trials aimed repair at the released slacks (``make bd2-port-trial``, flow/hutt_bd2/port_targets.tcl). ``flow/hutt_bd2/port_reference.tcl`` measured every budgeted port's worst setup and hold slack on ``hutt_bd_lp`` (532 ports, 14 untimed). The first headroom round on a copy of ``bd2-route-2``'s timing round then tightened each port's budgets to ask for those slacks less 0.03 ns, repaired, and put the constraints' budgets back before routing:
+Three trials aimed repair at the released slacks (flow/hutt_bd2/port_targets.tcl). ``flow/hutt_bd2/port_reference.tcl`` measured every budgeted port's worst setup and hold slack on ``hutt_bd_lp`` (532 ports, 14 untimed). The first headroom round on a copy of ``bd2-route-2``'s timing round then tightened each port's budgets to ask for those slacks less 0.03 ns, repaired, and put the constraints' budgets back before routing:
 
 - ``bd2-ports-1`` tightened both sides at once. The targeted arcs improved (``ahb_hrdata[9]`` at slow from +0.448 to +0.138 ns, ``cap_in_data[108]``'s setup from +0.680 to -0.322 ns), but hold repair at the ports took setup down to -0.584 ns at ``rpt_tready``, and the hold constraints of the inputs rose. 705 and 644 arcs were over the limit at slow and fast, against 693 and 555 for ``bd2-route-2``'s own first headroom round, from which its final layout came.
-- ``bd2-ports-2`` tightened the setup side for setup repair and then the hold side for hold repair, with the real setup budgets in force. Repair left 19 ports short of their setup target and 22 of their hold target, but 3 of its 100 hold cells found no legal site (DPL-0036). A retry in the same round that let the new cells move 200 um, not kept in the flow, failed the same way.
+- ``bd2-ports-2`` (``make bd2-port-trial``) tightened the setup side for setup repair and then the hold side for hold repair, with the real setup budgets in force. Repair left 19 ports short of their setup target and 22 of their hold target, but 3 of its 100 hold cells found no legal site (DPL-0036). A retry in the same round that let the new cells move 200 um, not kept in the flow, failed the same way.
 
-Neither trial was adopted, and the target of 0.05 ns on every arc stays open. The port budgets of the constraints hold at sign-off at every port, and the integration notes list what an integrator sees differ.
+- ``bd2-ports-3`` (``make bd2-port-grt-trial``) rebuilt ``bd2-route-4`` from its clock tree with the same targets on every repair on the global routes, where every cell may still move, and ran the rest of the flow unchanged. Repair left 14 ports short of their setup target and none of their hold target, the layout met its margins (setup +0.141 ns, hold +0.069 ns, clock and reset reports pass), and legalization found room. The setup side improved at slow (939 arcs better, against 725), but the hold side lost at fast: 635, 859 and 959 arcs were over the limit at slow, fast and typical, against 636, 623 and 817.
+
+No trial was adopted, and the target of 0.05 ns on every arc stays on the pending list. The slack of a port's worst path at one corner does not hold its arcs at the other. Repair that speeds an output path for setup at slow also shortens its clock-to-output at fast (360 such arcs over the limit at fast in ``bd2-ports-3``, against 250), and the hold cells that the inputs gained raise their setup constraints at fast (329 against 230). The port budgets of the constraints hold at sign-off at every port, and the integration notes list what an integrator sees differ.
 
 Sign-off and own checks of bd2-route-4
 --------------------------------------

@@ -95,8 +95,8 @@ The plan was reviewed before any design work, from the statement of work and the
    * - S3
      - A fabric reset alone returns the registers to reset values while the core goes on with the old table, or a mixture if the reset cuts a copy.
      - medium
-     - The core copy becomes invalid on the synchronized fabric reset, the fabric side sends a full copy after every fabric reset, and no bank is handed to the scheduler until that copy has arrived.
-     - Top testbench ``+test=resets`` (a fabric reset of 150 cycles while a subframe arrives, which must wait for the copy of the reset values) and ``+test=sweep`` (resets swept over the 24 core cycles after a register write). Pass. Top mutant 25 survives: it moves the moment at which settings reach the core copy inside the window that the interface leaves free, and the bench accepts either outcome there (``mutants-1``).
+     - The core copy becomes invalid on the synchronized fabric reset, the fabric side sends a full copy after every fabric reset, and no bank is handed to the scheduler until that copy has arrived. The crossing bus loads only when a copy starts, and no copy starts during a fabric reset or at the first ``clk_fabric`` edge after it, so the core never captures a bus that the reset changes.
+     - Top testbench ``+test=resets`` (a fabric reset of 150 cycles while a subframe arrives, which must wait for the copy of the reset values) and ``+test=sweep`` (resets swept over the 24 core cycles after a register write). Register block bench ``scripts/regs_crossing_test.sh`` (a fabric reset at every ``clk_fabric`` edge of a copy, at four times within the cycle and six clock phases, with checks that the bus never changes while the request is high or a capture is pending), which fails on release 1.2's register block. Pass. Top mutant 25 survives: it moves the moment at which settings reach the core copy inside the window that the interface leaves free, and the bench accepts either outcome there (``mutants-1``).
    * - S4
      - After a core reset alone the consumer sees the reports of two subframes closed by one summary word.
      - medium

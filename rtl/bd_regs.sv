@@ -67,6 +67,7 @@ module bd_regs (
   logic [392:0] settings_bus;
   logic         bus_clk;
 
+  logic        fabric_running;
   logic        copy_pending;
   logic        copy_busy;
   logic        copy_start;
@@ -220,8 +221,18 @@ module bd_regs (
 
   assign ahb_hrdata = read_data;
 
+  // Hold copies off until the first edge after a fabric reset
+  // The reset clears the request while the core may still capture the bus, so the bus must not load during it.
+  always_ff @(posedge clk_fabric or negedge ahb_hresetn) begin
+    if (!ahb_hresetn) begin
+      fabric_running <= 1'b0;
+    end else begin
+      fabric_running <= 1'b1;
+    end
+  end
+
   // Start a copy when idle, but never while a settings write is in its data phase
-  assign copy_start = ~copy_busy & (copy_pending | copy_request_synced) & ~data_settings_write;
+  assign copy_start = fabric_running & ~copy_busy & (copy_pending | copy_request_synced) & ~data_settings_write;
 
   always_ff @(posedge clk_fabric or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
@@ -242,7 +253,7 @@ module bd_regs (
   end
 
   // Hold the crossing bus
-  // The bus copy has no reset. A fabric reset therefore never changes it while the core captures it.
+  // The bus has no reset and loads only when a copy starts, so it stays stable through a fabric reset.
   hutt_clock_gate u_bus_clock_gate (
     .clk         (clk_fabric),
     .enable      (copy_start),

@@ -23,7 +23,10 @@ set_timing_derate -late 1.05 -net_delay
 set_max_fanout 8 [current_design]
 
 # Port drive and load
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Leave the driving cell out while timing views are written, because the view would count it into every arc.
+if {![info exists ::writing_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Port budgets against the mean clock arrival
@@ -90,8 +93,8 @@ set_false_path -hold -from [get_ports ahb_hresetn] -to [get_pins u_regs/u_fabric
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_pins u_regs/u_request_sync/stage1*/D]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_pins u_regs/u_request_sync/stage1*/D]
 
-# The settings bus is held stable by the handshake from the request until the acknowledge, so the core
-# copy samples it only after the synchronized request. Bound its skew by one core period.
+# The settings bus is held stable by the handshake from the request until the acknowledge, through a fabric
+# reset too, so the core copy samples it only after the synchronized request. Bound its skew by one core period.
 set_max_delay 7.5 -ignore_clock_latency -from [get_cells u_regs/settings_bus*] -to [get_cells -regexp {u_regs/settings\[[0-9]+\]_reg}]
 set_false_path -hold -from [get_cells u_regs/settings_bus*] -to [get_cells -regexp {u_regs/settings\[[0-9]+\]_reg}]
 

@@ -22,7 +22,10 @@ set_timing_derate -late 1.05 -net_delay
 set_max_fanout 8 [current_design]
 
 # Port drive and load
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Leave the driving cell out while timing views are written, because the view would count it into every arc.
+if {![info exists ::writing_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Port budgets against the mean clock arrival

@@ -23,7 +23,7 @@ Hutt-BD exists in four designs. The frozen design is the RTL of the freeze, and 
    * - ``*_slow.spef``, ``*_typ.spef``, ``*_fast.spef``
      - Extracted parasitics at each corner
    * - ``*_func.sdc``, ``*_shift.sdc``
-     - Constraints of the functional and scan-shift modes. They source the port-budget helper of the sign-off installation, ``/opt/signoff/sdc.tcl``.
+     - Constraints of the functional and scan-shift modes, written whole by ``scripts/handoff_sdc.py`` from the flow's constraint files. They source only the port-budget helper of the sign-off installation, ``/opt/signoff/sdc.tcl``, and ``make handoff`` reads each of them with its block's netlist from a copy of its folder.
    * - ``engine_budgets_top.txt``, ``engine_budgets_engine.txt``
      - The engine's port budgets, timed in all four placements at the top and inside the engine
    * - ``flat_timing/``

@@ -49,17 +49,19 @@ define reports
 endef
 
 # Stages of one block
-# $(1): block, $(2): extra inputs of its floorplan
+# $(1): block, $(2): extra inputs of its floorplan, $(3): extra inputs of its stream, $(4): its RTL folder where
+# that is not RTL_DIR, with the same file names, $(5): the target that makes that folder
 define block_stages
 $(1)_DIR := $(BUILD_ROOT)/$(1)
-$(1)_RTL := $$(shell echo 'source flow/$(1)/setup.tcl; puts $$$$rtl_files' | RTL_DIR=$(RTL_DIR) tclsh)
+$(1)_RTL_DIR := $(or $(4),$(RTL_DIR))
+$(1)_RTL := $$(patsubst $(RTL_DIR)/%,$$($(1)_RTL_DIR)/%,$$(shell echo 'source flow/$(1)/setup.tcl; puts $$$$rtl_files' | RTL_DIR=$(RTL_DIR) tclsh))
 $(1)_SETUP := flow/$(1)/setup.tcl $(LIB)
 
-$$($(1)_DIR)/1_synth.hash: FORCE
-	$$(call stamp,$$($(1)_RTL) $$($(1)_SETUP) flow/lib/synth.tcl,$(RTL_DIR))
+$$($(1)_DIR)/1_synth.hash: $(5) FORCE
+	$$(call stamp,$$($(1)_RTL) $$($(1)_SETUP) flow/lib/synth.tcl,$$($(1)_RTL_DIR))
 
 $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.hash
-	$$(call session,$(1),1_synth,$(YOSYS) -c flow/lib/synth.tcl)
+	$$(call session,$(1),1_synth,$(YOSYS) -c flow/lib/synth.tcl,RTL_DIR=$$($(1)_RTL_DIR))
 	@echo "$(1): logic cells $$$$(cat $$($(1)_DIR)/reports/1_synth_logic.txt), all cells $$$$(cat $$($(1)_DIR)/reports/1_synth_all.txt)"
 
 $$($(1)_DIR)/2_floorplan.hash: $$($(1)_DIR)/1_synth.v $(2) FORCE
@@ -178,8 +180,20 @@ ENGINE_VIEWS := $(ENGINE)/hutt_engine.lef $(ENGINE)/hutt_engine_slow.lib $(ENGIN
 hutt_engine_ROUTED ?= 5_3_eco
 hutt_bd_ROUTED ?= 5_5_eco
 
+# Release 1.2's sources, for the top layouts that the register block mend patches (mend/bd_regs.patch)
+BASE_ROOT := $(BUILD_ROOT)/base
+BASE_RTL := $(BASE_ROOT)/src/rtl
+BASE_ECO_RTL := $(BASE_ROOT)/src/eco/rtl
+
+$(BASE_ROOT)/src.hash: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.sv)) eco/late_change_rtl.patch mend/bd_regs.patch scripts/base_src.sh)
+
+$(BASE_ROOT)/src.done: $(BASE_ROOT)/src.hash
+	bash scripts/base_src.sh > $(BASE_ROOT)/logs/src.log
+	@touch $@
+
 $(eval $(call block_stages,hutt_engine,,))
-$(eval $(call block_stages,hutt_bd,$(ENGINE_VIEWS),$(ENGINE)/6_final.gds))
+$(eval $(call block_stages,hutt_bd,$(ENGINE_VIEWS),$(ENGINE)/6_final.gds,$(BASE_RTL),$(BASE_ROOT)/src.done))
 
 # Engine timing views from the routed engine, each corner in a session of its own
 $(ENGINE)/abstract.hash: $(ENGINE)/6_final.odb FORCE
@@ -304,13 +318,14 @@ eco_timing = $(or $(wildcard flow/$(1)/eco_timing.tcl),flow/lib/eco_timing.tcl)
 
 # Stages of one ECO level
 # $(1): block, $(2): ECO folder, $(3): frozen folder, $(4): scan output bits of the chains that may take
-# new registers, $(5): extra inputs, $(6): Liberty of hardened blocks
+# new registers, $(5): extra inputs, $(6): Liberty of hardened blocks, $(7): the sources' stamp and target
+# without their ending (.hash, .done), $(8): their RTL folder
 define eco_stages
-$(2)/1_synth.hash: $(ECO_ROOT)/src.done FORCE
-	$$(call stamp,$(ECO_ROOT)/src.hash $$($(1)_SETUP) flow/lib/synth.tcl)
+$(2)/1_synth.hash: $(7).done FORCE
+	$$(call stamp,$(7).hash $$($(1)_SETUP) flow/lib/synth.tcl)
 
 $(2)/1_synth.v: $(2)/1_synth.hash
-	$$(call eco_session,$(1),$(2),1_synth,$(YOSYS) -c flow/lib/synth.tcl,RTL_DIR=$(ECO_SRC)/rtl)
+	$$(call eco_session,$(1),$(2),1_synth,$(YOSYS) -c flow/lib/synth.tcl,RTL_DIR=$(8))
 
 $(2)/5_1_change.hash: $(2)/1_synth.v $(3)/6_final.odb $(5) FORCE
 	$$(call stamp,$(2)/1_synth.v $(3)/6_final.hash $(3)/6_final.v $$($(1)_SETUP) scripts/eco_patch.py \
@@ -393,8 +408,8 @@ ENGINE_ECO_VIEWS := $(ENGINE_ECO)/hutt_engine.lef $(ENGINE_ECO)/hutt_engine_slow
 TOP_ECO_VIEWS := $(TOP_ECO)/hutt_bd.lef $(TOP_ECO)/hutt_bd_slow.lib $(TOP_ECO)/hutt_bd_fast.lib \
   $(TOP_ECO)/hutt_bd_typ.lib
 
-$(eval $(call eco_stages,hutt_engine,$(ENGINE_ECO),$(ENGINE),0 1 2 3 4 5,))
-$(eval $(call eco_stages,hutt_bd,$(TOP_ECO),$(TOP),24 25 26 27 28 29 30 31 32 33,$(ENGINE_ECO_VIEWS) $(ENGINE_ECO)/6_final.gds,$(ENGINE_ECO)/hutt_engine_slow.lib))
+$(eval $(call eco_stages,hutt_engine,$(ENGINE_ECO),$(ENGINE),0 1 2 3 4 5,,,$(ECO_ROOT)/src,$(ECO_SRC)/rtl))
+$(eval $(call eco_stages,hutt_bd,$(TOP_ECO),$(TOP),24 25 26 27 28 29 30 31 32 33,$(ENGINE_ECO_VIEWS) $(ENGINE_ECO)/6_final.gds,$(ENGINE_ECO)/hutt_engine_slow.lib,$(BASE_ROOT)/src,$(BASE_ECO_RTL)))
 
 # The top's restore stage: frozen sizes, pins and wires back where timing and the layout allow
 # (flow/hutt_bd/eco_restore_sizes.tcl, eco_restore.tcl, eco_restore_route.tcl, eco_restore_final.tcl)
@@ -434,6 +449,103 @@ eco-engine: $(ENGINE_ECO)/6_final.gds $(ENGINE_ECO)/6_report.done $(ENGINE_ECO_V
 eco-top: $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_report.done $(TOP_ECO_VIEWS) $(TOP_ECO)/frozen_except.toml
 
 .PHONY: eco-src eco-engine eco-top
+
+# Register block mend on the released routed tops (mend/bd_regs.patch)
+# Each top's release 1.2 layout is patched towards its mended synthesis, the new cells placed and routed with
+# every released cell in place, and nothing else repaired. The engine views are read where the flow looks
+# for a block's views, beside the top's folder.
+MEND_ROOT := $(BUILD_ROOT)/mend
+TOP_MEND := $(MEND_ROOT)/hutt_bd
+TOP_ECO_MEND := $(MEND_ROOT)/eco/hutt_bd
+
+# Stages of one mended top
+# $(1): mend folder, $(2): released folder, $(3): the mended sources' stamp and target without their ending,
+# $(4): their RTL folder, $(5): the log that lists the released chains, $(6): engine folder, $(7): extra inputs
+define mend_stages
+$(1)/1_synth.hash: $(3).done FORCE
+	$$(call stamp,$(3).hash $$(hutt_bd_SETUP) flow/lib/synth.tcl)
+
+$(1)/1_synth.v: $(1)/1_synth.hash
+	$$(call eco_session,hutt_bd,$(1),1_synth,$(YOSYS) -c flow/lib/synth.tcl,RTL_DIR=$(4))
+
+$(1)/5_1_change.hash: $(1)/1_synth.v $(2)/6_final.odb $(7) FORCE
+	$$(call stamp,$(1)/1_synth.v $(2)/6_final.hash $(2)/6_final.v $(5) $$(hutt_bd_SETUP) scripts/eco_patch.py \
+	  flow/lib/eco_apply.tcl flow/lib/eco_change.tcl flow/lib/eco_procs.tcl flow/lib/late_procs.tcl \
+	  flow/hutt_bd/clock.tcl flow/lib/parasitics.tcl $(7),$(MEND_SCAN_CHAINS))
+
+$(1)/5_1_change.odb: $(1)/5_1_change.hash
+	ln -sfn $$(abspath $(6)) $(1)/../hutt_engine
+	python3 scripts/eco_patch.py --old $(2)/6_final.v --new $(1)/1_synth.v --top hutt_bd \
+	  $$(addprefix --liberty ,$(ECO_LIBERTY) $(6)/hutt_engine_slow.lib) --hold test_se=0 --hold test_mode=0 \
+	  --prefix mend_ --tcl $(1)/5_1_patch.tcl --report $(1)/reports/5_1_patch.json > $(1)/logs/5_1_patch.log
+	@tail -12 $(1)/logs/5_1_patch.log
+	python3 -c 'import json, sys; names = json.load(open(sys.argv[1]))["registers_new"]; \
+	  print("set new_registers [list " + " ".join("{" + name + "}" for name in names) + "]")' \
+	  $(1)/reports/5_1_patch.json > $(1)/5_1_registers.tcl
+	$$(call eco_session,hutt_bd,$(1),5_1_change,$(OPENROAD) flow/lib/eco_change.tcl,START=$(2)/6_final.odb \
+	  SCAN_LOG=$(5) SCAN_CHAINS="$(MEND_SCAN_CHAINS)" ECO_OWN_STEPS=0)
+	@grep -E "^eco: (cells|wires|[0-9]+ nets)|^scan:|Number of violations" $(1)/logs/5_1_change.log | tail -12
+
+$(1)/6_final.hash: $(1)/5_1_change.odb FORCE
+	$$(call stamp,$(1)/5_1_change.hash $$(hutt_bd_SETUP) flow/lib/final.tcl flow/lib/late_procs.tcl)
+
+$(1)/6_final.odb: $(1)/6_final.hash
+	$$(call eco_session,hutt_bd,$(1),6_final,$(OPENROAD) flow/lib/final.tcl,SOURCE=5_1_change)
+
+$(1)/6_final.gds: $(1)/6_final.odb flow/lib/stream.py $(6)/6_final.gds
+	$$(call eco_session,hutt_bd,$(1),6_stream,klayout -b -r flow/lib/stream.py -rd design=$(1)/6_final.def \
+	  -rd views=$(1)/6_final.views -rd output=$$@)
+	@grep "^stream:" $(1)/logs/6_stream.log
+
+$(1)/6_report.hash: $(1)/6_final.odb FORCE
+	$$(call stamp,$(1)/6_final.hash $$(hutt_bd_SETUP) flow/lib/report.tcl flow/lib/late_procs.tcl flow/hutt_bd/func.sdc \
+	  flow/hutt_bd/shift.sdc $(7))
+
+$(1)/6_report.done: $(1)/6_report.hash
+	$$(call eco_session,hutt_bd,$(1),6_final_report_func_slow,$(OPENROAD) flow/lib/report.tcl,STAGE=6_final MODE=func CORNER=slow)
+	$$(call eco_session,hutt_bd,$(1),6_final_report_func_fast,$(OPENROAD) flow/lib/report.tcl,STAGE=6_final MODE=func CORNER=fast)
+	$$(call eco_session,hutt_bd,$(1),6_final_report_shift_slow,$(OPENROAD) flow/lib/report.tcl,STAGE=6_final MODE=shift CORNER=slow)
+	$$(call eco_session,hutt_bd,$(1),6_final_report_shift_fast,$(OPENROAD) flow/lib/report.tcl,STAGE=6_final MODE=shift CORNER=fast)
+	@grep -H . $(1)/reports/6_final_*.summary.txt
+	@touch $$@
+
+$(1)/frozen_except.toml: $(1)/6_final.odb scripts/eco_frozen_except.py
+	python3 scripts/eco_frozen_except.py $(1)/reports/5_1_patch.json $(1)/logs/5_1_change.log \
+	  $(1)/reports/5_1_frozen_changes.txt --frozen-def $(2)/6_final.def --final-def $(1)/6_final.def > $$@.new && mv $$@.new $$@
+
+$(1)/abstract.hash: $(1)/6_final.odb FORCE
+	$$(call stamp,$(1)/6_final.hash $(1)/6_final.spef $$(hutt_bd_SETUP) flow/lib/abstract.tcl flow/lib/late_procs.tcl \
+	  flow/hutt_bd/func.sdc $(7))
+
+$(1)/hutt_bd.lef $(1)/hutt_bd_slow.lib $(1)/hutt_bd_fast.lib $(1)/hutt_bd_typ.lib &: $(1)/abstract.hash
+	$$(call eco_session,hutt_bd,$(1),7_abstract_slow,$(OPENROAD) flow/lib/abstract.tcl,CORNER=slow)
+	$$(call eco_session,hutt_bd,$(1),7_abstract_fast,$(OPENROAD) flow/lib/abstract.tcl,CORNER=fast)
+	$$(call eco_session,hutt_bd,$(1),7_abstract_typ,$(OPENROAD) flow/lib/abstract.tcl,CORNER=typ)
+endef
+
+# The mend's register is clocked by clk_fabric, so it joins one of the top's two clk_fabric chains
+MEND_SCAN_CHAINS := 34 35
+
+$(eval $(call mend_stages,$(TOP_MEND),$(TOP),$(BASE_ROOT)/src_mended,$(RTL_DIR),$(TOP)/logs/3_1_global.log,$(ENGINE),$(ENGINE_VIEWS) $(ENGINE)/6_final.gds))
+$(eval $(call mend_stages,$(TOP_ECO_MEND),$(TOP_ECO),$(ECO_ROOT)/src,$(ECO_SRC)/rtl,$(TOP_ECO)/logs/5_1_change.log,$(ENGINE_ECO),$(ENGINE_ECO_VIEWS) $(ENGINE_ECO)/6_final.gds))
+
+# The mended RTL of the frozen design is rtl/ itself
+$(BASE_ROOT)/src_mended.hash: FORCE
+	$(call stamp,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+
+$(BASE_ROOT)/src_mended.done: $(BASE_ROOT)/src_mended.hash
+	@touch $@
+
+# Stages under the mend's folder run at a pinned 8 threads, so that they repeat exactly
+$(MEND_ROOT)/%: override THREADS := 8
+
+MEND_VIEWS = $(1)/hutt_bd.lef $(1)/hutt_bd_slow.lib $(1)/hutt_bd_fast.lib $(1)/hutt_bd_typ.lib
+mend-top: $(TOP_MEND)/6_final.gds $(TOP_MEND)/6_report.done $(TOP_MEND)/frozen_except.toml $(call MEND_VIEWS,$(TOP_MEND))
+mend-eco-top: $(TOP_ECO_MEND)/6_final.gds $(TOP_ECO_MEND)/6_report.done $(TOP_ECO_MEND)/frozen_except.toml \
+  $(call MEND_VIEWS,$(TOP_ECO_MEND))
+mend-synth: $(TOP_MEND)/1_synth.v $(TOP_ECO_MEND)/1_synth.v
+
+.PHONY: mend-top mend-eco-top mend-synth
 
 # Low-power engine revision, and the released top late change with it in all four places
 include flow/hutt_engine_lp/rules.mk

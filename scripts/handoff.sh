@@ -10,8 +10,9 @@ rm -rf "$out"
 mkdir -p "$out/frozen" "$out/eco" "$out/lp" "$out/bd2"
 
 # Build both levels and both designs to GDS and views
-make final-engine abstract-engine final-top build/hutt_bd/hutt_bd.lef THREADS="$threads"
+make final-engine abstract-engine final-top THREADS="$threads"
 make eco-engine eco-top THREADS="$threads"
+make mend-top mend-eco-top
 make lp-engine THREADS=8
 make lp-top lp-top-views THREADS="$threads"
 make bd2-final bd2-lef-compare
@@ -36,9 +37,18 @@ collect() {
     if [ "$block" = hutt_engine ]; then
       constraints=$engine_flow
     fi
-    cp "$constraints/func.sdc" "$target/${block}_func.sdc"
-    cp "$constraints/shift.sdc" "$target/${block}_shift.sdc"
+    for mode in func shift; do
+      python3 scripts/handoff_sdc.py "$constraints/$mode.sdc" "$target/${block}_$mode.sdc"
+    done
   done
+
+  # Read the constraints from a copy of the hand-off folder, away from the checkout
+  # The top's files are a listed miss: OpenSTA's Verilog reader finds no cell for the settings-bus exceptions'
+  # regular expression, which OpenROAD matches (README, known weaknesses).
+  python3 scripts/check_handoff_sdc.py "$target" --block hutt_engine
+  if ! python3 scripts/check_handoff_sdc.py "$target" --block hutt_bd > "$target/check_handoff_sdc_top.txt" 2>&1; then
+    echo "handoff: MISS, the top's constraints do not read cleanly in OpenSTA ($target/check_handoff_sdc_top.txt)"
+  fi
 
   # Time the engine budgets in all four placements, and both levels flat
   local run_engine=build/signoff/hutt_engine$suffix
@@ -58,8 +68,8 @@ collect() {
     --top-sdc "$run_top/timing/{mode}/{corner}/effective.sdc" --out "$target/flat_timing"
 }
 
-collect build/hutt_engine build/hutt_bd "" "$out/frozen"
-collect build/eco/hutt_engine build/eco/hutt_bd _eco "$out/eco"
+collect build/hutt_engine build/mend/hutt_bd "" "$out/frozen"
+collect build/eco/hutt_engine build/mend/eco/hutt_bd _eco "$out/eco"
 collect build/hutt_engine_lp build/hutt_bd_lp _lp "$out/lp" flow/hutt_engine_lp
 collect build/hutt_engine_lp build/bd2/hutt_bd2 _lp "$out/bd2" flow/hutt_engine_lp build/signoff/hutt_bd2
 

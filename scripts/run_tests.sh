@@ -56,15 +56,17 @@ step bd2_top_function signoff_step build/ci/bd2_top_function.log run signoff/hut
 step lp_compare python3 scripts/lp_compare.py --jobs "$cores"
 step lp_compare_fails python3 scripts/lp_compare.py --selftest --jobs "$cores"
 step engine_flow make ci-flow place-engine
-step top_synthesis make synth-top
+step top_synthesis make synth-top mend-synth
 step engine_early signoff_step build/ci/engine_early.log run signoff/hutt_engine.toml -j "$cores" --early build/hutt_engine/3_place.odb --out build/signoff/ci_engine_early
-step top_early signoff_step build/ci/top_early.log run signoff/hutt_bd.toml -j "$cores" --early build/hutt_bd/1_synth.v --out build/signoff/ci_top_early
+step top_early signoff_step build/ci/top_early.log run signoff/hutt_bd.toml -j "$cores" --early build/mend/hutt_bd/1_synth.v --out build/signoff/ci_top_early
 step floorplan_check python3 scripts/check_floorplan.py hutt_engine build/hutt_engine/3_place.def
 step floorplan_check_fails make check-floorplan-selftest
 step scan_shift python3 scripts/scan_shift_check.py hutt_engine
 step scan_shift_fails python3 scripts/scan_shift_check.py --selftest
 step reset_unknowns python3 scripts/reset_xcheck.py
 step reset_unknowns_fails python3 scripts/reset_xcheck.py --selftest
+step regs_crossing bash scripts/regs_crossing_test.sh
+step regs_crossing_fails bash -c 'make build/base/src.done > build/ci/base_src.log && bash scripts/regs_crossing_test.sh --expect-fail build/base/src/rtl/bd_regs.sv'
 step lp_reset_unknowns python3 scripts/reset_xcheck.py hutt_engine_lp
 step lp_reset_unknowns_fails python3 scripts/reset_xcheck.py hutt_engine_lp --selftest
 step machine_paths python3 scripts/check_paths.py
@@ -72,6 +74,7 @@ step machine_paths_fails python3 scripts/check_paths.py --selftest
 step docs python3 scripts/check_docs.py
 step docs_fails python3 scripts/check_docs.py --selftest
 step cell_views_fails python3 scripts/check_cell_views.py --selftest
+step handoff_sdc_fails python3 scripts/check_handoff_sdc.py --selftest
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

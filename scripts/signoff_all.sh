@@ -82,12 +82,15 @@ step engine_build make final-engine abstract-engine THREADS="$threads"
 ) &
 engine_side=$!
 after "engine_build" top_build make final-top THREADS=$threads
+after "top_build" top_mend_build make mend-top
 wait $engine_side
 
 # Sign off the frozen top beside the top's late change, which needs the engine's ECO views
+# Each top is release 1.2's layout with the register block mend on its routed database.
 (
   after "top_build engine_eco_build" top_eco_build make eco-top THREADS=8
-  after "top_eco_build engine_eco_signoff" top_eco_signoff signoff run signoff/hutt_bd_eco.toml -j $side $flags
+  after "top_eco_build" top_eco_mend_build make mend-eco-top
+  after "top_eco_mend_build engine_eco_signoff" top_eco_signoff signoff run signoff/hutt_bd_eco.toml -j $side $flags
 ) &
 eco_side=$!
 
@@ -101,22 +104,26 @@ eco_side=$!
 (
   wait_for top_eco_build
   after "top_eco_build" lp_engine_build make lp-engine THREADS=8
-  after "lp_engine_build top_eco_build" lp_top_build make lp-top THREADS=8
+  wait_for top_eco_mend_build
+  after "lp_engine_build top_eco_mend_build" lp_top_build make lp-top THREADS=8
   after "lp_top_build" lp_top_views make lp-top-views THREADS=8
   after "lp_engine_build lp_top_views" bd2_build make bd2-final bd2-lef-compare
   pending_after "bd2_build" bd2_views "the plan's 0.05 ns on every port arc of the views, missed by the new layout's port paths (runs/bd2.rst)" \
     make bd2-view-compare
 ) &
 bd2_side=$!
-after "top_build" top_signoff signoff run signoff/hutt_bd.toml -j $cores $flags
+after "top_mend_build" top_signoff signoff run signoff/hutt_bd.toml -j $cores $flags
 
 # Check the targets that sign-off does not measure, on the frozen levels
 step floorplan make check-floorplan
-step capture_stages python3 scripts/capture_stages.py --netlist build/hutt_bd/6_final.v --def build/hutt_bd/6_final.def
-step scan_shift python3 scripts/scan_shift_check.py --routed
+step capture_stages python3 scripts/capture_stages.py --netlist build/mend/hutt_bd/6_final.v --def build/mend/hutt_bd/6_final.def
+step scan_shift_engine python3 scripts/scan_shift_check.py hutt_engine --routed
+step scan_shift_top python3 scripts/scan_shift_check.py hutt_bd --netlist build/mend/hutt_bd/6_final.v \
+  --engine-netlist build/hutt_engine/6_final.v --log build/mend/hutt_bd/logs/5_1_change.log \
+  --engine-log build/hutt_engine/logs/3_1_global.log --work build/own_checks/scan_mend
 step reset_unknowns python3 scripts/reset_xcheck.py
 step flat_timing python3 scripts/flat_timing.py --routed --out build/flat/routed
-step engine_budgets_top env LEVEL=top ODB=build/hutt_bd/6_final.odb SPEF=build/hutt_bd/6_final_slow.spef \
+step engine_budgets_top env LEVEL=top ODB=build/mend/hutt_bd/6_final.odb SPEF=build/mend/hutt_bd/6_final_slow.spef \
   CLOCKS=propagated openroad -no_init -exit scripts/engine_budgets.tcl
 step engine_budgets_engine env LEVEL=engine ODB=build/hutt_engine/6_final.odb SPEF=build/hutt_engine/6_final_slow.spef \
   CLOCKS=propagated openroad -no_init -exit scripts/engine_budgets.tcl
@@ -127,12 +134,12 @@ after "engine_signoff engine_eco_signoff top_signoff top_eco_signoff" cell_views
 after "engine_signoff engine_eco_signoff top_signoff top_eco_signoff" limit_ratios bash scripts/limit_ratios.sh
 
 # Check the same targets on the late change
-step eco_capture_stages python3 scripts/capture_stages.py --netlist build/eco/hutt_bd/6_final.v \
-  --def build/eco/hutt_bd/6_final.def
+step eco_capture_stages python3 scripts/capture_stages.py --netlist build/mend/eco/hutt_bd/6_final.v \
+  --def build/mend/eco/hutt_bd/6_final.def
 step eco_scan_shift_engine python3 scripts/scan_shift_check.py hutt_engine --netlist build/eco/hutt_engine/6_final.v \
   --log build/eco/hutt_engine/logs/5_1_change.log --work build/own_checks/scan_eco
-step eco_scan_shift_top python3 scripts/scan_shift_check.py hutt_bd --netlist build/eco/hutt_bd/6_final.v \
-  --engine-netlist build/eco/hutt_engine/6_final.v --log build/eco/hutt_bd/logs/5_1_change.log \
+step eco_scan_shift_top python3 scripts/scan_shift_check.py hutt_bd --netlist build/mend/eco/hutt_bd/6_final.v \
+  --engine-netlist build/eco/hutt_engine/6_final.v --log build/mend/eco/hutt_bd/logs/5_1_change.log \
   --engine-log build/eco/hutt_engine/logs/5_1_change.log --work build/own_checks/scan_eco
 step eco_reset_unknowns python3 scripts/reset_xcheck.py --rtl build/eco/src/rtl --work build/own_checks/xcheck_eco
 step eco_flat_timing python3 scripts/flat_timing.py --engine-netlist build/signoff/hutt_engine_eco/layout/final.v \
@@ -140,7 +147,7 @@ step eco_flat_timing python3 scripts/flat_timing.py --engine-netlist build/signo
   --engine-spef "build/signoff/hutt_engine_eco/parasitics/{corner}.spef" \
   --top-spef "build/signoff/hutt_bd_eco/parasitics/{corner}.spef" \
   --top-sdc "build/signoff/hutt_bd_eco/timing/{mode}/{corner}/effective.sdc" --out build/flat/eco
-step eco_engine_budgets_top env LEVEL=top ODB=build/eco/hutt_bd/6_final.odb SPEF=build/eco/hutt_bd/6_final_slow.spef \
+step eco_engine_budgets_top env LEVEL=top ODB=build/mend/eco/hutt_bd/6_final.odb SPEF=build/mend/eco/hutt_bd/6_final_slow.spef \
   ENGINE_LIB=build/eco/hutt_engine/hutt_engine_slow.lib CLOCKS=propagated openroad -no_init -exit scripts/engine_budgets.tcl
 step eco_engine_budgets_engine env LEVEL=engine ODB=build/eco/hutt_engine/6_final.odb \
   SPEF=build/eco/hutt_engine/6_final_slow.spef CLOCKS=propagated openroad -no_init -exit scripts/engine_budgets.tcl
@@ -159,7 +166,7 @@ step lp_compare python3 scripts/lp_compare.py --jobs 4
 step lp_scan_shift_engine python3 scripts/scan_shift_check.py hutt_engine --netlist build/hutt_engine_lp/6_final.v \
   --log build/hutt_engine_lp/logs/3_1_global.log --work build/own_checks/scan_lp
 step lp_scan_shift_top python3 scripts/scan_shift_check.py hutt_bd --netlist build/hutt_bd_lp/6_final.v \
-  --engine-netlist build/hutt_engine_lp/6_final.v --log build/eco/hutt_bd/logs/5_1_change.log \
+  --engine-netlist build/hutt_engine_lp/6_final.v --log build/mend/eco/hutt_bd/logs/5_1_change.log \
   --engine-log build/hutt_engine_lp/logs/3_1_global.log --work build/own_checks/scan_lp
 step lp_reset_unknowns python3 scripts/reset_xcheck.py hutt_engine_lp --work build/own_checks/xcheck_lp
 step lp_top_reset_unknowns bash -c 'rm -rf build/lp_src/rtl && mkdir -p build/lp_src/rtl && cp build/eco/src/rtl/*.sv build/lp_src/rtl/ \
@@ -170,7 +177,7 @@ step lp_flat_timing python3 scripts/flat_timing.py --engine-netlist build/signof
   --engine-spef "build/signoff/hutt_engine_lp/parasitics/{corner}.spef" \
   --top-spef "build/signoff/hutt_bd_lp/parasitics/{corner}.spef" \
   --top-sdc "build/signoff/hutt_bd_lp/timing/{mode}/{corner}/effective.sdc" --out build/flat/lp
-step lp_engine_budgets_top env LEVEL=top ODB=build/hutt_bd_lp/6_final.odb SPEF=build/eco/hutt_bd/6_final_slow.spef \
+step lp_engine_budgets_top env LEVEL=top ODB=build/hutt_bd_lp/6_final.odb SPEF=build/mend/eco/hutt_bd/6_final_slow.spef \
   ENGINE_LIB=build/hutt_engine_lp/hutt_engine_slow.lib CLOCKS=propagated openroad -no_init -exit scripts/engine_budgets.tcl
 step lp_engine_budgets_engine env LEVEL=engine ODB=build/hutt_engine_lp/6_final.odb \
   SPEF=build/hutt_engine_lp/6_final_slow.spef CLOCKS=propagated openroad -no_init -exit scripts/engine_budgets.tcl

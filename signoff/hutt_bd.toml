@@ -1,11 +1,11 @@
-include = ["signoff/hutt_bd.limits.toml", "signoff/cell_views.toml"]
+include = ["signoff/hutt_bd.limits.toml", "signoff/hutt_bd_mend_frozen.toml", "signoff/cell_views.toml"]
 design = "design.json"
 patience = 4
 
 [files]
-synth = "build/hutt_bd/1_synth.v"
-odb = "build/hutt_bd/6_final.odb"
-gds = "build/hutt_bd/6_final.gds"
+synth = "build/mend/hutt_bd/1_synth.v"
+odb = "build/mend/hutt_bd/6_final.odb"
+gds = "build/mend/hutt_bd/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -123,4 +123,32 @@ reason = "the core reset is asserted and released through a two-stage synchroniz
 scheme = "qualified"
 from = ["u_regs.settings_bus[*]_reg"]
 to = ["u_regs.settings[*]_reg"]
-reason = "the settings bus is held stable from the request until the acknowledge, and the core copy loads it only after the synchronized request"
+reason = "the settings bus loads only when a copy starts, with the request, and no copy starts during a fabric reset or on the first fabric edge after it, so the bus is held stable from the request until the acknowledge through a fabric reset too; the core copy loads it only after the synchronized request"
+
+# Unchanged against release 1.2's routed top but for the register block mend
+[frozen]
+start = "build/hutt_bd/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the register block mend removes the gates of the copy start that its patch replaces and adds its register on an existing clock leaf; the exceptions, in signoff/hutt_bd_mend_frozen.toml, are generated from the build"
+
+# The committed exceptions are the ones that the build generates
+[[rebuilt]]
+committed = "signoff/hutt_bd_mend_frozen.toml"
+built = "build/mend/hutt_bd/frozen_except.toml"
+
+# Targets of the mend: one register and the gates of its enable, with no released cell moved
+[[goal]]
+figure = "cells_added"
+max = 20
+
+[[goal]]
+figure = "cells_removed"
+max = 10
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 60

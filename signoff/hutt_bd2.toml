@@ -119,4 +119,4 @@ reason = "the core reset is asserted and released through a two-stage synchroniz
 scheme = "qualified"
 from = ["u_regs.settings_bus[*]_reg"]
 to = ["u_regs.settings[*]_reg"]
-reason = "the settings bus is held stable from the request until the acknowledge, and the core copy loads it only after the synchronized request"
+reason = "the settings bus loads only when a copy starts, with the request, and no copy starts during a fabric reset or on the first fabric edge after it, so the bus is held stable from the request until the acknowledge through a fabric reset too; the core copy loads it only after the synchronized request"

@@ -1,12 +1,12 @@
-include = ["signoff/hutt_bd.limits.toml", "signoff/hutt_bd_eco_frozen.toml", "signoff/cell_views.toml"]
+include = ["signoff/hutt_bd.limits.toml", "signoff/hutt_bd_eco_mend_frozen.toml", "signoff/cell_views.toml"]
 name = "hutt_bd_eco"
 design = "designs/hutt_bd_eco.json"
 patience = 4
 
 [files]
-synth = "build/eco/hutt_bd/1_synth.v"
-odb = "build/eco/hutt_bd/6_final.odb"
-gds = "build/eco/hutt_bd/6_final.gds"
+synth = "build/mend/eco/hutt_bd/1_synth.v"
+odb = "build/mend/eco/hutt_bd/6_final.odb"
+gds = "build/mend/eco/hutt_bd/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -119,28 +119,32 @@ reason = "the core reset is asserted and released through a two-stage synchroniz
 scheme = "qualified"
 from = ["u_regs.settings_bus[*]_reg"]
 to = ["u_regs.settings[*]_reg"]
-reason = "the settings bus is held stable from the request until the acknowledge, and the core copy loads it only after the synchronized request"
+reason = "the settings bus loads only when a copy starts, with the request, and no copy starts during a fabric reset or on the first fabric edge after it, so the bus is held stable from the request until the acknowledge through a fabric reset too; the core copy loads it only after the synchronized request"
 
-# Unchanged against the frozen routed top: ports, pins, outline, placement and clock tree
+# Unchanged against release 1.2's routed late change but for the register block mend
 [frozen]
-start = "build/hutt_bd/6_final.odb"
+start = "build/eco/hutt_bd/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the late change removes the validator and scheduler gates that its new cones replace, adds its registers on existing clock leaves and under new clock buffers beside leaf drivers, and resizes frozen cells on its paths; the exceptions, in signoff/hutt_bd_eco_frozen.toml, are generated from the build"
+reason = "the register block mend removes the gates of the copy start that its patch replaces and adds its register on an existing clock leaf; the exceptions, in signoff/hutt_bd_eco_mend_frozen.toml, are generated from the build"
 
-# The committed exceptions are the ones that the build generates
+# The committed exceptions are the ones that the builds generate: the mend's, and the late change's against the
+# frozen top, which shows that release 1.2's late change was rebuilt as released
+[[rebuilt]]
+committed = "signoff/hutt_bd_eco_mend_frozen.toml"
+built = "build/mend/eco/hutt_bd/frozen_except.toml"
+
 [[rebuilt]]
 committed = "signoff/hutt_bd_eco_frozen.toml"
 built = "build/eco/hutt_bd/frozen_except.toml"
 
-# Targets of the ECO: the validator's patch (a second power chain in lockstep, about 1,600 cells), its
-# port and clock buffers and repairs, with no frozen cell moved
+# Targets of the mend: one register and the gates of its enable, with no released cell moved
 [[goal]]
 figure = "cells_added"
-max = 2500
+max = 20
 
 [[goal]]
 figure = "cells_removed"
-max = 300
+max = 10
 
 [[goal]]
 figure = "cells_moved"
@@ -148,4 +152,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3000
+max = 60

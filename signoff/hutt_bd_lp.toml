@@ -4,7 +4,7 @@ design = "designs/hutt_bd_lp.json"
 patience = 4
 
 [files]
-synth = "build/eco/hutt_bd/1_synth.v"
+synth = "build/mend/eco/hutt_bd/1_synth.v"
 odb = "build/hutt_bd_lp/6_final.odb"
 gds = "build/hutt_bd_lp/6_final.gds"
 
@@ -119,12 +119,12 @@ reason = "the core reset is asserted and released through a two-stage synchroniz
 scheme = "qualified"
 from = ["u_regs.settings_bus[*]_reg"]
 to = ["u_regs.settings[*]_reg"]
-reason = "the settings bus is held stable from the request until the acknowledge, and the core copy loads it only after the synchronized request"
+reason = "the settings bus loads only when a copy starts, with the request, and no copy starts during a fabric reset or on the first fabric edge after it, so the bus is held stable from the request until the acknowledge through a fabric reset too; the core copy loads it only after the synchronized request"
 
-# The released top late change as it stands: its database is read from its DEF with the revised engine's
-# abstract, so every cell, connection, place and wire must equal the released layout's
+# The mended top late change as it stands: its database is read from its DEF with the revised engine's
+# abstract, so every cell, connection, place and wire must equal that layout's
 [frozen]
-start = "build/eco/hutt_bd/6_final.odb"
+start = "build/mend/eco/hutt_bd/6_final.odb"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 

@@ -1,16 +1,16 @@
 # Subsystem with the low-power engine revision: build rules
-# The released top late change is taken as it stands: its DEF is read with the revised engine's abstract
-# and written back unchanged, and its GDS is streamed with the revised engine's.
+# The top late change with the register block mend is taken as it stands: its DEF is read with the revised
+# engine's abstract and written back unchanged, and its GDS is streamed with the revised engine's.
 
 TOP_LP := $(BUILD_ROOT)/hutt_bd_lp
 LP_ENGINE_DIR ?= $(BUILD_ROOT)/hutt_engine_lp
 
-$(TOP_LP)/6_final.hash: $(TOP_ECO)/6_final.odb $(LP_ENGINE_DIR)/hutt_engine.lef FORCE
-	$(call stamp,$(TOP_ECO)/6_final.def $(LP_ENGINE_DIR)/hutt_engine.lef flow/hutt_bd_lp/assemble.tcl flow/hutt_bd/setup.tcl $(LIB))
+$(TOP_LP)/6_final.hash: $(TOP_ECO_MEND)/6_final.odb $(LP_ENGINE_DIR)/hutt_engine.lef FORCE
+	$(call stamp,$(TOP_ECO_MEND)/6_final.def $(LP_ENGINE_DIR)/hutt_engine.lef flow/hutt_bd_lp/assemble.tcl flow/hutt_bd/setup.tcl $(LIB))
 
 $(TOP_LP)/6_final.odb: $(TOP_LP)/6_final.hash
-	$(call session,hutt_bd_lp,6_assemble,$(OPENROAD) flow/hutt_bd_lp/assemble.tcl,RELEASED=$(TOP_ECO) ENGINE=$(LP_ENGINE_DIR))
-	@cmp $(TOP_LP)/6_final.def $(TOP_ECO)/6_final.def && echo "hutt_bd_lp: DEF equal to the released top late change's"
+	$(call session,hutt_bd_lp,6_assemble,$(OPENROAD) flow/hutt_bd_lp/assemble.tcl,RELEASED=$(TOP_ECO_MEND) ENGINE=$(LP_ENGINE_DIR))
+	@cmp $(TOP_LP)/6_final.def $(TOP_ECO_MEND)/6_final.def && echo "hutt_bd_lp: DEF equal to the mended top late change's"
 
 $(TOP_LP)/6_final.gds: $(TOP_LP)/6_final.odb flow/lib/stream.py $(LP_ENGINE_DIR)/6_final.gds
 	$(call session,hutt_bd_lp,6_stream,klayout -b -r flow/lib/stream.py -rd design=$(TOP_LP)/6_final.def \

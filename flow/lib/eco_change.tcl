@@ -460,15 +460,17 @@ remove_fillers
 check_placement
 set state [layout_state]
 
-# Take the level's own steps on the frozen block, where it has any
+# Take the level's own steps on the frozen block, where it has any and the stage keeps them
+# A small change to a routed release, such as the register block mend, takes none of them (ECO_OWN_STEPS=0).
+set own_steps [expr {![info exists ::env(ECO_OWN_STEPS)] || $::env(ECO_OWN_STEPS)}]
 set eco_leaf_arrival {}
-if {[file exists flow/$::env(BLOCK)/eco_start.tcl]} {
+if {$own_steps && [file exists flow/$::env(BLOCK)/eco_start.tcl]} {
   source flow/$::env(BLOCK)/eco_start.tcl
 }
 
 # A level that spreads its new cells with the global placer also repairs them, which stops with GRT-0703
 # inside the incremental mode, so it routes globally anew after all its edits instead
-set full_route [file exists flow/$::env(BLOCK)/eco_place.tcl]
+set full_route [expr {$own_steps && [file exists flow/$::env(BLOCK)/eco_place.tcl]}]
 if {!$full_route} {
   global_route -start_incremental
 }
@@ -488,7 +490,7 @@ foreach name $new_registers {
 # Place the new cells among their neighbours
 place_new_cells
 relax_new_cells $state 50
-if {[file exists flow/$::env(BLOCK)/eco_place.tcl]} {
+if {$full_route} {
   source flow/$::env(BLOCK)/eco_place.tcl
 }
 # A scratch run may keep the placed block for inspection
@@ -568,7 +570,7 @@ dict for {bit entry} $chains {
 }
 
 # Take the level's own steps ahead of routing, where it has any
-if {[file exists flow/$::env(BLOCK)/eco.tcl]} {
+if {$own_steps && [file exists flow/$::env(BLOCK)/eco.tcl]} {
   source flow/$::env(BLOCK)/eco.tcl
 }
 

@@ -206,7 +206,7 @@ In the low-power revision most registers are clocked through clock gates. In ``s
 LLR stream
 ----------
 
-A beat is transferred on each rising ``clk_core`` edge at which ``llr_valid`` and ``llr_ready`` are both high. ``llr_valid`` may be low between beats for any number of cycles. LLR ``n`` of a beat lies in ``llr_data[6n+5:6n]`` as a two's complement number, where a positive value means that the coded bit is more likely 0. The beats of one subframe are the control region in CCE order, nine beats (72 LLRs) for each CCE. A subframe ends with the beat that has ``llr_last`` high, and ``llr_subframe`` is sampled with that beat.
+A beat is transferred on each rising ``clk_core`` edge at which ``llr_valid`` and ``llr_ready`` are both high. ``llr_valid`` may be low between beats for any number of cycles. A beat that has not been transferred may be changed or withdrawn. LLR ``n`` of a beat lies in ``llr_data[6n+5:6n]`` as a two's complement number, where a positive value means that the coded bit is more likely 0. The beats of one subframe are the control region in CCE order, nine beats (72 LLRs) for each CCE. A subframe ends with the beat that has ``llr_last`` high, and ``llr_subframe`` is sampled with that beat.
 
 The number of CCEs of a subframe is the number of beats divided by nine and rounded down, at most 113. Beats beyond the ninth of an incomplete CCE are stored and never read. Beats beyond 1,024 in one subframe are discarded, and the subframe still ends at its ``llr_last``.
 
@@ -260,7 +260,7 @@ Report word (``rpt_tlast`` = 0)
      - Coded positions whose soft value disagrees with the re-encoded bit, 0 to 384
    * - 61:54
      - ``sequence``
-     - Subframe sequence number, counted modulo 256 from 0 after a core reset
+     - Subframe sequence number, counted modulo 256 from 0 after a core reset. The first subframe after the aborted word has sequence 0 too.
    * - 62
      - 
      - 0
@@ -309,7 +309,7 @@ An empty subframe (no complete CCE, every size disabled, or decoding disabled) s
 
 The largest subframe (113 CCEs, eight sizes) gives 8 x (113 + 56 + 28 + 14) = 1,688 decodes, which the 11-bit ``decodes`` field holds.
 
-After every core reset, and before any report of a later subframe, Hutt-BD sends one summary word with ``aborted`` = 1, ``sequence`` = 0 and every count 0. A consumer that was not reset discards the report words received since the last summary word, because they belong to a subframe that the reset cut short and whose summary was lost. The aborted word also closes a packet that a consumer had already started.
+After every core reset, and before any report of a later subframe, Hutt-BD sends one summary word with ``aborted`` = 1, ``sequence`` = 0 and every other field 0. A consumer that was not reset discards the report words received since the last summary word, because they belong to a subframe that the reset cut short and whose summary was lost. The aborted word also closes a packet that a consumer had already started.
 
 Capture bus
 -----------
@@ -321,7 +321,7 @@ Register port
 
 The register block is an AHB-Lite slave on ``clk_fabric`` with a 12-bit address. Every register is 32 bits wide and word aligned. A transfer with ``ahb_hsize`` other than word (2), or to an address outside the map, gets the two-cycle ERROR response and has no effect. Reserved bits read 0 and ignore writes.
 
-A write to the size table or to ``CONTROL`` while an earlier update is still crossing to the core is held with ``ahb_hreadyout`` low until that crossing has completed, then written, and a new crossing starts. A read is never held. In the first cycle after ``ahb_hresetn`` rises a transfer is accepted as usual.
+A write to the size table or to ``CONTROL`` while an earlier update is still crossing to the core is held with ``ahb_hreadyout`` low until that crossing has completed, then written, and a new crossing starts. A settings write whose data phase directly follows that of another settings write is not held. It is written at once and joins the copy of the earlier write, which starts only after it. A read is never held, and neither is a transfer that gets the ERROR response. In the first cycle after ``ahb_hresetn`` rises a transfer is accepted as usual.
 
 .. list-table::
    :header-rows: 1
@@ -367,14 +367,14 @@ A write to the size table or to ``CONTROL`` while an earlier update is still cro
      - 0
      - [9:0] threshold at level 4, [25:16] threshold at level 8
 
-A word access to an address that is not word aligned gets the ERROR response. A write to ``STATUS``, ``SUBFRAMES`` or ``REPORTS`` is answered OKAY and ignored, and an HTRANS of BUSY is treated as IDLE. ``STATUS.busy`` also reads 1 while the copy that follows a fabric reset crosses.
+A word access to an address that is not word aligned gets the ERROR response. A write to ``STATUS``, ``SUBFRAMES`` or ``REPORTS`` is answered OKAY and ignored, and an HTRANS of BUSY is treated as IDLE. ``STATUS.busy`` also reads 1 while the copy that follows a fabric reset, or that the core asks for after a core reset, crosses.
 
-A size whose ``length`` lies outside 12 to 112 is skipped as if disabled. ``format01a`` marks the size of formats 0 and 1A. It has no effect in the frozen design, and with the late change it lets the validator test format 0 with both antenna-port masks. ``SUBFRAMES`` and ``REPORTS`` count in the core domain and are read through Gray-coded synchronizers, so a read returns a value that the counter held within the last four ``clk_fabric`` cycles. After a fabric reset alone they return the core's counts again within four cycles. A core reset clears the counts in one step, so a read within four ``clk_fabric`` cycles of it can return a mixture of the old and the cleared count.
+A size whose ``length`` lies outside 12 to 112 is skipped as if disabled. ``format01a`` marks the size of formats 0 and 1A. It has no effect in the frozen design, and with the late change it lets the validator test format 0 with both antenna-port masks. ``SUBFRAMES`` and ``REPORTS`` count in the core domain and are read through Gray-coded synchronizers, so a read returns a value that the counter held within the four ``clk_fabric`` cycles before its data phase ends. After a fabric reset alone they return the core's counts again within four cycles. A core reset clears the counts in one step, so a read within four ``clk_fabric`` cycles of it can return a mixture of the old and the cleared count.
 
 Settings crossing
 ~~~~~~~~~~~~~~~~~
 
-The settings (``CONTROL`` and the size table) are copied to the core by a four-phase request and acknowledge handshake. The fabric side holds the settings stable from its request until it has seen the acknowledge. A copy starts after every write to those registers, after every fabric reset, and whenever the core asks for one. The core asks while its copy is not valid, that is after a core reset and after a fabric reset. The core copy is valid again at most 8 ``clk_fabric`` cycles plus 8 ``clk_core`` cycles after both resets have ended, or after the write, when no other write follows.
+The settings (``CONTROL`` and the size table) are copied to the core by a four-phase request and acknowledge handshake. The fabric side loads the settings onto the crossing bus only when it starts a copy and raises the request, and holds them stable until it has seen the acknowledge. No copy starts while ``ahb_hresetn`` is low or at the first ``clk_fabric`` edge after it rises, so the bus also stays stable through a fabric reset, while the core, which sees that reset through a synchronizer, may still capture it. A copy starts after every write to those registers, after every fabric reset, and whenever the core asks for one. The core asks while its copy is not valid, that is after a core reset and after a fabric reset. The core copy is valid again at most 8 ``clk_fabric`` cycles plus 8 ``clk_core`` cycles after both resets have ended, or after a settings write. For settings writes whose data phases follow each other directly, the bound counts from the last of them.
 
 A bank is handed to the scheduler only while the core copy is valid, and the scheduler takes its own copy at that moment and keeps it for the whole bank. A settings update during a subframe therefore applies from the next bank handed over. The core copy takes a write at some point between the end of the write's data phase and the fall of ``STATUS.busy`` that follows it, so a bank handed over in that time gets the old or the new settings, and which one is free. Either way the bank gets one set of settings whole, never a mixture.
 
@@ -389,10 +389,10 @@ Resets
      - Effect
    * - ``rst_core_n``
      - 4 rising ``clk_core`` edges
-     - Asserted and released through a two-stage synchronizer on ``clk_core`` (in test mode, straight from the pin). Clears every core register: the banks are free, engines idle, the report queue empty, the capture pipe's ``valid`` 0, counters 0, the core settings copy invalid. ``llr_ready`` and ``rpt_tvalid`` fall at the second ``clk_core`` edge after the pin falls and stay low until the second edge after it rises. Afterwards the core asks for a fresh settings copy, the ingress discards up to the next ``llr_last``, and the aborted summary word is sent.
+     - Asserted and released through a two-stage synchronizer on ``clk_core`` (in test mode, straight from the pin). Clears every core register: the banks are free, engines idle, the report queue empty, the capture pipe's ``valid`` 0, counters 0, the core settings copy invalid. ``llr_ready`` and ``rpt_tvalid`` fall at the second ``clk_core`` edge after the pin falls, stay low through the second edge after it rises and rise at the third, ``rpt_tvalid`` with the aborted summary word. Afterwards the core asks for a fresh settings copy, the ingress discards up to the next ``llr_last``, and the aborted summary word is sent. The settings handshake runs on through a core reset, so a write is never held longer than one crossing.
    * - ``ahb_hresetn``
      - 3 ``clk_fabric`` cycles
-     - Asserted asynchronously and released synchronously by the system. Returns every register to its reset value. The core sees it through a synchronizer, marks its copy invalid, and waits for the fresh copy that the fabric side sends after the release. No bank is handed over meanwhile. Decoding of the current bank goes on with its own copy. A bank handed over in the first three ``clk_core`` cycles after ``ahb_hresetn`` falls, before the core has seen the reset, gets either the settings of before the reset or the reset values (an empty subframe), and which one is free.
+     - Asserted asynchronously and released synchronously by the system. Returns every register to its reset value. The core sees it through a synchronizer, marks its copy invalid, and waits for the fresh copy, which the fabric side starts on the second ``clk_fabric`` edge after the release. A settings write whose data phase ends on that edge is carried by that copy, which then starts after the write. No bank is handed over meanwhile. Decoding of the current bank goes on with its own copy. A bank handed over in the first three ``clk_core`` cycles after ``ahb_hresetn`` falls, before the core has seen the reset, gets either the settings of before the reset or the reset values (an empty subframe), and which one is free.
 
 Both resets can be asserted in any order and at any time, including during a transfer across the clocks, and each reset alone leaves the other domain running. A settings copy that a reset interrupts is started again from the beginning.
 
@@ -408,8 +408,8 @@ Requests that meet
      - Outcome
    * - Two or more engines read one soft-buffer SRAM in one cycle
      - A round-robin arbiter for each SRAM grants one. The others wait, and each engine's own requests stay in order.
-   * - A register write while the core takes a settings copy
-     - The write waits with ``ahb_hreadyout`` low until the copy has completed, then starts a new copy.
+   * - A write to ``CONTROL`` or the size table while a settings copy crosses
+     - The write waits with ``ahb_hreadyout`` low until the copy has completed, then starts a new copy. A write whose data phase directly follows that of another settings write is not held and joins that write's copy.
    * - A bank handed over while a settings update crosses
      - The handover waits until the core copy is valid, so the bank gets either the old or the new settings whole. Which one is free.
    * - The report queue is full

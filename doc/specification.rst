@@ -186,7 +186,7 @@ The size with A = 27 is the one of formats 0 and 1A (``format01a`` = 1). The thr
      - 930
      - 993
 
-Level-1 candidates are still decoded, so the workload keeps its 1,320 decodes. The workload passes the throughput test when its steady-state subframe takes at most 133,000 cycles from its first dispatch to its last report, with all 1,320 decodes done.
+Level-1 candidates are still decoded, so the workload keeps its 1,320 decodes. The workload passes the throughput test when its steady-state subframe takes at most 133,000 cycles from its first dispatch to its last report, with all 1,320 decodes done. At the ports the summary words of back-to-back subframes then follow each other at most 133,000 cycles apart.
 
 Decoding
 --------
@@ -421,7 +421,7 @@ The uncertainty is 250 ps for setup and 50 ps for hold, with 5% on-chip variatio
 
 The port budgets count from the mean clock arrival at the registers of the level's own layout, each register's arrival taken midway between early and late. The engines and the memories are macros at the top level, so the registers inside them are left out of the top's mean. At each corner the input and output delays refer to the register whose clock arrives nearest that mean (the reference pin). Flat timing refers every port budget to the top level's reference pin, so a budget means the same in both analyses.
 
-The core reset is asserted and released through a two-stage synchronizer, so that ``llr_ready`` and ``rpt_tvalid`` change only on a clock edge and their paths from the reset are timed. The engines get their reset from a register of the top, one cycle after the top's logic. Inside the engine one more register drives the reset tree of its logic, because the pin's 4.5 ns budget leaves too little recovery time across that tree, so the engine's logic leaves reset two cycles after the top's. Most registers of the datapath have no reset, so the tree reaches 430 of the engine's 2,176 registers (431 in the late change). The engine's pin registers take the pin's reset directly, so nothing sent in that cycle is lost. In test mode the top drives the engine pin from the core reset pin and the engine takes its logic reset straight from its pin, so that scan shifting never toggles a reset. The fabric reset is used as it comes, because the system releases it synchronously, and is timed by recovery and removal. Its synchronized copy in the core domain invalidates the core settings copy.
+The core reset is asserted and released through a two-stage synchronizer, so that ``llr_ready`` and ``rpt_tvalid`` change only on a clock edge and their paths from the reset are timed. The engines get their reset from a register of the top, one cycle after the top's logic. Inside the engine one more register drives the reset tree of its logic, because the pin's 4.5 ns budget leaves too little recovery time across that tree, so the engine's logic leaves reset two cycles after the top's. Most registers of the datapath have no reset, so the tree reaches 430 of the engine's 2,176 registers (431 in the late change). The engine's pin registers take the pin's reset directly, so nothing sent in that cycle is lost. In test mode the top drives the engine pin from the core reset pin and the engine takes its logic reset straight from its pin, so that scan shifting never toggles a reset. The fabric reset is used as it comes, because the system releases it synchronously, and is timed by recovery and removal. Its synchronized copy in the core domain invalidates the core settings copy. The settings bus has no reset, and no settings copy starts while the fabric reset is asserted or at the first ``clk_fabric`` edge after its release, so the bus keeps its value while the core, which sees the reset two ``clk_core`` edges late, may still capture it.
 
 In the released layouts no reset has a tree of its own. The flow buffers every reset net in its repair steps (fanout at most 8, slew, capacitance and hold), so each net is an unbalanced fanout tree of mostly ``sg13g2_buf_1``. Every recovery and removal check passes at both corners. The table gives each net in the frozen design, from the flow's timing at the slow and fast corners in ``func``. The late change's slacks differ from these by at most 0.13 ns. Depth counts the cells between the source and a reset pin.
 
@@ -473,7 +473,7 @@ In the released layouts no reset has a tree of its own. The flow buffers every r
 
 The fabric reset's worst recovery path runs through a ``sg13g2_buf_2`` that drives 0.21 pF from the south edge and then up to six ``sg13g2_buf_1`` in series, which take 3.06 ns of its 3.71 ns, while its shortest branches set removal. The core reset spans the die, 4.1 mm wide, from one synchronizer. Synthesis merged the four engine release registers into one, so one net of 0.61 pF drives all four engine pins with up to 1.05 ns of slew, which the engine's timing views do not see. A later base should build each reset net like a clock tree, balanced in depth with ``sg13g2_buf_4`` or ``sg13g2_buf_8`` stages, so that the late branches speed up and the early ones slow down and both recovery and removal gain. It should also keep one release register per engine, placed at its pin, and give the engine's reset pin a maximum transition in its timing views.
 
-The crossings between the clocks are the settings request and acknowledge (two-stage synchronizers), the settings bus itself (held stable by the handshake, so qualified by the synchronized request), the Gray-coded status counters (a synchronizer on each bit), the core request for a fresh copy, and the fabric reset into the core. Each is bounded by a maximum delay of one core period, 7.5 ns.
+The crossings between the clocks are the settings request and acknowledge (two-stage synchronizers), the settings bus itself (loaded only when a copy starts, so stable from the request until the acknowledge, through a fabric reset too, and qualified by the synchronized request), the Gray-coded status counters (a synchronizer on each bit), the core request for a fresh copy, and the fabric reset into the core. Each is bounded by a maximum delay of one core period, 7.5 ns.
 
 Clock gates (``hutt_clock_gate``, around ``sg13g2_slgcp_1``) stop the path-metric registers of an engine outside the add-compare-select and the settings copies at the top between updates. Their test enable is ``test_se``.
 

@@ -486,11 +486,18 @@ $(1)/5_1_change.odb: $(1)/5_1_change.hash
 	  SCAN_LOG=$(5) SCAN_CHAINS="$(MEND_SCAN_CHAINS)" ECO_OWN_STEPS=0)
 	@grep -E "^eco: (cells|wires|[0-9]+ nets)|^scan:|Number of violations" $(1)/logs/5_1_change.log | tail -12
 
-$(1)/6_final.hash: $(1)/5_1_change.odb FORCE
-	$$(call stamp,$(1)/5_1_change.hash $$(hutt_bd_SETUP) flow/lib/final.tcl flow/lib/late_procs.tcl)
+$(1)/5_2_resets.hash: $(1)/5_1_change.odb FORCE
+	$$(call stamp,$(1)/5_1_change.hash $$(hutt_bd_SETUP) flow/lib/eco_resets.tcl flow/lib/eco_procs.tcl flow/lib/late_procs.tcl)
+
+$(1)/5_2_resets.odb: $(1)/5_2_resets.hash
+	$$(call eco_session,hutt_bd,$(1),5_2_resets,$(OPENROAD) flow/lib/eco_resets.tcl,SOURCE=5_1_change TARGET=5_2_resets)
+	@grep -E "^eco: .*(moved|over)" $(1)/logs/5_2_resets.log
+
+$(1)/6_final.hash: $(1)/5_2_resets.odb FORCE
+	$$(call stamp,$(1)/5_2_resets.hash $$(hutt_bd_SETUP) flow/lib/final.tcl flow/lib/late_procs.tcl)
 
 $(1)/6_final.odb: $(1)/6_final.hash
-	$$(call eco_session,hutt_bd,$(1),6_final,$(OPENROAD) flow/lib/final.tcl,SOURCE=5_1_change)
+	$$(call eco_session,hutt_bd,$(1),6_final,$(OPENROAD) flow/lib/final.tcl,SOURCE=5_2_resets)
 
 $(1)/6_final.gds: $(1)/6_final.odb flow/lib/stream.py $(6)/6_final.gds
 	$$(call eco_session,hutt_bd,$(1),6_stream,klayout -b -r flow/lib/stream.py -rd design=$(1)/6_final.def \

@@ -109,7 +109,7 @@ def main():
         changed = sorted((set(changed) - patch_removed) | set(gone))
     registers = sorted(printed(name) for name in report["registers_new"])
     if arguments.final_def:
-        buffers = any(name.startswith("eco_clock_buffer_") for name in final_places)
+        buffers = any(name.startswith("eco_clock_buffer_") and name not in frozen_places for name in final_places)
     else:
         with open(arguments.log) as handle:
             buffers = "eco_clock_buffer_" in handle.read()

@@ -4,7 +4,7 @@ design = "designs/hutt_bd2.json"
 patience = 4
 
 [files]
-synth = "build/bd2/hutt_bd2/1_synth.v"
+synth = "build/bd2/hutt_bd2/mend/1_synth.v"
 odb = "build/bd2/hutt_bd2/6_final.odb"
 gds = "build/bd2/hutt_bd2/6_final.gds"
 

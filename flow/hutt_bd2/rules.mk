@@ -5,7 +5,8 @@
 BD2_ROOT := $(BUILD_ROOT)/bd2
 BD2 := $(BD2_ROOT)/hutt_bd2
 BD2_SETUP := flow/hutt_bd2/setup.tcl flow/hutt_bd/setup.tcl designs/hutt_bd2.json $(LIB)
-BD2_RTL := $(shell echo 'source flow/hutt_bd2/setup.tcl; puts $$rtl_files' | tclsh)
+BD2_RTL := $(shell echo 'source flow/hutt_bd2/setup.tcl; puts $$rtl_files' | BD2_BASE_RTL=$(BASE_RTL) tclsh)
+BD2_MEND_RTL := $(shell echo 'source flow/hutt_bd2/setup.tcl; puts $$rtl_files' | tclsh)
 BD2_SDC := flow/hutt_bd2/func.sdc flow/hutt_bd2/shift.sdc flow/hutt_bd/func.sdc flow/hutt_bd/shift.sdc
 BD2_ENGINE := $(LP_VIEWS) $(LP_ENGINE)/6_final.gds
 
@@ -18,11 +19,13 @@ $(BD2_ROOT)/hutt_engine:
 	ln -sfn ../hutt_engine_lp $@
 
 # Synthesis, with each engine's release register kept apart
-$(BD2)/1_synth.hash: FORCE
+# The layout is built on release 1.2's register block and takes the register block mend as an ECO after its
+# last routed stage, as the released tops do, so that the mend leaves the planned trees as they were built.
+$(BD2)/1_synth.hash: $(BASE_ROOT)/src.done FORCE
 	$(call stamp,$(BD2_RTL) $(BD2_SETUP) flow/lib/synth.tcl)
 
 $(BD2)/1_synth.v: $(BD2)/1_synth.hash | $(BD2_ROOT)/hutt_engine
-	$(call eco_session,hutt_bd2,$(BD2),1_synth,$(YOSYS) -c flow/lib/synth.tcl)
+	$(call eco_session,hutt_bd2,$(BD2),1_synth,$(YOSYS) -c flow/lib/synth.tcl,BD2_BASE_RTL=$(BASE_RTL))
 	@echo "hutt_bd2: logic cells $$(cat $(BD2)/reports/1_synth_logic.txt), all cells $$(cat $(BD2)/reports/1_synth_all.txt)"
 	@count=$$(grep -c "u_engine_port_[0-3]/release_engine_reg" $(BD2)/1_synth.v); \
 	  echo "hutt_bd2: $$count engine release registers"; test $$count -eq 4
@@ -180,8 +183,49 @@ bd2-eco: $(BD2)/5_5_eco.odb
 
 .PHONY: bd2-eco
 
+# Register block mend on the last routed stage, as on the released tops
+# The change stage takes every released cell locked and none of a level's own steps, and the next stage moves
+# a new register's reset to a leaf of the same depth of its tree where the patch filled the leaf.
+BD2_ROUTED := 5_7_headroom
+
+$(BD2)/mend/1_synth.hash: FORCE
+	$(call stamp,$(BD2_MEND_RTL) $(BD2_SETUP) flow/lib/synth.tcl)
+
+$(BD2)/mend/1_synth.v: $(BD2)/mend/1_synth.hash | $(BD2_ROOT)/hutt_engine
+	$(call eco_session,hutt_bd2,$(BD2)/mend,1_synth,$(YOSYS) -c flow/lib/synth.tcl)
+
+$(BD2)/5_1_change.hash: $(BD2)/$(BD2_ROUTED).odb $(BD2)/mend/1_synth.v FORCE
+	$(call stamp,$(BD2)/$(BD2_ROUTED).hash $(BD2)/mend/1_synth.v $(BD2_SETUP) scripts/eco_patch.py flow/lib/write_netlist.tcl \
+	  flow/lib/eco_apply.tcl flow/lib/eco_change.tcl flow/lib/eco_procs.tcl flow/lib/late_procs.tcl \
+	  flow/lib/parasitics.tcl $(LP_VIEWS),$(MEND_SCAN_CHAINS))
+
+$(BD2)/5_1_change.odb: $(BD2)/5_1_change.hash
+	$(call eco_session,hutt_bd2,$(BD2),5_1_netlist,$(OPENROAD) flow/lib/write_netlist.tcl,SOURCE=$(BD2_ROUTED))
+	python3 scripts/eco_patch.py --old $(BD2)/$(BD2_ROUTED).v --new $(BD2)/mend/1_synth.v --top hutt_bd \
+	  $(addprefix --liberty ,$(ECO_LIBERTY) $(LP_ENGINE)/hutt_engine_slow.lib) --hold test_se=0 --hold test_mode=0 \
+	  --prefix mend_ --tcl $(BD2)/5_1_patch.tcl --report $(BD2)/reports/5_1_patch.json > $(BD2)/logs/5_1_patch.log
+	@tail -12 $(BD2)/logs/5_1_patch.log
+	python3 -c 'import json, sys; names = json.load(open(sys.argv[1]))["registers_new"]; \
+	  print("set new_registers [list " + " ".join("{" + name + "}" for name in names) + "]")' \
+	  $(BD2)/reports/5_1_patch.json > $(BD2)/5_1_registers.tcl
+	$(call eco_session,hutt_bd2,$(BD2),5_1_change,$(OPENROAD) flow/lib/eco_change.tcl,START=$(BD2)/$(BD2_ROUTED).odb \
+	  SCAN_LOG=$(BD2)/logs/3_1_global.log SCAN_CHAINS="$(MEND_SCAN_CHAINS)" ECO_OWN_STEPS=0)
+	@grep -E "^eco: (cells|wires|[0-9]+ nets)|^scan:|Number of violations" $(BD2)/logs/5_1_change.log | tail -12
+
+$(BD2)/5_2_resets.hash: $(BD2)/5_1_change.odb FORCE
+	$(call stamp,$(BD2)/5_1_change.hash $(BD2_SETUP) flow/lib/eco_resets.tcl flow/lib/eco_procs.tcl flow/lib/late_procs.tcl)
+
+$(BD2)/5_2_resets.odb: $(BD2)/5_2_resets.hash
+	$(call eco_session,hutt_bd2,$(BD2),5_2_resets,$(OPENROAD) flow/lib/eco_resets.tcl,SOURCE=5_1_change TARGET=5_2_resets \
+	  ECO_SAME_DEPTH=1)
+	@grep -E "^eco: .*(moved|over)" $(BD2)/logs/5_2_resets.log
+
+bd2-mend-synth: $(BD2)/mend/1_synth.v
+
+.PHONY: bd2-mend-synth
+
 # Final database, GDS, reports and views, from the last routed stage
-BD2_LAST ?= 5_7_headroom
+BD2_LAST ?= 5_2_resets
 BD2_VIEWS := $(BD2)/hutt_bd.lef $(BD2)/hutt_bd_slow.lib $(BD2)/hutt_bd_fast.lib $(BD2)/hutt_bd_typ.lib
 
 $(BD2)/6_final.hash: $(BD2)/$(BD2_LAST).odb FORCE

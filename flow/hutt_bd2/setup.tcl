@@ -14,6 +14,11 @@ foreach {match name} [regexp -all -inline {"([^"]+)"} $listed] {
   lappend rtl_files $name
 }
 
+# Take the files of rtl/ from another folder where BD2_BASE_RTL names one (release 1.2's register block)
+if {[info exists ::env(BD2_BASE_RTL)]} {
+  set rtl_files [lmap name $rtl_files {regsub {^rtl/} $name $::env(BD2_BASE_RTL)/}]
+}
+
 # Reset trees, as {leaf branch root trunk}, each leaf group within the given microns, width and height together
 set reset_tree_fanout 8
 set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8}

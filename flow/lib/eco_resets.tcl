@@ -36,16 +36,26 @@ proc driving_buffer {net} {
   return [$driver getInst]
 }
 
-# Return every net of the buffer tree that holds a net, with the place of its driver
+# Return the number of buffers between a net and the root of its buffer tree
+proc tree_depth {net} {
+  set depth 0
+  while {[set buffer [driving_buffer $net]] ne "NULL"} {
+    set net [[$buffer findITerm A] getNet]
+    incr depth
+  }
+  return $depth
+}
+
+# Return every net of the buffer tree that holds a net, with the place of its driver and its depth
 proc buffer_tree {net} {
   set root $net
   while {[set buffer [driving_buffer $root]] ne "NULL"} {
     set root [[$buffer findITerm A] getNet]
   }
   set nets {}
-  set todo [list $root]
+  set todo [list [list $root 0]]
   while {[llength $todo]} {
-    set current [lindex $todo 0]
+    lassign [lindex $todo 0] current depth
     set todo [lrange $todo 1 end]
     set driver [$current getFirstOutput]
     if {$driver ne "NULL"} {
@@ -53,11 +63,11 @@ proc buffer_tree {net} {
     } else {
       lassign [[lindex [$current getBTerms] 0] getFirstPinLocation] valid x y
     }
-    lappend nets [list $current $x $y]
+    lappend nets [list $current $x $y $depth]
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        lappend todo [[$inst findITerm X] getNet]
+        lappend todo [list [[$inst findITerm X] getNet] [expr {$depth + 1}]]
       }
     }
   }
@@ -74,7 +84,9 @@ source $build/5_1_registers.tcl
 # tree with room
 # The patch joins a new register's reset to the net of a related register, and the scan stitch its enable to
 # the chain end's net, either of which may be full already. Sign-off does not count the scan enable, which
-# case analysis holds in both modes, but the tester drives it.
+# case analysis holds in both modes, but the tester drives it. A level with planned trees (ECO_SAME_DEPTH=1)
+# takes only a net at the depth of the full one, so that every pin of the tree keeps the same depth.
+set same_depth [expr {[info exists ::env(ECO_SAME_DEPTH)] && $::env(ECO_SAME_DEPTH)}]
 set moves {}
 foreach name $new_registers {
   set inst [$block findInst $name]
@@ -86,9 +98,13 @@ foreach name $new_registers {
     }
     set best ""
     set best_distance inf
+    set depth [tree_depth [$iterm getNet]]
     foreach entry [buffer_tree [$iterm getNet]] {
-      lassign $entry net net_x net_y
+      lassign $entry net net_x net_y net_depth
       set distance [expr {abs($x - $net_x) + abs($y - $net_y)}]
+      if {$same_depth && $net_depth != $depth} {
+        continue
+      }
       if {[load_count $net] < $fanout_limit && $distance < $best_distance} {
         set best $net
         set best_distance $distance

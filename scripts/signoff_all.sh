@@ -194,7 +194,7 @@ bd2_netlist=build/bd2/hutt_bd2/6_final.v
 (
   after "bd2_build" bd2_capture_stages make bd2-capture
   after "bd2_build" bd2_engine_budgets_top make bd2-budgets
-  after "bd2_build" bd2_scan_shift make bd2-scan BD2_NETLIST=$bd2_netlist
+  after "bd2_build" bd2_scan_shift make bd2-scan BD2_NETLIST=$bd2_netlist BD2_SCAN_LOG=build/bd2/hutt_bd2/logs/5_1_change.log
   after "bd2_build" bd2_reset_unknowns make bd2-xcheck BD2_NETLIST=$bd2_netlist
   after "bd2_build" bd2_resets make bd2-resets BD2_NETLIST=$bd2_netlist
 ) &

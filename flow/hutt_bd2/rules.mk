@@ -185,7 +185,9 @@ bd2-eco: $(BD2)/5_5_eco.odb
 
 # Register block mend on the last routed stage, as on the released tops
 # The change stage takes every released cell locked and none of a level's own steps, and the next stage moves
-# a new register's reset to a leaf of the same depth of its tree where the patch filled the leaf.
+# a new register's reset to a leaf of the same depth of its tree where the patch filled the leaf. The change
+# stage's clock leaf search knows only the flow's tree (clknet_leaf_*), so the new register keeps the clock
+# leaf that the patch gave it (eco_own_clock), and the next stage moves its clock pin in the same way.
 BD2_ROUTED := 5_7_headroom
 
 $(BD2)/mend/1_synth.hash: FORCE
@@ -208,6 +210,7 @@ $(BD2)/5_1_change.odb: $(BD2)/5_1_change.hash
 	python3 -c 'import json, sys; names = json.load(open(sys.argv[1]))["registers_new"]; \
 	  print("set new_registers [list " + " ".join("{" + name + "}" for name in names) + "]")' \
 	  $(BD2)/reports/5_1_patch.json > $(BD2)/5_1_registers.tcl
+	echo 'set eco_own_clock $$new_registers' >> $(BD2)/5_1_registers.tcl
 	$(call eco_session,hutt_bd2,$(BD2),5_1_change,$(OPENROAD) flow/lib/eco_change.tcl,START=$(BD2)/$(BD2_ROUTED).odb \
 	  SCAN_LOG=$(BD2)/logs/3_1_global.log SCAN_CHAINS="$(MEND_SCAN_CHAINS)" ECO_OWN_STEPS=0)
 	@grep -E "^eco: (cells|wires|[0-9]+ nets)|^scan:|Number of violations" $(BD2)/logs/5_1_change.log | tail -12

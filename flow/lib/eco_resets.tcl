@@ -1,4 +1,4 @@
-# Reset and scan enable pins of an ECO's new registers
+# Reset, scan enable and clock pins of an ECO's new registers
 
 source flow/lib/kit.tcl
 source flow/$::env(BLOCK)/setup.tcl
@@ -85,13 +85,15 @@ source $build/5_1_registers.tcl
 # The patch joins a new register's reset to the net of a related register, and the scan stitch its enable to
 # the chain end's net, either of which may be full already. Sign-off does not count the scan enable, which
 # case analysis holds in both modes, but the tester drives it. A level with planned trees (ECO_SAME_DEPTH=1)
-# takes only a net at the depth of the full one, so that every pin of the tree keeps the same depth.
+# takes only a net at the depth of the full one, so that every pin of the tree keeps the same depth. A
+# level whose change stage left a new register on the clock leaf that the patch gave it has its clock pin
+# moved in the same way.
 set same_depth [expr {[info exists ::env(ECO_SAME_DEPTH)] && $::env(ECO_SAME_DEPTH)}]
 set moves {}
 foreach name $new_registers {
   set inst [$block findInst $name]
   lassign [$inst getLocation] x y
-  foreach pin {RESET_B SET_B SCE} {
+  foreach pin {RESET_B SET_B SCE CLK} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [load_count [$iterm getNet]] <= $fanout_limit} {
       continue
@@ -139,10 +141,17 @@ if {[llength $moves]} {
     error "the moved resets' nets break the antenna rule, see $build/reports/${target}_antennas.txt"
   }
 }
-puts "eco: [llength $moves] reset or scan enable pins moved"
+puts "eco: [llength $moves] reset, scan enable or clock pins moved"
 
-# Fail on any net over the fanout limit
+# Fail on any net over the fanout limit, and on a new register's clock net over it
 set over 0
+foreach name $new_registers {
+  set net [[[$block findInst $name] findITerm CLK] getNet]
+  if {[load_count $net] > $fanout_limit} {
+    puts "eco: [$net getName] clocks [load_count $net] loads, over $fanout_limit"
+    incr over
+  }
+}
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL RESET} && [load_count $net] > $fanout_limit} {
     puts "eco: [$net getName] drives [load_count $net] loads, over $fanout_limit"

@@ -1,7 +1,7 @@
 Hutt-BD integration notes
 =========================
 
-Hutt-BD is delivered as a hardened block ``hutt_bd`` of 4,312 by 2,536 um that contains four copies of the hardened engine ``hutt_engine``. For release 1.2, chip integration takes the subsystem with the low-power engine revision (``hutt_bd_lp``), which is the late change's top with its layout unchanged and the revision in all four places. It was signed off in ``lp-top-signoff-1``, with its engine in ``lp-signoff-2``, and the release run ``make-signoff-6`` rebuilt both levels byte for byte on a clean checkout of commit ``4b454c3`` and signed them off again. Take its views from ``build/handoff/lp``, where ``make handoff`` in that checkout collects them. The block and its engine keep the names ``hutt_bd`` and ``hutt_engine``, so the files are the abstract ``hutt_bd.lef``, the timing views ``hutt_bd_slow.lib``, ``hutt_bd_typ.lib`` and ``hutt_bd_fast.lib``, the layout ``hutt_bd.gds`` with the engine's layout merged in, the netlists ``hutt_bd.v`` and ``hutt_engine.v``, the parasitics ``hutt_bd_slow.spef``, ``hutt_bd_typ.spef`` and ``hutt_bd_fast.spef`` with the engine's own beside them, and the constraints ``hutt_bd_func.sdc`` and ``hutt_bd_shift.sdc``.
+Hutt-BD is delivered as a hardened block ``hutt_bd`` of 4,312 by 2,536 um that contains four copies of the hardened engine ``hutt_engine``. For release 1.2, chip integration takes the subsystem with the low-power engine revision (``hutt_bd_lp``), which is the late change's top with its layout unchanged and the revision in all four places. It was signed off in ``lp-top-signoff-1``, with its engine in ``lp-signoff-2``, and the release run ``make-signoff-6`` rebuilt both levels byte for byte on a clean checkout of commit ``4b454c3`` and signed them off again. Take its views from ``build/handoff/lp``, where ``make handoff`` in that checkout collects them. From commit ``e071428`` on, ``make handoff`` collects every design with the register block mend, which is signed off but not yet released (section The register block mend). The block and its engine keep the names ``hutt_bd`` and ``hutt_engine``, so the files are the abstract ``hutt_bd.lef``, the timing views ``hutt_bd_slow.lib``, ``hutt_bd_typ.lib`` and ``hutt_bd_fast.lib``, the layout ``hutt_bd.gds`` with the engine's layout merged in, the netlists ``hutt_bd.v`` and ``hutt_engine.v``, the parasitics ``hutt_bd_slow.spef``, ``hutt_bd_typ.spef`` and ``hutt_bd_fast.spef`` with the engine's own beside them, and the constraints ``hutt_bd_func.sdc`` and ``hutt_bd_shift.sdc``.
 
 Hutt-BD exists in four designs. The frozen design is the RTL of the freeze, and the late change is the same layout with format 0 and transmit antenna selection added by an ECO on the routed databases (the specification, Late change). The subsystem with the revision is the late change's top with a low-power revision of the engine (the specification, Low-power engine revision), and the second base is that subsystem built afresh with the same engine layout (the specification, Second base of the subsystem). ``make handoff`` builds the views of each at both levels and collects them in ``build/handoff/frozen``, ``build/handoff/eco``, ``build/handoff/lp`` and ``build/handoff/bd2``:
 
@@ -64,6 +64,16 @@ The second base ``hutt_bd2`` is the subsystem built afresh as the base of the ne
 - The input capacitance of ``clk_core`` is 0.056 pF against 0.179 pF, of ``clk_fabric`` 0.113 pF against 0.172 pF, and of ``ahb_hresetn`` 0.011 pF against 0.024 pF, because each pin now drives one trunk buffer.
 - The top's ``clk_core`` scan chains hold 3 more registers and are balanced differently (Hutt-BD interface, Scan chains).
 - Power on the workload run is 157.33 mW against 170.35 mW (``bd2-record-1``). The top's own falls from 63.12 to 50.10 mW, nearly all in the clock network (17.38 against 30.19 mW), the group of the clock tree's cells and wires.
+
+The register block mend
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every design carries the register block mend, which keeps the settings crossing bus stable through a fabric reset (Hutt-BD interface, Settings crossing). In each released top it is an ECO on the routed release 1.2 database, with every released cell in place, and in the second base an ECO on its last routed stage. What you see differ from release 1.2:
+
+- Function. The copy that follows a fabric reset starts at the second ``clk_fabric`` edge after the release, one edge later, and the core copy is still valid within 8 ``clk_fabric`` plus 8 ``clk_core`` cycles.
+- Cells and scan. One ``clk_fabric`` register with the fabric reset, four gates and a tie cell are added and four gates removed. The register is appended to chain 34 (Hutt-BD interface, Scan chains).
+- Timing views. The top's views of every design are written without a driving cell at the inputs, as the engine's always were, so that your own driver is counted once. The clock ports carried it too, so every arc moves: at slow, clock-to-output falls by up to 0.30 ns and the input constraints move by up to 0.28 ns, at fast by up to 0.09 ns (``runs/mend.rst``). Time the neighbours again with the new views.
+- Constraints. The hand-off's constraint files are whole and read from their own folder. In OpenSTA's Verilog reader the top's two settings-bus exceptions match no cell and are dropped with a warning, while OpenROAD applies them (README, known weaknesses).
 
 Placement and pins
 ------------------

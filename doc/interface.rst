@@ -193,13 +193,13 @@ The top's own chains differ too. The second base (``hutt_bd2``) balances its ``c
      - Chains 34 and 35 (``clk_fabric``)
    * - Frozen design
      - 450 each, 444 in chain 33
-     - 463 and 462
+     - 464 and 462
    * - Late change, and the subsystem with the low-power revision
      - 450, 450, 450, 450, 559, 456, 454, 478, 453 and 444
-     - 463 and 462
+     - 464 and 462
    * - Second base
      - 465 each, 462 in chain 33
-     - 463 and 462
+     - 463 and 463
 
 In the low-power revision most registers are clocked through clock gates. In ``shift`` the gates' test enable (``test_se`` = 1) holds every gate open, so every chain shifts on every ``clk_core`` edge as in the other designs.
 

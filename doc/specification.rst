@@ -423,7 +423,7 @@ The port budgets count from the mean clock arrival at the registers of the level
 
 The core reset is asserted and released through a two-stage synchronizer, so that ``llr_ready`` and ``rpt_tvalid`` change only on a clock edge and their paths from the reset are timed. The engines get their reset from a register of the top, one cycle after the top's logic. Inside the engine one more register drives the reset tree of its logic, because the pin's 4.5 ns budget leaves too little recovery time across that tree, so the engine's logic leaves reset two cycles after the top's. Most registers of the datapath have no reset, so the tree reaches 430 of the engine's 2,176 registers (431 in the late change). The engine's pin registers take the pin's reset directly, so nothing sent in that cycle is lost. In test mode the top drives the engine pin from the core reset pin and the engine takes its logic reset straight from its pin, so that scan shifting never toggles a reset. The fabric reset is used as it comes, because the system releases it synchronously, and is timed by recovery and removal. Its synchronized copy in the core domain invalidates the core settings copy. The settings bus has no reset, and no settings copy starts while the fabric reset is asserted or at the first ``clk_fabric`` edge after its release, so the bus keeps its value while the core, which sees the reset two ``clk_core`` edges late, may still capture it.
 
-In the released layouts no reset has a tree of its own. The flow buffers every reset net in its repair steps (fanout at most 8, slew, capacitance and hold), so each net is an unbalanced fanout tree of mostly ``sg13g2_buf_1``. Every recovery and removal check passes at both corners. The table gives each net in the frozen design, from the flow's timing at the slow and fast corners in ``func``. The late change's slacks differ from these by at most 0.13 ns. Depth counts the cells between the source and a reset pin.
+In the released layouts no reset has a tree of its own. The flow buffers every reset net in its repair steps (fanout at most 8, slew, capacitance and hold), so each net is an unbalanced fanout tree of mostly ``sg13g2_buf_1``. Every recovery and removal check passes at both corners. The table gives each net in release 1.2's frozen design, from the flow's timing at the slow and fast corners in ``func``. The register block mend adds one pin at depth 6 to the fabric reset net. The late change's slacks differ from these by at most 0.13 ns. Depth counts the cells between the source and a reset pin.
 
 .. list-table::
    :header-rows: 1

@@ -691,6 +691,132 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 0
      - 0
      - GDS, database, netlist, DEF, LEF and views equal ``bd2-route-4``'s byte for byte (``runs/bd2.rst``)
+   * - ``mend-base-1``
+     - both tops
+     - release 1.2's frozen top and late change rebuilt from release 1.2's sources (``make final-top eco-top`` at 8 threads)
+     - +0.056, +0.061
+     - 0
+     - +0.050, +0.008 (fast)
+     - 0
+     - 0
+     - flow timing equal to release 1.2's; the late change's generated [frozen] exceptions equal the committed ones (``runs/mend.rst``)
+   * - ``mend-top-1``
+     - top, frozen
+     - register block mend on the routed release 1.2 top, without the reset stage (``make mend-top``)
+     - +0.055
+     - 0
+     - +0.050 (fast)
+     - 
+     - 0
+     - 6 cells added, 4 removed; sign-off trial failed electrical (fanout 9 at ``fanout3487/X``) and frozen (an exception that matched no change) (``runs/mend.rst``)
+   * - ``mend-top-2``
+     - top, frozen
+     - as ``mend-top-1`` with ``5_2_resets``
+     - +0.055
+     - 0
+     - +0.050 (fast)
+     - 
+     - 0
+     - reset and scan enable of the new register moved to nets with room; shift +0.513 / +0.050 ns (``runs/mend.rst``)
+   * - ``mend-eco-1``
+     - top, late change
+     - register block mend on the routed release 1.2 late change (``make mend-eco-top``), and the subsystem with the revision assembled from it (``make lp-top lp-top-views``)
+     - +0.061
+     - 0
+     - +0.008 (fast)
+     - 
+     - 0
+     - 6 cells added, 4 removed, the same moves as ``mend-top-2``; the subsystem's DEF equals the mended late change's (``runs/mend.rst``)
+   * - ``views-1``
+     - top, frozen
+     - views of release 1.2's frozen top with release 1.2's constraints and with the present ones, one corner a session
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all 1,078 timed arcs move, up to 0.30 ns at slow and 0.09 ns at fast, because the driving cell sat on the clock ports too (``runs/mend.rst``)
+   * - ``mend-engines-1``
+     - engine, all three
+     - sign-off of the frozen engine, the late change's and the revision, unchanged, under the release bars (4 cores each)
+     - +0.160, +0.160, +0.070
+     - 0
+     - +0.087, +0.087, +0.050
+     - 
+     - 0
+     - SIGNOFF PASS at each, ``record`` passed (``runs/mend.rst``)
+   * - ``mend-signoff-1``
+     - top, frozen
+     - sign-off of ``mend-top-2`` under the release bars (4 cores)
+     - +0.055
+     - 0
+     - +0.050 (fast)
+     - 
+     - 0
+     - SIGNOFF PASS, 33 checks, frozen against release 1.2's top, cells 6 added, 4 removed, 0 moved, 33 nets rerouted, ``record`` 18 of 18 (``runs/mend.rst``)
+   * - ``mend-signoff-2``
+     - top, late change
+     - sign-off of ``mend-eco-1`` under the release bars (4 cores)
+     - +0.061
+     - 0
+     - +0.008 (fast)
+     - 
+     - 0
+     - SIGNOFF PASS, 33 checks, frozen against release 1.2's late change, cells 6 added, 4 removed, 0 moved, 38 nets rerouted, both rebuilt exception files equal (``runs/mend.rst``)
+   * - ``mend-signoff-3``
+     - top, subsystem with the revision
+     - sign-off of the subsystem assembled from ``mend-eco-1`` under the release bars (3 cores)
+     - +0.061
+     - 0
+     - +0.008 (fast)
+     - 
+     - 0
+     - SIGNOFF PASS, 32 checks, 170.35 mW (``runs/mend.rst``)
+   * - ``bd2-route-5``
+     - top, second base
+     - ``make bd2-final`` from synthesis on the mended RTL (8 threads)
+     - +0.119
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - clock report failed: ``clk_core`` spread 0.536 ns at slow, over 0.35 ns; not adopted (``runs/mend.rst``)
+   * - ``bd2-route-6``
+     - top, second base
+     - ``bd2-route-4`` rebuilt on release 1.2's register block, the mend as an ECO after ``5_7_headroom`` (``make bd2-final``)
+     - +0.066
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - 8 cells added, 6 removed; reset, scan enable and clock pins moved to same-depth leaves; clock and reset reports pass with ``bd2-route-4``'s figures; views 780, 578 and 886 arcs over 0.05 ns (``runs/mend.rst``)
+   * - ``mend-bd2-1``
+     - top, second base
+     - sign-off of ``bd2-route-6`` under the release bars (7 cores)
+     - +0.066
+     - 0
+     - +0.051 (fast)
+     - 
+     - 0
+     - SIGNOFF FAIL on ``record`` only: 21,920 cells after synthesis against 21,488 recorded (``runs/mend.rst``)
+   * - ``bd2-record-2``
+     - top, second base
+     - ``--record --only size,slack`` on ``bd2-route-6``
+     - +0.066
+     - 
+     - +0.051
+     - 
+     - 
+     - renews the second base's synthesis cells and slacks in ``runs/signoff.csv``
+   * - ``mend-checks-1``
+     - all designs
+     - the own checks of ``make signoff`` on the mended layouts and their sign-off runs, step by step
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every step passed; flat timing as in the README's targets (``runs/mend.rst``)
 
 Records
 -------
@@ -715,6 +841,7 @@ Records
 - ``release_1_1.rst``: release 1.1, with sign-off on the kit's own cell views, the overloaded pin and the last headroom stage, the tie cells, the documents' check, the record and the release run.
 - ``bd2_verification.rst``: the second base's RTL and placed netlist against the late change's top, its reset tests, scan shift, reset check, coverage and mutants.
 - ``bd2.rst``: the second base of the subsystem, release 1.2's clock and reset figures, its clock tree from the first trials to the routed layout, the timing views against release 1.2's, and its sign-off and own checks.
+- ``mend.rst``: the register block mend, its bench, the ECO on each released top and the second base, the top views without the driving cell and the hand-off constraints, with their sign-off runs.
 - ``release_history.rst``: the status of releases 1.0 to 1.2 as the README gave it, the fuller targets table of release 1.2, the detail of the late change and the low-power engine revision, and the known weaknesses in full.
 
 Pictures of the placed and routed levels are in ``pictures/``. They are shrunk copies of the flow's own pictures (``build/BLOCK/reports/3_place.png`` and ``6_final.png``), made with ImageMagick (``convert -resize 360x -colors 64``, 900 pixels wide for the routed top). The flow's pictures of the placed top show the macros and regions but not the standard cells.

@@ -509,3 +509,8 @@ The top's own power by group, against ``hutt_bd_lp`` (``make bd2-power``, writte
 A clean clone of commit ``c670663``, with release 1.2's revision and subsystem copied into its build folder, rebuilt the second base from synthesis with ``make bd2-final`` (``bd2-repro-1``, 8 threads, 32 minutes). Its ``6_final.gds``, ``6_final.odb``, ``6_final.def``, ``6_final.v``, LEF and timing views equal ``bd2-route-4``'s byte for byte (GDS SHA-256 ``245fa641``).
 
 The worst paths in sign-off's reports of ``bd2-record-1``: setup at slow runs inside the scheduler (``u_scheduler/decode_bank_reg`` to ``u_scheduler/decode_sequence[0]_reg``, +0.182 ns), and hold at fast from ``llr_data[20]`` to ``u_ingress/input_data[20]_reg`` (+0.051 ns), the thinnest margin of the layout and 1 ps over the plan's +0.05 ns.
+
+Register block mend (bd2-route-6)
+---------------------------------
+
+The layout that carries the register block mend is ``bd2-route-4`` rebuilt on release 1.2's register block, with the mend as an ECO after ``5_7_headroom``. Its clock and reset figures equal ``bd2-route-4``'s, its views are written without the driving cell, and a rebuild from synthesis on the mended RTL that spread the ``clk_core`` arrivals over 0.536 ns was not adopted (``runs/mend.rst``).

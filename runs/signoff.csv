@@ -23,12 +23,12 @@ hutt_bd2,die_area_um2,1.09352e+07
 hutt_bd2,die_aspect_width_to_height,1.70032
 hutt_bd2,excepted_endpoints,1718
 hutt_bd2,exceptions,26
-hutt_bd2,hold_slack_ns,0.05107
+hutt_bd2,hold_slack_ns,0.051064
 hutt_bd2,max_delays_ns,7.5
 hutt_bd2,period_ns,7.5
 hutt_bd2,power_mw,157.329
-hutt_bd2,setup_slack_ns,0.182045
-hutt_bd2,synth_cells,21488
+hutt_bd2,setup_slack_ns,0.06568
+hutt_bd2,synth_cells,21920
 hutt_bd2,timed_endpoints,25741
 hutt_bd2,wire_length_um,4.27958e+06
 hutt_bd_eco,bench_decodes,1320

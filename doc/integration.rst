@@ -1,7 +1,7 @@
 Hutt-BD integration notes
 =========================
 
-Hutt-BD is delivered as a hardened block ``hutt_bd`` of 4,312 by 2,536 um that contains four copies of the hardened engine ``hutt_engine``. For release 1.2, chip integration takes the subsystem with the low-power engine revision (``hutt_bd_lp``), which is the late change's top with its layout unchanged and the revision in all four places. It was signed off in ``lp-top-signoff-1``, with its engine in ``lp-signoff-2``, and the release run ``make-signoff-6`` rebuilt both levels byte for byte on a clean checkout of commit ``4b454c3`` and signed them off again. Take its views from ``build/handoff/lp``, where ``make handoff`` in that checkout collects them. From commit ``e071428`` on, ``make handoff`` collects every design with the register block mend, which is signed off but not yet released (section The register block mend). The block and its engine keep the names ``hutt_bd`` and ``hutt_engine``, so the files are the abstract ``hutt_bd.lef``, the timing views ``hutt_bd_slow.lib``, ``hutt_bd_typ.lib`` and ``hutt_bd_fast.lib``, the layout ``hutt_bd.gds`` with the engine's layout merged in, the netlists ``hutt_bd.v`` and ``hutt_engine.v``, the parasitics ``hutt_bd_slow.spef``, ``hutt_bd_typ.spef`` and ``hutt_bd_fast.spef`` with the engine's own beside them, and the constraints ``hutt_bd_func.sdc`` and ``hutt_bd_shift.sdc``.
+Hutt-BD is delivered as a hardened block ``hutt_bd`` of 4,312 by 2,536 um that contains four copies of the hardened engine ``hutt_engine``. For release 1.2, chip integration takes the subsystem with the low-power engine revision (``hutt_bd_lp``), which is the late change's top with its layout unchanged and the revision in all four places. It was signed off in ``lp-top-signoff-1``, with its engine in ``lp-signoff-2``, and the release run ``make-signoff-6`` rebuilt both levels byte for byte on a clean checkout of commit ``4b454c3`` and signed them off again. Take its views from ``build/handoff/lp``, where ``make handoff`` in that checkout collects them. From commit ``7dce5c7`` on, ``make handoff`` collects every design with the register block mend, which is signed off but not yet released (section The register block mend). The block and its engine keep the names ``hutt_bd`` and ``hutt_engine``, so the files are the abstract ``hutt_bd.lef``, the timing views ``hutt_bd_slow.lib``, ``hutt_bd_typ.lib`` and ``hutt_bd_fast.lib``, the layout ``hutt_bd.gds`` with the engine's layout merged in, the netlists ``hutt_bd.v`` and ``hutt_engine.v``, the parasitics ``hutt_bd_slow.spef``, ``hutt_bd_typ.spef`` and ``hutt_bd_fast.spef`` with the engine's own beside them, and the constraints ``hutt_bd_func.sdc`` and ``hutt_bd_shift.sdc``.
 
 Hutt-BD exists in four designs. The frozen design is the RTL of the freeze, and the late change is the same layout with format 0 and transmit antenna selection added by an ECO on the routed databases (the specification, Late change). The subsystem with the revision is the late change's top with a low-power revision of the engine (the specification, Low-power engine revision), and the second base is that subsystem built afresh with the same engine layout (the specification, Second base of the subsystem). ``make handoff`` builds the views of each at both levels and collects them in ``build/handoff/frozen``, ``build/handoff/eco``, ``build/handoff/lp`` and ``build/handoff/bd2``:
 

@@ -808,6 +808,24 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 
      - 
      - renews the second base's synthesis cells and slacks in ``runs/signoff.csv``
+   * - ``mend-signoff-4``
+     - top, second base
+     - sign-off of ``bd2-route-6`` under the release bars (6 cores)
+     - +0.066
+     - 0
+     - +0.051 (fast)
+     - 
+     - 0
+     - SIGNOFF PASS, 31 checks, ``record`` 18 of 18 against ``bd2-record-2``'s rows; 157.33 mW (``runs/mend.rst``)
+   * - ``mend-handoff-1``
+     - all designs
+     - ``make handoff`` in the working build on the mended layouts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - four designs collected; every engine constraint file reads from a copy of its folder; the top's files a listed miss in OpenSTA; flat timing passes; the second base's view comparison pending (``runs/mend.rst``)
    * - ``mend-checks-1``
      - all designs
      - the own checks of ``make signoff`` on the mended layouts and their sign-off runs, step by step

@@ -64,11 +64,11 @@ The subsystem with the revision is the mended late change's DEF with the revisio
 Second base (bd2-route-5, bd2-route-6)
 --------------------------------------
 
-The second base was first rebuilt from synthesis on the mended RTL (``bd2-route-5``). Its flow reports kept setup +0.119 ns and hold +0.068 ns, but its clock report failed the plan's spread: 0.536 ns at slow against 0.35 ns, with capture-pipe stage-2 registers at 3.66 ns and stage-1 registers at 3.13 ns about a mean of 3.27 ns. The cause was not traced. ``bd2-route-6`` builds the layout on release 1.2's register block instead (``BD2_BASE_RTL``), which repeats ``bd2-route-4`` (setup +0.182 ns and hold +0.051 ns at its last routed stage), and takes the mend as an ECO after that stage. The second base's synthesis maps the copy start otherwise, so the patch changed 4 endpoints, added 8 cells and removed 6. The new register went to the end of chain 35 (463 flops), and its reset, scan enable and clock pins, which the patch and the stitch had put on leaves then at 9 loads, moved to leaves of the same depth with room: ``fabric_reset_0_47_net`` (5 loads, 111.6 um from its buffer), ``net3231`` (6) and ``clock_fabric_0_47_net`` (5, 27.1 um). The change stage's clock leaf search knows only the flow's tree names, so there the register keeps the patch's leaf and the next stage moves it.
+The second base was first rebuilt from synthesis on the mended RTL (``bd2-route-5``). Its flow reports kept setup +0.119 ns and hold +0.068 ns, but its clock report failed the plan's spread: 0.536 ns at slow against 0.35 ns, with capture-pipe stage-2 registers at 3.66 ns and stage-1 registers at 3.13 ns about a mean of 3.27 ns. The cause was not traced. ``bd2-route-6`` builds the layout on release 1.2's register block instead (``BD2_BASE_RTL``), which repeats ``bd2-route-4`` (setup +0.182 ns and hold +0.051 ns at its last routed stage), and takes the mend as an ECO after that stage. The patch changed 4 endpoints, the mend's three and one more (below), added 8 cells and removed 6. The new register went to the end of chain 35 (463 flops), and its reset, scan enable and clock pins, which the patch and the stitch had put on leaves then at 9 loads, moved to leaves of the same depth with room: ``fabric_reset_0_47_net`` (5 loads, 111.6 um from its buffer), ``net3231`` (6) and ``clock_fabric_0_47_net`` (5, 27.1 um). The change stage's clock leaf search knows only the flow's tree names, so there the register keeps the patch's leaf and the next stage moves it.
 
 The clock and reset reports pass at slow and fast with ``bd2-route-4``'s figures: ``clk_core`` means 3.269 and 1.404 ns, spread with the memory pins 0.270 and 0.115 ns, engines -0.036 to -0.017 ns and +0.039 to +0.054 ns from the top's mean; the fabric reset reaches 528 pins, 527 at depth 5 and the core's synchronizer behind the trunk buffer, with slew 0.132 ns, recovery +2.764 ns and removal +0.456 ns.
 
-Its first sign-off under the release bars (``mend-bd2-1``) passed every check but ``record``: the mended synthesis has 21,920 cells against the 21,488 recorded, 2.0% more, and ``bd2-record-2`` renewed the second base's synthesis and slack rows of ``runs/signoff.csv``. Hold stays +0.051 ns and power 157.33 mW, but setup fell from +0.182 to +0.066 ns, on ``rpt_tready`` into ``u_report/rpt_tdata[7]_reg``, under the plan's +0.10 ns with an end in the top, which flat timing reports as a miss. The patch changed a fourth endpoint besides the mend's three: the next-state logic of ``u_report/rpt_tvalid_reg``. The second base keeps each engine's reset release register apart, the four are equal, and the mended synthesis reads ``u_engine_port_1/release_engine`` where the routed netlist read another, which the proof, taking registers as free, counts as a change. The patch rebuilt that logic with a ``sg13g2_nand3b_1`` and removed the repair buffer ``rebuffer4162``, which had kept that logic's load off ``_07604_``. That net is the output of ``_15995_``, the first gate after ``rpt_tready``'s input buffer on the worst path, which now drives the new gate itself. The layout is kept as built. A patch that leaves ``rpt_tvalid`` alone, or a timing repair after it, is the next step for that target.
+Its first sign-off under the release bars (``mend-bd2-1``) passed every check but ``record``: the mended synthesis has 21,920 cells against the 21,488 recorded, 2.0% more, and ``bd2-record-2`` renewed the second base's synthesis and slack rows of ``runs/signoff.csv``. The sign-off under the release bars then passed (``mend-signoff-4``): ``SIGNOFF PASS hutt_bd2: 31 passed; not applicable: frozen, rebuilt, faults``. Its own checks passed as well (capture stages, engine budgets, scan shift, reset check, netlist reset tests, cell views, limit ratios at most 81.976%, power 157.33 mW with the top's own 50.10 mW), except flat timing, which holds the plan's margins and reports the setup miss below, and the view comparison. Hold stays +0.051 ns and power 157.33 mW, but setup fell from +0.182 to +0.066 ns, on ``rpt_tready`` into ``u_report/rpt_tdata[7]_reg``, under the plan's +0.10 ns with an end in the top, which flat timing reports as a miss. The patch changed a fourth endpoint besides the mend's three: the next-state logic of ``u_report/rpt_tvalid_reg``. The second base keeps each engine's reset release register apart, the four are equal, and the mended synthesis reads ``u_engine_port_1/release_engine`` where the routed netlist read another, which the proof, taking registers as free, counts as a change. The patch rebuilt that logic with a ``sg13g2_nand3b_1`` and removed the repair buffer ``rebuffer4162``, which had kept that logic's load off ``_07604_``. That net is the output of ``_15995_``, the first gate after ``rpt_tready``'s input buffer on the worst path, which now drives the new gate itself. The layout is kept as built. A patch that leaves ``rpt_tvalid`` alone, or a timing repair after it, is the next step for that target.
 
 Timing views without the driving cell (views-1)
 -----------------------------------------------
@@ -101,7 +101,7 @@ Hand-off constraints
 
 ``make handoff`` now writes each ``*_func.sdc`` and ``*_shift.sdc`` whole with ``scripts/handoff_sdc.py``, every repository source inlined and ``/opt/signoff/sdc.tcl`` the only source left, and ``scripts/check_handoff_sdc.py`` reads each in OpenSTA with its block's netlist and the kit's views, in a folder that holds only copies of the hand-off files. On the released form of the revision's engine constraints the check stops with ``couldn't read file "flow/hutt_engine/func.sdc"`` and no clock; on the generated files it reads ``clk_core`` at 7.5 ns (40 ns in shift) and 146 of 149 ports with a delay. Its selftest, in ``make test``, builds these cases and a mistyped port itself.
 
-The same check on the top's files reads both clocks and 548 of 552 ports, and fails: OpenSTA's Verilog reader finds no cell for ``get_cells -regexp {u_regs/settings\[[0-9]+\]_reg}``, so the settings bus's maximum delay and hold exception are dropped with a warning, while OpenROAD, which the flow and sign-off use, finds all 393. The glob ``u_regs/settings[*]_reg`` finds them in both. This fault is not mended here, because the change would restart every top stage whose inputs hold the constraints. ``make handoff`` records the top's check as a listed miss in each design's folder.
+The same check on the top's files reads both clocks and 548 of 552 ports, and fails: OpenSTA's Verilog reader finds no cell for ``get_cells -regexp {u_regs/settings\[[0-9]+\]_reg}``, so the settings bus's maximum delay and hold exception are dropped with a warning, while OpenROAD, which the flow and sign-off use, finds all 393. The glob ``u_regs/settings[*]_reg`` finds them in both. This fault is not mended here, because the change would restart every top stage whose inputs hold the constraints. ``make handoff`` records the top's check as a listed miss in each design's folder. It ran in the working build after the sign-off runs (``mend-handoff-1``) and collected the four designs: in each, both engine files read from the copy with only the helper sourced, and the flat timing passed.
 
 Sign-off and own checks (mend-engines-1, mend-signoff-1 to -3, mend-checks-1)
 ------------------------------------------------------------------------------

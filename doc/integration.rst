@@ -23,7 +23,7 @@ Hutt-BD exists in four designs. The frozen design is the RTL of the freeze, and 
    * - ``*_slow.spef``, ``*_typ.spef``, ``*_fast.spef``
      - Extracted parasitics at each corner
    * - ``*_func.sdc``, ``*_shift.sdc``
-     - Constraints of the functional and scan-shift modes, written whole by ``scripts/handoff_sdc.py`` from the flow's constraint files. They source only the port-budget helper of the sign-off installation, ``/opt/signoff/sdc.tcl``, and ``make handoff`` reads each of them with its block's netlist from a copy of its folder.
+     - Constraints of the functional and scan-shift modes, written whole by ``scripts/handoff_sdc.py`` from the flow's constraint files. They source only the port-budget helper of the sign-off installation, ``/opt/signoff/sdc.tcl``, and name every object by a glob of the flat netlist's names. ``make handoff`` reads each of them from a copy of its folder, in OpenSTA with the block's netlist and in OpenROAD with its database, and requires both tools to resolve every constraint to the same objects: in the top's files, each of the two settings-bus exceptions reaches the 393 settings-bus registers and their 393 capture registers.
    * - ``engine_budgets_top.txt``, ``engine_budgets_engine.txt``
      - The engine's port budgets, timed in all four placements at the top and inside the engine
    * - ``flat_timing/``
@@ -73,7 +73,7 @@ Every design carries the register block mend, which keeps the settings crossing 
 - Function. The copy that follows a fabric reset starts at the second ``clk_fabric`` edge after the release, one edge later, and the core copy is still valid within 8 ``clk_fabric`` plus 8 ``clk_core`` cycles.
 - Cells and scan. One ``clk_fabric`` register with the fabric reset, four gates and a tie cell are added and four gates removed. The register is appended to chain 34 (Hutt-BD interface, Scan chains).
 - Timing views. The top's views of every design are written without a driving cell at the inputs, as the engine's always were, so that your own driver is counted once. The clock ports carried it too, so every arc moves: at slow, clock-to-output falls by up to 0.30 ns and the input constraints move by up to 0.28 ns, at fast by up to 0.09 ns (``runs/mend.rst``). Time the neighbours again with the new views.
-- Constraints. The hand-off's constraint files are whole and read from their own folder. In OpenSTA's Verilog reader the top's two settings-bus exceptions match no cell and are dropped with a warning, while OpenROAD applies them (README, known weaknesses).
+- Constraints. The hand-off's constraint files are whole and read from their own folder. The top's two settings-bus exceptions name their capture registers by a glob, which OpenSTA's Verilog reader matches as OpenROAD does. Release 1.2's files named them by a regular expression that OpenSTA's Verilog reader matches to no cell, so a reading of those files in OpenSTA drops the bus's maximum delay and hold exception with a warning: take the present files.
 
 Placement and pins
 ------------------

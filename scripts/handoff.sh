@@ -42,13 +42,9 @@ collect() {
     done
   done
 
-  # Read the constraints from a copy of the hand-off folder, away from the checkout
-  # The top's files are a listed miss: OpenSTA's Verilog reader finds no cell for the settings-bus exceptions'
-  # regular expression, which OpenROAD matches (README, known weaknesses).
-  python3 scripts/check_handoff_sdc.py "$target" --block hutt_engine
-  if ! python3 scripts/check_handoff_sdc.py "$target" --block hutt_bd > "$target/check_handoff_sdc_top.txt" 2>&1; then
-    echo "handoff: MISS, the top's constraints do not read cleanly in OpenSTA ($target/check_handoff_sdc_top.txt)"
-  fi
+  # Read both levels' constraints from a copy of the hand-off folder, away from the checkout, in OpenSTA onto the
+  # netlist and in OpenROAD onto the database; the two must resolve every constraint to the same objects
+  python3 scripts/check_handoff_sdc.py "$target" | tee "$target/check_handoff_sdc.txt"
 
   # Time the engine budgets in all four placements, and both levels flat
   local run_engine=build/signoff/hutt_engine$suffix

@@ -1,4 +1,6 @@
 # Top constraints, functional mode
+# Objects are named by globs of the flat netlist's names, which OpenSTA and OpenROAD resolve alike, and never
+# by a regular expression, which OpenSTA matches against the escaped names of a netlist that it reads.
 
 # Core clock
 create_clock -name clk_core -period 7.5 [get_ports clk_core]
@@ -95,8 +97,8 @@ set_false_path -hold -from [get_clocks clk_fabric] -to [get_pins u_regs/u_reques
 
 # The settings bus is held stable by the handshake from the request until the acknowledge, through a fabric
 # reset too, so the core copy samples it only after the synchronized request. Bound its skew by one core period.
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells u_regs/settings_bus*] -to [get_cells -regexp {u_regs/settings\[[0-9]+\]_reg}]
-set_false_path -hold -from [get_cells u_regs/settings_bus*] -to [get_cells -regexp {u_regs/settings\[[0-9]+\]_reg}]
+set_max_delay 7.5 -ignore_clock_latency -from [get_cells u_regs/settings_bus*] -to [get_cells {u_regs/settings[*]_reg}]
+set_false_path -hold -from [get_cells u_regs/settings_bus*] -to [get_cells {u_regs/settings[*]_reg}]
 
 # Crossings from the core clock into the fabric clock
 # The acknowledge and the core's copy request are synchronized by two stages in the fabric domain.

@@ -1,4 +1,6 @@
 # Top constraints, scan shift
+# Objects are named by globs of the flat netlist's names, which OpenSTA and OpenROAD resolve alike, and never
+# by a regular expression, which OpenSTA matches against the escaped names of a netlist that it reads.
 
 # Both clocks at the shift rate
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
@@ -80,8 +82,8 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_p
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_pins u_regs/u_request_sync/stage1*/D]
 
 # The settings bus is held stable by the handshake, as in functional mode.
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells u_regs/settings_bus*] -to [get_cells -regexp {u_regs/settings\[[0-9]+\]_reg}]
-set_false_path -hold -from [get_cells u_regs/settings_bus*] -to [get_cells -regexp {u_regs/settings\[[0-9]+\]_reg}]
+set_max_delay 7.5 -ignore_clock_latency -from [get_cells u_regs/settings_bus*] -to [get_cells {u_regs/settings[*]_reg}]
+set_false_path -hold -from [get_cells u_regs/settings_bus*] -to [get_cells {u_regs/settings[*]_reg}]
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_regs/u_acknowledge_sync/stage1*/D u_regs/u_copy_request_sync/stage1*/D}]
 set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_regs/u_acknowledge_sync/stage1*/D u_regs/u_copy_request_sync/stage1*/D}]
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_regs/*u_subframes_sync/stage1*/D u_regs/*u_reports_sync/stage1*/D}]

@@ -132,7 +132,9 @@ $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/5_3_eco.hash
 $$($(1)_DIR)/5_3_extract.hash: $$($(1)_DIR)/5_3_eco.odb FORCE
 	$$(call stamp,$$< $$($(1)_SETUP) flow/lib/extract.tcl)
 
-$$($(1)_DIR)/5_3_eco.spef: $$($(1)_DIR)/5_3_extract.hash
+# The database too, since a stage that writes the same content again leaves the extraction's hash as it was,
+# and the stages that read the extraction require it to be newer than the database
+$$($(1)_DIR)/5_3_eco.spef: $$($(1)_DIR)/5_3_extract.hash $$($(1)_DIR)/5_3_eco.odb
 	$$(call session,$(1),5_3_extract,$(OPENROAD) flow/lib/extract.tcl,SOURCE=5_3_eco)
 
 # Timing repair of the routed block on its extracted parasitics, in two rounds, the second on the

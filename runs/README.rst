@@ -835,6 +835,69 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 
      - 
      - every step passed; flat timing as in the README's targets (``runs/mend.rst``)
+   * - ``glob-rebuild-1``
+     - top, every design
+     - every top stage that reads the constraints, run again with the settings-bus capture registers named by a glob (8 threads)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 165 layout, view and exception files equal byte for byte to the ``mend-*`` builds' (dates aside) (``runs/handoff_constraints.rst``)
+   * - ``glob-signoff-1``
+     - top, frozen
+     - sign-off of ``glob-rebuild-1``'s mended frozen top under the release bars (4 cores)
+     - +0.055
+     - 0
+     - +0.050 (fast)
+     - 
+     - 0
+     - SIGNOFF PASS, 33 checks, ``record`` 18 of 18; applied constraints and figures equal ``mend-signoff-1``'s (``runs/handoff_constraints.rst``)
+   * - ``glob-signoff-2``
+     - top, late change
+     - sign-off of ``glob-rebuild-1``'s mended late change under the release bars (4 cores)
+     - +0.061
+     - 0
+     - +0.008 (fast)
+     - 
+     - 0
+     - SIGNOFF PASS, 33 checks, ``record`` 18 of 18; applied constraints and figures equal ``mend-signoff-2``'s (``runs/handoff_constraints.rst``)
+   * - ``glob-signoff-3``
+     - top, subsystem with the revision
+     - sign-off of ``glob-rebuild-1``'s subsystem under the release bars (4 cores)
+     - +0.061
+     - 0
+     - +0.008 (fast)
+     - 
+     - 0
+     - SIGNOFF PASS, 32 checks, ``record`` 18 of 18; applied constraints and figures equal ``mend-signoff-3``'s (``runs/handoff_constraints.rst``)
+   * - ``glob-signoff-4``
+     - top, second base
+     - sign-off of ``glob-rebuild-1``'s second base under the release bars (3 cores)
+     - +0.066
+     - 0
+     - +0.051 (fast)
+     - 
+     - 0
+     - SIGNOFF PASS, 31 checks, ``record`` 18 of 18; applied constraints and figures equal ``mend-signoff-4``'s (``runs/handoff_constraints.rst``)
+   * - ``glob-checks-1``
+     - all designs
+     - flat timing of the four designs on the ``glob-signoff-*`` runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - figures equal ``mend-checks-1``'s; the second base's +0.066 ns against the plan's +0.10 ns stays a listed miss (``runs/handoff_constraints.rst``)
+   * - ``glob-handoff-1``
+     - all designs
+     - ``make handoff`` in the working build on ``glob-rebuild-1``'s layouts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed; in every folder both levels' four constraint files read cleanly in OpenSTA and OpenROAD and resolve the same, each settings-bus exception 393 registers at both ends; flat timing passes; the second base's view comparison pending (``runs/handoff_constraints.rst``)
 
 Records
 -------
@@ -860,6 +923,7 @@ Records
 - ``bd2_verification.rst``: the second base's RTL and placed netlist against the late change's top, its reset tests, scan shift, reset check, coverage and mutants.
 - ``bd2.rst``: the second base of the subsystem, release 1.2's clock and reset figures, its clock tree from the first trials to the routed layout, the timing views against release 1.2's, and its sign-off and own checks.
 - ``mend.rst``: the register block mend, its bench, the ECO on each released top and the second base, the top views without the driving cell and the hand-off constraints, with their sign-off runs.
+- ``handoff_constraints.rst``: the top's settings-bus exceptions that OpenSTA did not resolve, their mend, the hand-off check before and after, the rebuild of every top compared file by file and its sign-off runs.
 - ``release_history.rst``: the status of releases 1.0 to 1.2 as the README gave it, the fuller targets table of release 1.2, the detail of the late change and the low-power engine revision, and the known weaknesses in full.
 
 Pictures of the placed and routed levels are in ``pictures/``. They are shrunk copies of the flow's own pictures (``build/BLOCK/reports/3_place.png`` and ``6_final.png``), made with ImageMagick (``convert -resize 360x -colors 64``, 900 pixels wide for the routed top). The flow's pictures of the placed top show the macros and regions but not the standard cells.

@@ -101,7 +101,7 @@ Hand-off constraints
 
 ``make handoff`` now writes each ``*_func.sdc`` and ``*_shift.sdc`` whole with ``scripts/handoff_sdc.py``, every repository source inlined and ``/opt/signoff/sdc.tcl`` the only source left, and ``scripts/check_handoff_sdc.py`` reads each in OpenSTA with its block's netlist and the kit's views, in a folder that holds only copies of the hand-off files. On the released form of the revision's engine constraints the check stops with ``couldn't read file "flow/hutt_engine/func.sdc"`` and no clock; on the generated files it reads ``clk_core`` at 7.5 ns (40 ns in shift) and 146 of 149 ports with a delay. Its selftest, in ``make test``, builds these cases and a mistyped port itself.
 
-The same check on the top's files reads both clocks and 548 of 552 ports, and fails: OpenSTA's Verilog reader finds no cell for ``get_cells -regexp {u_regs/settings\[[0-9]+\]_reg}``, so the settings bus's maximum delay and hold exception are dropped with a warning, while OpenROAD, which the flow and sign-off use, finds all 393. The glob ``u_regs/settings[*]_reg`` finds them in both. This fault is not mended here, because the change would restart every top stage whose inputs hold the constraints. ``make handoff`` records the top's check as a listed miss in each design's folder. It ran in the working build after the sign-off runs (``mend-handoff-1``) and collected the four designs: in each, both engine files read from the copy with only the helper sourced, and the flat timing passed.
+The same check on the top's files reads both clocks and 548 of 552 ports, and fails: OpenSTA's Verilog reader finds no cell for ``get_cells -regexp {u_regs/settings\[[0-9]+\]_reg}``, so the settings bus's maximum delay and hold exception are dropped with a warning, while OpenROAD, which the flow and sign-off use, finds all 393. The glob ``u_regs/settings[*]_reg`` finds them in both. This fault is not mended here, because the change would restart every top stage whose inputs hold the constraints. It was mended later (``runs/handoff_constraints.rst``). ``make handoff`` records the top's check as a listed miss in each design's folder. It ran in the working build after the sign-off runs (``mend-handoff-1``) and collected the four designs: in each, both engine files read from the copy with only the helper sourced, and the flat timing passed.
 
 Sign-off and own checks (mend-engines-1, mend-signoff-1 to -3, mend-checks-1)
 ------------------------------------------------------------------------------

@@ -75,6 +75,7 @@ step docs python3 scripts/check_docs.py
 step docs_fails python3 scripts/check_docs.py --selftest
 step cell_views_fails python3 scripts/check_cell_views.py --selftest
 step handoff_sdc_fails python3 scripts/check_handoff_sdc.py --selftest
+step antenna_strict_fails python3 scripts/antenna_strict.py --selftest --work build/own_checks/antenna
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -28,13 +28,13 @@ foreach corner $timing_corners {
 estimate_parasitics -placement
 
 # Read the engine's own insertion delay at the slow and fast corners
-set handle [open $build/../hutt_engine/reports/6_clock_revision_slow.txt]
+set handle [open [engine_views]/reports/6_clock_revision_slow.txt]
 set text [read $handle]
 close $handle
 if {![regexp -line {^registers: \d+, mean ([-0-9.]+) ns} $text -> engine_insertion]} {
   error "clock: the engine's clock report gives no register mean"
 }
-set handle [open $build/../hutt_engine/reports/6_clock_revision_fast.txt]
+set handle [open [engine_views]/reports/6_clock_revision_fast.txt]
 set text [read $handle]
 close $handle
 if {![regexp -line {^registers: \d+, mean ([-0-9.]+) ns} $text -> engine_insertion_fast]} {

@@ -33,7 +33,7 @@ set trim_groups {}
 source $build/4_cts_groups.tcl
 set block [ord::get_db_block]
 foreach name {engine_insertion engine_insertion_fast} corner {slow fast} {
-  set handle [open $build/../hutt_engine/reports/6_clock_revision_$corner.txt]
+  set handle [open [engine_views]/reports/6_clock_revision_$corner.txt]
   set text [read $handle]
   close $handle
   if {![regexp -line {^registers: \d+, mean ([-0-9.]+) ns} $text -> $name]} {

@@ -44,7 +44,7 @@ if {$core eq "NULL"} {
 build_reset_net $core core_reset
 
 # Give each engine's reset net its least delay
-build_engine_reset_nets [engine_reset_hold $build/../hutt_engine/hutt_engine_fast.lib]
+build_engine_reset_nets [engine_reset_hold [engine_views]/hutt_engine_fast.lib]
 
 write_db $build/3_1_global.odb
 save_layout_image $build/reports/3_1_reset.png

@@ -8,7 +8,13 @@ BD2_SETUP := flow/hutt_bd2/setup.tcl flow/hutt_bd/setup.tcl designs/hutt_bd2.jso
 BD2_RTL := $(shell echo 'source flow/hutt_bd2/setup.tcl; puts $$rtl_files' | BD2_BASE_RTL=$(BASE_RTL) tclsh)
 BD2_MEND_RTL := $(shell echo 'source flow/hutt_bd2/setup.tcl; puts $$rtl_files' | tclsh)
 BD2_SDC := flow/hutt_bd2/func.sdc flow/hutt_bd2/shift.sdc flow/hutt_bd/func.sdc flow/hutt_bd/shift.sdc
-BD2_ENGINE := $(LP_VIEWS) $(LP_ENGINE)/6_final.gds
+BD2_ENGINE := $(LP_LAYOUT_VIEWS)
+
+# The layout stages, up to the register block mend, read the revision's views from before its antenna diodes
+# (flow/hutt_bd2/setup.tcl), on which the layout was built; the diode stage and every later one read the final ones
+BD2_LAYOUT_STAGES := $(addprefix $(BD2)/,2_floorplan.odb 3_1_global.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb \
+  5_3_eco.odb 5_3_eco.spef 5_4_clock.odb 5_5_eco.odb 5_6_headroom.odb 5_7_headroom.odb 5_1_change.odb 5_2_resets.odb)
+$(BD2_LAYOUT_STAGES): export BLOCK_VIEWS := $(LP_LAYOUT)
 
 # Every stage runs at 8 threads, whatever the caller gives, since a run repeats exactly only at a fixed count
 $(BD2)/%: override THREADS := 8
@@ -33,7 +39,7 @@ $(BD2)/1_synth.v: $(BD2)/1_synth.hash | $(BD2_ROOT)/hutt_engine
 # Floorplan, the released top's
 $(BD2)/2_floorplan.hash: $(BD2)/1_synth.v $(BD2_ENGINE) FORCE
 	$(call stamp,$< $(BD2_SETUP) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/hutt_bd2/floorplan.tcl \
-	  flow/hutt_bd/floorplan.tcl $(BD2_SDC) $(LP_VIEWS))
+	  flow/hutt_bd/floorplan.tcl $(BD2_SDC) $(LP_LAYOUT_VIEWS))
 
 $(BD2)/2_floorplan.odb: $(BD2)/2_floorplan.hash
 	$(call eco_session,hutt_bd2,$(BD2),2_floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
@@ -44,7 +50,7 @@ BD2_RESET := flow/hutt_bd2/reset_tree.tcl flow/hutt_bd2/reset_procs.tcl flow/hut
 
 $(BD2)/3_1_global.hash: $(BD2)/2_floorplan.odb FORCE
 	$(call stamp,$< $(BD2_SETUP) flow/lib/global_place.tcl flow/lib/scan.tcl flow/lib/parasitics.tcl $(BD2_RESET) \
-	  $(LP_ENGINE)/hutt_engine_fast.lib $(BD2_SDC))
+	  $(LP_LAYOUT)/hutt_engine_fast.lib $(BD2_SDC))
 
 $(BD2)/3_1_global.odb: $(BD2)/3_1_global.hash
 	$(call eco_session,hutt_bd2,$(BD2),3_1_global,$(OPENROAD) flow/lib/global_place.tcl)
@@ -69,9 +75,8 @@ bd2-place: $(BD2)/3_place.odb
 BD2_CLOCK := flow/hutt_bd2/clock.tcl flow/hutt_bd/clock.tcl flow/hutt_bd2/clock_tree.tcl flow/hutt_bd2/clock_procs.tcl \
   flow/hutt_engine_lp/clock_procs.tcl flow/hutt_engine_lp/tree_procs.tcl flow/lib/late_procs.tcl flow/lib/parasitics.tcl
 
-$(BD2)/4_cts.hash: $(BD2)/3_place.odb FORCE
-	$(call stamp,$< $(BD2_SETUP) $(BD2_CLOCK) $(LP_ENGINE)/reports/6_clock_revision_slow.txt \
-	  $(LP_ENGINE)/reports/6_clock_revision_fast.txt $(BD2_SDC))
+$(BD2)/4_cts.hash: $(BD2)/3_place.odb $(LP_LAYOUT_CLOCK) FORCE
+	$(call stamp,$< $(BD2_SETUP) $(BD2_CLOCK) $(LP_LAYOUT_CLOCK) $(BD2_SDC))
 
 $(BD2)/4_cts.odb: $(BD2)/4_cts.hash
 	$(call eco_session,hutt_bd2,$(BD2),4_cts,$(OPENROAD) flow/hutt_bd2/clock_tree.tcl)
@@ -159,8 +164,7 @@ bd2-selftest:
 # Clock balance on the extraction: each group's delay chain set anew, and its nets routed again
 $(BD2)/5_4_clock.hash: $(BD2)/5_3_eco.odb $(BD2)/5_3_eco.spef FORCE
 	$(call stamp,$(BD2)/5_3_eco.hash $(BD2)/5_3_eco.spef $(BD2)/4_cts_groups.tcl $(BD2_SETUP) $(BD2_CLOCK) \
-	  flow/hutt_bd2/clock_trim.tcl flow/lib/eco_procs.tcl $(LP_ENGINE)/reports/6_clock_revision_slow.txt \
-	  $(LP_ENGINE)/reports/6_clock_revision_fast.txt $(BD2_SDC))
+	  flow/hutt_bd2/clock_trim.tcl flow/lib/eco_procs.tcl $(LP_LAYOUT_CLOCK) $(BD2_SDC))
 
 $(BD2)/5_4_clock.odb: $(BD2)/5_4_clock.hash
 	$(call eco_session,hutt_bd2,$(BD2),5_4_clock,$(OPENROAD) flow/hutt_bd2/clock_trim.tcl,SOURCE=5_3_eco TARGET=5_4_clock)
@@ -199,12 +203,12 @@ $(BD2)/mend/1_synth.v: $(BD2)/mend/1_synth.hash | $(BD2_ROOT)/hutt_engine
 $(BD2)/5_1_change.hash: $(BD2)/$(BD2_ROUTED).odb $(BD2)/mend/1_synth.v FORCE
 	$(call stamp,$(BD2)/$(BD2_ROUTED).hash $(BD2)/mend/1_synth.v $(BD2_SETUP) scripts/eco_patch.py flow/lib/write_netlist.tcl \
 	  flow/lib/eco_apply.tcl flow/lib/eco_change.tcl flow/lib/eco_procs.tcl flow/lib/late_procs.tcl \
-	  flow/lib/parasitics.tcl $(LP_VIEWS),$(MEND_SCAN_CHAINS))
+	  flow/lib/parasitics.tcl $(LP_LAYOUT_VIEWS),$(MEND_SCAN_CHAINS))
 
 $(BD2)/5_1_change.odb: $(BD2)/5_1_change.hash
 	$(call eco_session,hutt_bd2,$(BD2),5_1_netlist,$(OPENROAD) flow/lib/write_netlist.tcl,SOURCE=$(BD2_ROUTED))
 	python3 scripts/eco_patch.py --old $(BD2)/$(BD2_ROUTED).v --new $(BD2)/mend/1_synth.v --top hutt_bd \
-	  $(addprefix --liberty ,$(ECO_LIBERTY) $(LP_ENGINE)/hutt_engine_slow.lib) --hold test_se=0 --hold test_mode=0 \
+	  $(addprefix --liberty ,$(ECO_LIBERTY) $(LP_LAYOUT)/hutt_engine_slow.lib) --hold test_se=0 --hold test_mode=0 \
 	  --prefix mend_ --tcl $(BD2)/5_1_patch.tcl --report $(BD2)/reports/5_1_patch.json > $(BD2)/logs/5_1_patch.log
 	@tail -12 $(BD2)/logs/5_1_patch.log
 	python3 -c 'import json, sys; names = json.load(open(sys.argv[1]))["registers_new"]; \
@@ -223,12 +227,22 @@ $(BD2)/5_2_resets.odb: $(BD2)/5_2_resets.hash
 	  ECO_SAME_DEPTH=1)
 	@grep -E "^eco: .*(moved|over)" $(BD2)/logs/5_2_resets.log
 
-bd2-mend-synth: $(BD2)/mend/1_synth.v
+# Antenna diodes beside the engines' and SRAMs' input pins and the gates that an engine drives, on the last
+# routed stage (flow/lib/diodes.tcl)
+$(BD2)/5_3_diodes.hash: $(BD2)/5_2_resets.odb FORCE
+	$(call stamp,$(BD2)/5_2_resets.hash $(BD2_SETUP) flow/lib/diodes.tcl flow/lib/eco_procs.tcl flow/lib/late_procs.tcl)
 
-.PHONY: bd2-mend-synth
+$(BD2)/5_3_diodes.odb: $(BD2)/5_3_diodes.hash
+	$(call eco_session,hutt_bd2,$(BD2),5_3_diodes,$(OPENROAD) flow/lib/diodes.tcl,SOURCE=5_2_resets TARGET=5_3_diodes)
+	@grep -E "^diodes: |^eco: cells" $(BD2)/logs/5_3_diodes.log | tail -8
+
+bd2-mend-synth: $(BD2)/mend/1_synth.v
+bd2-diodes: $(BD2)/5_3_diodes.odb
+
+.PHONY: bd2-mend-synth bd2-diodes
 
 # Final database, GDS, reports and views, from the last routed stage
-BD2_LAST ?= 5_2_resets
+BD2_LAST ?= 5_5_headroom
 BD2_VIEWS := $(BD2)/hutt_bd.lef $(BD2)/hutt_bd_slow.lib $(BD2)/hutt_bd_fast.lib $(BD2)/hutt_bd_typ.lib
 
 $(BD2)/6_final.hash: $(BD2)/$(BD2_LAST).odb FORCE
@@ -333,6 +347,32 @@ $(BD2)/5_7_headroom.odb: $(BD2)/5_7_headroom.hash
 	$(call eco_session,hutt_bd2,$(BD2),5_7_headroom,$(OPENROAD) flow/hutt_bd2/headroom.tcl,SOURCE=5_6_headroom \
 	  TARGET=5_7_headroom LAST_ROUND=1)
 	@grep -hE "^headroom: (start|end|worst|[0-9]+ nets|every|left)|^eco: (setup|[0-9]+ misses)" $(BD2)/logs/5_7_headroom.log
+
+# Headroom after the diodes, on the diode stage's extraction, in two rounds: the diode stage routes the
+# memories' and engines' input nets anew, and in diodes-bd2-1 left 18 memory data pins over their slew limit
+$(BD2)/5_3_diodes_extract.hash: $(BD2)/5_3_diodes.odb FORCE
+	$(call stamp,$(BD2)/5_3_diodes.hash $(BD2_SETUP) flow/lib/extract.tcl)
+
+$(BD2)/5_3_diodes.spef: $(BD2)/5_3_diodes_extract.hash $(BD2)/5_3_diodes.odb
+	$(call eco_session,hutt_bd2,$(BD2),5_3_diodes_extract,$(OPENROAD) flow/lib/extract.tcl,SOURCE=5_3_diodes)
+
+$(BD2)/5_4_headroom.hash: $(BD2)/5_3_diodes.odb $(BD2)/5_3_diodes.spef $(LP_VIEWS) FORCE
+	$(call stamp,$(BD2)/5_3_diodes.hash $(BD2)/5_3_diodes.spef $(BD2_HEADROOM) $(LP_VIEWS))
+
+$(BD2)/5_4_headroom.odb: $(BD2)/5_4_headroom.hash
+	$(call eco_session,hutt_bd2,$(BD2),5_4_headroom,$(OPENROAD) flow/hutt_bd2/headroom.tcl,SOURCE=5_3_diodes \
+	  TARGET=5_4_headroom)
+	@grep -hE "^headroom: (start|end|worst|[0-9]+ nets|every|left)|^eco: (setup|[0-9]+ misses)" $(BD2)/logs/5_4_headroom.log
+
+# A second round on the first one's extraction, as before the mend: in diodes-bd2-2 the first round alone ended at
+# +0.048 ns of hold at fast on its own extraction, under the plan's +0.05 ns
+$(BD2)/5_5_headroom.hash: $(BD2)/5_4_headroom.odb FORCE
+	$(call stamp,$(BD2)/5_4_headroom.hash $(BD2)/5_4_headroom.spef $(BD2_HEADROOM) $(LP_VIEWS))
+
+$(BD2)/5_5_headroom.odb: $(BD2)/5_5_headroom.hash
+	$(call eco_session,hutt_bd2,$(BD2),5_5_headroom,$(OPENROAD) flow/hutt_bd2/headroom.tcl,SOURCE=5_4_headroom \
+	  TARGET=5_5_headroom LAST_ROUND=1)
+	@grep -hE "^headroom: (start|end|worst|[0-9]+ nets|every|left)|^eco: (setup|[0-9]+ misses)" $(BD2)/logs/5_5_headroom.log
 
 # Trial of port targets: the first headroom round on a copy of the timing round's database, with each port's
 # budgets tightened in turn, setup then hold, to release 1.2's subsystem's slack less 0.03 ns, then the views

@@ -32,3 +32,30 @@ set register_clock_arrival_fast 1.429
 set engine_reset_margin 0.15
 set engine_reset_buffer sg13g2_buf_4
 set engine_reset_stage_delay 0.05
+
+# The layout stages, up to the register block mend, read the revision's timing views from before its antenna
+# diodes, whose folder BLOCK_VIEWS names: the layout was built on them, and the diode stage and every later one
+# read the final views beside this level. The engine's abstract is the same in both.
+proc engine_views {} {
+  if {[info exists ::env(BLOCK_VIEWS)]} {
+    return $::env(BLOCK_VIEWS)
+  }
+  return $::build/../hutt_engine
+}
+
+# Each of read_liberty and read_lef takes the engine's file from there
+proc engine_view_path {path} {
+  if {[file tail [file dirname $path]] eq "hutt_engine"} {
+    set path [engine_views]/[file tail $path]
+    puts "engine views: $path"
+  }
+  return $path
+}
+if {[info exists ::env(BLOCK_VIEWS)]} {
+  foreach command {read_liberty read_lef} {
+    if {[info commands ::$command] ne "" && [info commands ::final_$command] eq ""} {
+      rename ::$command ::final_$command
+      proc ::$command {args} "::final_$command {*}\[lrange \$args 0 end-1\] \[engine_view_path \[lindex \$args end\]\]"
+    }
+  }
+}

@@ -107,12 +107,81 @@ $(LP_ENGINE)/5_4_headroom.odb: $(LP_ENGINE)/5_4_headroom.hash
 	@grep -hE "^headroom: (start|end|[0-9]+ nets|every)|^eco: (setup|[0-9]+ misses)" \
 	  $(LP_ENGINE)/logs/5_4_headroom.log
 
-# Final database, GDS and reports
-$(LP_ENGINE)/6_final.hash: $(LP_ENGINE)/5_4_headroom.odb FORCE
+# The routed revision's views before its antenna diodes, which the second base's layout stages read: that layout
+# was built on them, and it takes the final views, with the diodes, from its own diode stage on
+LP_LAYOUT := $(LP_ENGINE)/layout_views
+LP_LAYOUT_VIEWS := $(LP_LAYOUT)/hutt_engine.lef $(LP_LAYOUT)/hutt_engine_slow.lib $(LP_LAYOUT)/hutt_engine_fast.lib \
+  $(LP_LAYOUT)/hutt_engine_typ.lib
+
+$(LP_LAYOUT)/6_final.hash: $(LP_ENGINE)/5_4_headroom.odb FORCE
 	$(call stamp,$(LP_ENGINE)/5_4_headroom.hash $(LP_SETUP) flow/lib/final.tcl flow/lib/late_procs.tcl)
 
+$(LP_LAYOUT)/6_final.odb: $(LP_LAYOUT)/6_final.hash
+	ln -sfn ../5_4_headroom.odb $(LP_LAYOUT)/5_4_headroom.odb
+	$(call eco_session,hutt_engine_lp,$(LP_LAYOUT),6_final,$(OPENROAD) flow/lib/final.tcl,SOURCE=5_4_headroom)
+
+$(LP_LAYOUT)/abstract.hash: $(LP_LAYOUT)/6_final.odb FORCE
+	$(call stamp,$(LP_LAYOUT)/6_final.hash $(LP_LAYOUT)/6_final.spef $(LP_SETUP) flow/lib/abstract.tcl \
+	  flow/lib/late_procs.tcl flow/hutt_engine_lp/abstract_obstruction.py $(LP_SDC))
+
+$(LP_LAYOUT_VIEWS) &: $(LP_LAYOUT)/abstract.hash
+	$(call eco_session,hutt_engine_lp,$(LP_LAYOUT),7_abstract_slow,$(OPENROAD) flow/lib/abstract.tcl,CORNER=slow)
+	$(call eco_session,hutt_engine_lp,$(LP_LAYOUT),7_abstract_fast,$(OPENROAD) flow/lib/abstract.tcl,CORNER=fast)
+	$(call eco_session,hutt_engine_lp,$(LP_LAYOUT),7_abstract_typ,$(OPENROAD) flow/lib/abstract.tcl,CORNER=typ)
+	python3 flow/hutt_engine_lp/abstract_obstruction.py $(LP_REFERENCE)/hutt_engine.lef $(LP_LAYOUT)/hutt_engine.lef \
+	  $(LP_LAYOUT)/reports/hutt_engine_generated.lef
+
+# Its clock insertion at slow and fast, which the second base's tree is balanced to
+LP_LAYOUT_CLOCK := $(LP_LAYOUT)/reports/6_clock_revision_slow.txt $(LP_LAYOUT)/reports/6_clock_revision_fast.txt
+
+$(LP_LAYOUT)/6_clock.hash: $(LP_LAYOUT)/6_final.odb FORCE
+	$(call stamp,$(LP_LAYOUT)/6_final.hash $(LP_LAYOUT)/6_final.spef scripts/clock_insertion.tcl $(LP_SETUP) $(LP_SDC))
+
+$(LP_LAYOUT_CLOCK) &: $(LP_LAYOUT)/6_clock.hash
+	@for corner in slow fast; do \
+	  env ODB=$(LP_LAYOUT)/6_final.odb SPEF=$(LP_LAYOUT)/6_final.spef CORNER=$$corner SDC=flow/hutt_engine_lp/func.sdc \
+	    OUT=$(LP_LAYOUT)/reports/6_clock_revision_$$corner.txt $(OPENROAD) scripts/clock_insertion.tcl \
+	    > $(LP_LAYOUT)/logs/6_clock_revision_$$corner.log 2>&1 || { tail -5 $(LP_LAYOUT)/logs/6_clock_revision_$$corner.log; exit 1; }; \
+	  grep -E "^clock_insertion: (registers|memory pins):" $(LP_LAYOUT)/logs/6_clock_revision_$$corner.log; \
+	done
+
+lp-layout-views: $(LP_LAYOUT_VIEWS) $(LP_LAYOUT_CLOCK)
+
+.PHONY: lp-layout-views
+
+# Antenna diodes beside the SRAMs' input pins, on the last routed stage (flow/lib/diodes.tcl)
+$(LP_ENGINE)/5_5_diodes.hash: $(LP_ENGINE)/5_4_headroom.odb FORCE
+	$(call stamp,$(LP_ENGINE)/5_4_headroom.hash $(LP_SETUP) flow/lib/diodes.tcl flow/lib/eco_procs.tcl flow/lib/late_procs.tcl)
+
+$(LP_ENGINE)/5_5_diodes.odb: $(LP_ENGINE)/5_5_diodes.hash
+	$(call session,hutt_engine_lp,5_5_diodes,$(OPENROAD) flow/lib/diodes.tcl,SOURCE=5_4_headroom TARGET=5_5_diodes)
+	@grep -E "^diodes: |^eco: cells" $(LP_ENGINE)/logs/5_5_diodes.log | tail -8
+
+# Headroom after the diodes, on the diode stage's extraction, as the last routed stage: the diode stage routes the
+# memories' input nets anew, and in diodes-lp-1 a memory read-data net beside them stood at 98.8% of its load limit
+# on the stage's extraction
+$(LP_ENGINE)/5_5_extract.hash: $(LP_ENGINE)/5_5_diodes.odb FORCE
+	$(call stamp,$(LP_ENGINE)/5_5_diodes.hash $(LP_SETUP) flow/lib/extract.tcl)
+
+$(LP_ENGINE)/5_5_diodes.spef: $(LP_ENGINE)/5_5_extract.hash $(LP_ENGINE)/5_5_diodes.odb
+	$(call session,hutt_engine_lp,5_5_extract,$(OPENROAD) flow/lib/extract.tcl,SOURCE=5_5_diodes)
+
+$(LP_ENGINE)/5_6_headroom.hash: $(LP_ENGINE)/5_5_diodes.odb $(LP_ENGINE)/5_5_diodes.spef FORCE
+	$(call stamp,$(LP_ENGINE)/5_5_diodes.hash $(LP_ENGINE)/5_5_diodes.spef $(LP_SETUP) $(LP_CLOCK) \
+	  flow/hutt_engine_lp/headroom.tcl flow/lib/eco_procs.tcl flow/lib/late_procs.tcl flow/lib/parasitics.tcl $(LP_SDC))
+
+$(LP_ENGINE)/5_6_headroom.odb: $(LP_ENGINE)/5_6_headroom.hash
+	$(call session,hutt_engine_lp,5_6_headroom,$(OPENROAD) flow/hutt_engine_lp/headroom.tcl,SOURCE=5_5_diodes \
+	  TARGET=5_6_headroom)
+	@grep -hE "^headroom: (start|end|[0-9]+ nets|every)|^eco: (setup|[0-9]+ misses)" \
+	  $(LP_ENGINE)/logs/5_6_headroom.log
+
+# Final database, GDS and reports
+$(LP_ENGINE)/6_final.hash: $(LP_ENGINE)/5_6_headroom.odb FORCE
+	$(call stamp,$(LP_ENGINE)/5_6_headroom.hash $(LP_SETUP) flow/lib/final.tcl flow/lib/late_procs.tcl)
+
 $(LP_ENGINE)/6_final.odb: $(LP_ENGINE)/6_final.hash
-	$(call session,hutt_engine_lp,6_final,$(OPENROAD) flow/lib/final.tcl,SOURCE=5_4_headroom)
+	$(call session,hutt_engine_lp,6_final,$(OPENROAD) flow/lib/final.tcl,SOURCE=5_6_headroom)
 
 $(LP_ENGINE)/6_final.gds: $(LP_ENGINE)/6_final.odb flow/lib/stream.py
 	$(call session,hutt_engine_lp,6_stream,klayout -b -r flow/lib/stream.py -rd design=$(LP_ENGINE)/6_final.def \
@@ -223,8 +292,9 @@ lp-synth-engine: $(LP_ENGINE)/1_synth.v
 lp-place-engine: $(LP_ENGINE)/3_report.done
 lp-cts-engine: $(LP_ENGINE)/4_report.done
 lp-route-engine: $(LP_ENGINE)/5_4_headroom.odb
+lp-diodes-engine: $(LP_ENGINE)/5_5_diodes.odb
 lp-engine: $(LP_ENGINE)/6_final.gds $(LP_ENGINE)/6_report.done $(LP_ENGINE)/6_trees.done $(LP_VIEWS) \
   $(LP_ENGINE)/reports/lef_compare.txt
 ci-lp-engine: $(LP_ENGINE)/ci.done
 
-.PHONY: lp-selftest lp-synth-engine lp-place-engine lp-cts-engine lp-route-engine lp-engine ci-lp-engine
+.PHONY: lp-selftest lp-synth-engine lp-place-engine lp-cts-engine lp-route-engine lp-diodes-engine lp-engine ci-lp-engine

@@ -47,11 +47,11 @@ The low-power engine revision
 
 ``build/handoff/lp`` holds a third design: the late change's top, layout unchanged, with the low-power engine revision in all four places (the specification, Low-power engine revision). It is the design that chip integration takes. Its pins, outline, obstructions, supply straps and top-level constraints are those of the late change, and its engine's function at the pins is the late change's, cycle for cycle wherever a valid qualifies the data. It differs in these points:
 
-- Power. On the workload runs at the typical corner, each engine draws 26.81 mW against 42.28 mW, and the subsystem 170.35 mW against 232.40 mW, with the top's own 63.12 mW (``runs/lp_engine.rst``). The data pins of an engine may carry other values than the late change's while their valid is low.
+- Power. On the workload runs at the typical corner, each engine draws 26.81 mW against 42.28 mW, and the subsystem 170.36 mW (``diodes-lp-top-signoff-3``) against 232.40 mW, with the top's own 63.12 mW (``runs/lp_engine.rst``). The data pins of an engine may carry other values than the late change's while their valid is low.
 - Clock insertion delay. Inside the engine the mean clock arrival at the registers and at the memory clock pins stays within 0.03 ns of the late change's engine at the slow and fast corners (registers 1.840 ns at slow and 0.821 ns at fast), so the top's tree and any chip tree balanced against the late change serve the revision too. Most of the engine's registers sit behind 20 clock gates, each at the root of its own subtree.
 - Reset. The engine's reset reaches only its 245 control-state registers, through a tree of depth 4 from the release register beside the pin, with recovery +5.24 ns at slow and removal +0.39 ns at fast. The datapath registers start unknown and are never observed before a valid qualifies them.
 - Scan. The engine has 2,187 scan registers in chains of 362 to 365 (Hutt-BD interface, Scan chains). Every clock gate is open while ``test_se`` is 1.
-- Timing margins. The engine keeps setup +0.070 ns and hold +0.050 ns in sign-off, less than the late change's engine (+0.160 and +0.087 ns). Its worst port takes 2.592 ns of the 2.75 ns inside the engine.
+- Timing margins. The engine keeps setup +0.063 ns and hold +0.050 ns in sign-off (``diodes-lp-signoff-2``), less than the late change's engine (+0.160 and +0.087 ns). Its worst port takes 2.592 ns of the 2.75 ns inside the engine.
 
 The second base
 ~~~~~~~~~~~~~~~
@@ -63,7 +63,7 @@ The second base ``hutt_bd2`` is the subsystem built afresh as the base of the ne
 - The port arcs of the timing views differ from ``hutt_bd_lp``'s, by more than 0.05 ns on 636 of 2,142 arcs at slow and 623 at fast, up to 0.962 ns later (``ahb_hrdata[9]``'s clock-to-output at slow). Every port still meets its budget in sign-off, but a chip that timed its neighbours against release 1.2's views must time them again against these (``runs/bd2.rst``, Timing views against release 1.2's subsystem).
 - The input capacitance of ``clk_core`` is 0.056 pF against 0.179 pF, of ``clk_fabric`` 0.113 pF against 0.172 pF, and of ``ahb_hresetn`` 0.011 pF against 0.024 pF, because each pin now drives one trunk buffer.
 - The top's ``clk_core`` scan chains hold 3 more registers and are balanced differently (Hutt-BD interface, Scan chains).
-- Power on the workload run is 157.33 mW against 170.35 mW (``bd2-record-1``). The top's own falls from 63.12 to 50.10 mW, nearly all in the clock network (17.38 against 30.19 mW), the group of the clock tree's cells and wires.
+- Power on the workload run is 157.36 mW (``diodes-bd2-signoff-2``) against 170.36 mW; in ``bd2-record-1`` it was 157.33 mW against 170.35 mW. The top's own falls from 63.12 to 50.10 mW, nearly all in the clock network (17.38 against 30.19 mW), the group of the clock tree's cells and wires.
 
 The register block mend
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -898,6 +898,96 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 
      - 
      - passed; in every folder both levels' four constraint files read cleanly in OpenSTA and OpenROAD and resolve the same, each settings-bus exception 393 registers at both ends; flat timing passes; the second base's view comparison pending (``runs/handoff_constraints.rst``)
+   * - ``diodes-before-1``
+     - revision engine, second base
+     - the strict antenna count on the rebuilt release layouts: the revision from ``5_4_headroom``, the second base from ``5_2_resets``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - FAIL: 234.3 inside a memory of the revision; 2,216.6, 989.1 and 222.7 in the second base (``runs/antenna.rst``)
+   * - ``diodes-lp-1``
+     - engine, revision
+     - ``5_5_diodes`` on ``5_4_headroom`` (8 threads)
+     - +0.063
+     - 0
+     - +0.050 (fast)
+     - 
+     - 0
+     - 179 diodes on 149 nets, 0 antennas by ``check_antennas``; a read-data net at 98.8% of its load limit (``runs/antenna.rst``)
+   * - ``diodes-lp-signoff-1``
+     - engine, revision
+     - sign-off of ``diodes-lp-1`` under the release bars (3 cores)
+     - +0.063
+     - 0
+     - +0.050 (fast)
+     - 
+     - 0
+     - SIGNOFF PASS, 30 checks, 26.809 mW
+   * - ``diodes-lp-2``
+     - engine, revision
+     - ``5_6_headroom`` after ``5_5_diodes`` (8 threads)
+     - +0.063
+     - 0
+     - +0.050 (fast)
+     - 
+     - 0
+     - 1 buffer, worst load 92.0%; strict count PASS at 202.6 (``runs/antenna.rst``)
+   * - ``diodes-lp-signoff-2``
+     - engine, revision
+     - sign-off of ``diodes-lp-2`` under the release bars (3 cores)
+     - +0.063
+     - 0
+     - +0.050 (fast)
+     - 
+     - 0
+     - SIGNOFF PASS, 30 checks, ``record`` 16 of 16, 26.81 mW
+   * - ``diodes-lp-top-signoff-3``
+     - top, subsystem with the revision
+     - sign-off of the subsystem assembled with ``diodes-lp-2`` under the release bars (4 cores); -1 on ``diodes-lp-1`` passed, -2 stopped in error beside the revision's sign-off
+     - +0.061
+     - 0
+     - +0.008 (fast)
+     - 
+     - 0
+     - SIGNOFF PASS, 32 checks, 170.36 mW
+   * - ``diodes-bd2-1``
+     - top, second base
+     - ``bd2-route-6`` rebuilt, then ``5_3_diodes`` (8 threads)
+     - +0.061
+     - 0
+     - +0.065 (fast)
+     - 
+     - 0
+     - 691 diodes and 34 more in six antenna rounds on 685 nets; sign-off (``diodes-bd2-signoff-1``) failed slew on 18 memory data pins (``runs/antenna.rst``)
+   * - ``diodes-bd2-2``
+     - top, second base
+     - ``5_4_headroom`` and ``5_5_headroom`` after ``5_3_diodes`` (8 threads)
+     - +0.169
+     - 0
+     - +0.067 (fast)
+     - 
+     - 0
+     - worst slew 90.7% of a limit; strict count PASS at 202.7; trees pass against ``hutt_bd_lp``; views 783, 579 and 880 arcs over 0.05 ns (pending)
+   * - ``diodes-bd2-signoff-2``
+     - top, second base
+     - sign-off of ``diodes-bd2-2`` under the release bars (4 cores)
+     - +0.169
+     - 0
+     - +0.067 (fast)
+     - 
+     - 0
+     - SIGNOFF PASS, 31 checks, ``record`` 18 of 18, 157.36 mW
+   * - ``diodes-strict-1``
+     - every engine, the subsystem with the revision, the second base
+     - the strict antenna count on the final GDS files
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS: frozen and late-change engines 212.9, revision 202.6, subsystem 206.1, second base 202.7; the frozen and late-change tops not counted (``runs/antenna.rst``)
 
 Records
 -------
@@ -924,6 +1014,7 @@ Records
 - ``bd2.rst``: the second base of the subsystem, release 1.2's clock and reset figures, its clock tree from the first trials to the routed layout, the timing views against release 1.2's, and its sign-off and own checks.
 - ``mend.rst``: the register block mend, its bench, the ECO on each released top and the second base, the top views without the driving cell and the hand-off constraints, with their sign-off runs.
 - ``handoff_constraints.rst``: the top's settings-bus exceptions that OpenSTA did not resolve, their mend, the hand-off check before and after, the rebuild of every top compared file by file and its sign-off runs.
+- ``antenna.rst``: the antenna count on the GDS with the macros' metal and gates, the layouts that failed it, the diode stage and headroom rounds of the revision and the second base, and their sign-off runs.
 - ``release_history.rst``: the status of releases 1.0 to 1.2 as the README gave it, the fuller targets table of release 1.2, the detail of the late change and the low-power engine revision, and the known weaknesses in full.
 
 Pictures of the placed and routed levels are in ``pictures/``. They are shrunk copies of the flow's own pictures (``build/BLOCK/reports/3_place.png`` and ``6_final.png``), made with ImageMagick (``convert -resize 360x -colors 64``, 900 pixels wide for the routed top). The flow's pictures of the placed top show the macros and regions but not the standard cells.

@@ -206,6 +206,21 @@ after "bd2_signoff" bd2_limit_ratios make bd2-ratios
 after "bd2_signoff lp_top_signoff" bd2_power_table make bd2-power
 wait $bd2_layout
 
+# The strict antenna count on each design's GDS, with the metal and gates inside the SRAMs and engines, which
+# sign-off's antenna check does not see (scripts/antenna_strict.py): single-threaded, all seven side by side
+strict_antenna() {
+  local needed=$1 name=$2 gds=$3 top=$4
+  after "$needed" "antenna_$name" python3 scripts/antenna_strict.py "$gds" "$top" --work "build/own_checks/antenna/$name"
+}
+strict_antenna engine_build hutt_engine build/hutt_engine/6_final.gds hutt_engine &
+strict_antenna engine_eco_build hutt_engine_eco build/eco/hutt_engine/6_final.gds hutt_engine &
+strict_antenna lp_engine_build hutt_engine_lp build/hutt_engine_lp/6_final.gds hutt_engine &
+strict_antenna top_mend_build hutt_bd build/mend/hutt_bd/6_final.gds hutt_bd &
+strict_antenna top_eco_mend_build hutt_bd_eco build/mend/eco/hutt_bd/6_final.gds hutt_bd &
+strict_antenna lp_top_build hutt_bd_lp build/hutt_bd_lp/6_final.gds hutt_bd &
+strict_antenna bd2_build hutt_bd2 build/bd2/hutt_bd2/6_final.gds hutt_bd &
+wait
+
 # Count the steps
 passed=$(grep -l "^passed" "$logs"/*.status | wc -l)
 failed=$(grep -l "^FAILED" "$logs"/*.status | wc -l)

@@ -147,6 +147,8 @@ def write_bad_gds(path, name):
 
 def selftest(work):
     """The strict count must fail both bad layouts, and the kit's own deck must pass the late diode."""
+    # The kit's unedited deck did not finish with relative paths (a CI run with --work build/...), so give it absolute ones
+    work = os.path.abspath(work)
     os.makedirs(work, exist_ok=True)
     good = True
     for name in ["antenna_no_diode", "antenna_late_diode"]:

@@ -988,6 +988,15 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 
      - 
      - PASS: frozen and late-change engines 212.9, revision 202.6, subsystem 206.1, second base 202.7; the frozen and late-change tops not counted (``runs/antenna.rst``)
+   * - ``diodes-checks-1``
+     - revision engine, subsystem with the revision, second base
+     - the own checks of ``make signoff`` for the revision and the second base, step by step, on ``diodes-lp-2``, ``diodes-bd2-2`` and their sign-off runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every step passed but two: the second base's view comparison (pending, 783 / 579 / 880 arcs), and the revision's power table, not run, since it reads the late change's engine sign-off, which this job did not run; flat timing: subsystem +0.061 / +0.008 ns, second base +0.169 / +0.067 ns with an end in the top, +0.063 / +0.050 ns inside the engines
 
 Records
 -------

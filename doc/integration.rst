@@ -48,7 +48,7 @@ The low-power engine revision
 ``build/handoff/lp`` holds a third design: the late change's top, layout unchanged, with the low-power engine revision in all four places (the specification, Low-power engine revision). It is the design that chip integration takes. Its pins, outline, obstructions, supply straps and top-level constraints are those of the late change, and its engine's function at the pins is the late change's, cycle for cycle wherever a valid qualifies the data. It differs in these points:
 
 - Power. On the workload runs at the typical corner, each engine draws 26.81 mW against 42.28 mW, and the subsystem 170.36 mW (``diodes-lp-top-signoff-3``) against 232.40 mW, with the top's own 63.12 mW (``runs/lp_engine.rst``). The data pins of an engine may carry other values than the late change's while their valid is low.
-- Clock insertion delay. Inside the engine the mean clock arrival at the registers and at the memory clock pins stays within 0.03 ns of the late change's engine at the slow and fast corners (registers 1.840 ns at slow and 0.821 ns at fast), so the top's tree and any chip tree balanced against the late change serve the revision too. Most of the engine's registers sit behind 20 clock gates, each at the root of its own subtree.
+- Clock insertion delay. Inside the engine the mean clock arrival at the registers and at the memory clock pins stays within 0.05 ns of the late change's engine at the slow and fast corners, a bound that the flow's last stage enforces. The registers arrive at 1.843 ns at slow and 0.823 ns at fast (+0.032 and +0.024 ns) and the memory clock pins at 0.809 and 0.380 ns (-0.034 and +0.014 ns), so the top's tree and any chip tree balanced against the late change serve the revision too. Most of the engine's registers sit behind 20 clock gates, each at the root of its own subtree.
 - Reset. The engine's reset reaches only its 245 control-state registers, through a tree of depth 4 from the release register beside the pin, with recovery +5.24 ns at slow and removal +0.39 ns at fast. The datapath registers start unknown and are never observed before a valid qualifies them.
 - Scan. The engine has 2,187 scan registers in chains of 362 to 365 (Hutt-BD interface, Scan chains). Every clock gate is open while ``test_se`` is 1.
 - Timing margins. The engine keeps setup +0.063 ns and hold +0.050 ns in sign-off (``diodes-lp-signoff-2``), less than the late change's engine (+0.160 and +0.087 ns). Its worst port takes 2.592 ns of the 2.75 ns inside the engine.
@@ -56,14 +56,14 @@ The low-power engine revision
 The second base
 ~~~~~~~~~~~~~~~
 
-The second base ``hutt_bd2`` is the subsystem built afresh as the base of the next tape-out (the specification, Second base of the subsystem), and from release 2.0 it is the design for new integrations. ``make handoff`` collects its views in ``build/handoff/bd2``. Its engines are the revision's release 1.2 layout, unchanged, so ``hutt_engine``'s files equal those of ``build/handoff/lp``. An integration of ``hutt_bd_lp`` takes it without a floorplan change:
+The second base ``hutt_bd2`` is the subsystem built afresh as the base of the next tape-out (the specification, Second base of the subsystem), and from release 2.0 it is the design for new integrations. ``make handoff`` collects its views in ``build/handoff/bd2``. Its engines are the revision's present layout, with its antenna diode stage, the same as ``hutt_bd_lp``'s, so ``hutt_engine``'s files equal those of ``build/handoff/lp``. An integration of ``hutt_bd_lp`` takes it without a floorplan change:
 
 - The abstract equals ``hutt_bd_lp``'s in outline, pin names, positions and layers, and obstructions, and the supply straps and the constraints are the same. The function at the pins is the late change's, cycle for cycle: every report leaves in the same cycle with the same content.
 - The mean clock insertion delay at the top's port registers stays within 0.05 ns of ``hutt_bd_lp``'s for both clocks at slow and fast, so a chip tree balanced to release 1.2 serves. The top's registers now arrive within 0.270 ns of each other at slow, against 1.120 ns, so the views' clock-tree arcs differ: the latest register arrives 0.753 ns sooner and the earliest 0.167 ns later.
-- The port arcs of the timing views differ from ``hutt_bd_lp``'s, by more than 0.05 ns on 636 of 2,142 arcs at slow and 623 at fast, up to 0.962 ns later (``ahb_hrdata[9]``'s clock-to-output at slow). Every port still meets its budget in sign-off, but a chip that timed its neighbours against release 1.2's views must time them again against these (``runs/bd2.rst``, Timing views against release 1.2's subsystem).
+- The port arcs of the timing views, both designs' written without the driving cell, differ from ``hutt_bd_lp``'s by more than 0.05 ns on 783 of 2,142 arcs at slow, 579 at fast and 880 at typical (``diodes-bd2-2``). Every port still meets its budget in sign-off, but a chip that timed its neighbours against release 1.2's views must time them again against these (``runs/bd2.rst``, Timing views against release 1.2's subsystem).
 - The input capacitance of ``clk_core`` is 0.056 pF against 0.179 pF, of ``clk_fabric`` 0.113 pF against 0.172 pF, and of ``ahb_hresetn`` 0.011 pF against 0.024 pF, because each pin now drives one trunk buffer.
 - The top's ``clk_core`` scan chains hold 3 more registers and are balanced differently (Hutt-BD interface, Scan chains).
-- Power on the workload run is 157.36 mW (``diodes-bd2-signoff-2``) against 170.36 mW; in ``bd2-record-1`` it was 157.33 mW against 170.35 mW. The top's own falls from 63.12 to 50.10 mW, nearly all in the clock network (17.38 against 30.19 mW), the group of the clock tree's cells and wires.
+- Power on the workload run is 157.36 mW (``diodes-bd2-signoff-2``) against 170.36 mW (``diodes-lp-top-signoff-3``). The difference lies in the top's own power, nearly all in its clock network, the group of the clock tree's cells and wires: by the power breakdown of ``bd2-record-1`` (``make bd2-power``), on the layout before the register block mend and the diode stage, the top's own drew 50.10 mW against 63.12 mW, its clock network 17.38 against 30.19 mW.
 
 The register block mend
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -652,19 +652,19 @@ Each gate sits at the root of its own subtree, fed from the trunk, and its leave
      - Revision, fast
    * - Registers
      - 1.811 ns
-     - 1.840 ns
+     - 1.843 ns
      - 0.799 ns
-     - 0.821 ns
+     - 0.823 ns
    * - Memory clock pins
      - 0.843 ns
-     - 0.824 ns
+     - 0.809 ns
      - 0.366 ns
-     - 0.392 ns
+     - 0.380 ns
 
 Power
 ~~~~~
 
-On the engine's workload run (``+test=workload``, 2,288,073.75 ns, ``func`` at the typical corner) the revision draws 26.81 mW, against 42.28 mW for the late change's engine, the locked goal of 35.9 mW and the project's own target of 34.0 mW. The subsystem with four revised engines draws 170.35 mW on the top's workload run, against 232.40 mW and the goal of 208.1 mW. Both runs keep their length, so the energy falls by as much.
+On the engine's workload run (``+test=workload``, 2,288,073.75 ns, ``func`` at the typical corner) the revision draws 26.81 mW, against 42.28 mW for the late change's engine, the locked goal of 35.9 mW and the project's own target of 34.0 mW. The subsystem with four revised engines draws 170.36 mW on the top's workload run, against 232.40 mW and the goal of 208.1 mW. Both runs keep their length, so the energy falls by as much.
 
 .. list-table::
    :header-rows: 1
@@ -693,7 +693,7 @@ The figures by unit stand in the run record of the revision.
 Second base of the subsystem
 ----------------------------
 
-The second base ``hutt_bd2`` is the subsystem built afresh as the base of the next tape-out. It is a configuration of the level ``hutt_bd`` (module ``hutt_bd``, same ports), with the late change in its RTL and the low-power revision's release 1.2 layout and views, unchanged, in all four engine places. The outline (4,312 by 2,536 um), the pin names, positions and layers, the engine placements and the power grid are those of the released top, so chip integration swaps the views and changes nothing else. Release 1.2's six configurations stay as they are.
+The second base ``hutt_bd2`` is the subsystem built afresh as the base of the next tape-out. It is a configuration of the level ``hutt_bd`` (module ``hutt_bd``, same ports), with the late change in its RTL and the low-power revision's present layout, with its antenna diode stage, in all four engine places: its GDS and its final views, the same as ``hutt_bd_lp``'s. The base's layout stages up to the register block mend are built on the revision's views from before its diode stage, and the diode stage and every later one on its final views. The outline (4,312 by 2,536 um), the pin names, positions and layers, the engine placements and the power grid are those of the released top, so chip integration swaps the views and changes nothing else. Release 1.2's six configurations stay as they are.
 
 The subsystem of release 1.2, ``hutt_bd_lp``, is the frozen top of release 1.0 with the late change made on its routed database. Its reset nets are the repair's fanout trees, its ``clk_core`` registers arrive over a wide spread, and the late change's hold keeps +0.008 ns. Measured by the project's own clock and reset reports on that layout (``scripts/top_clock_report.tcl`` and ``scripts/top_reset_report.tcl``, run ``bd2-ref-1``):
 
@@ -745,7 +745,7 @@ Each clock runs a trunk of ``sg13g2_buf_16`` from its pin on the south edge nort
 
 Every branch is a tree of equal depth built by the flow from the registers' places: each leaf, a ``sg13g2_buf_4``, drives at most eight registers within 120 um, width and height together, and each level above groups at most eight of the level below by halving the longer side of their spread. Branches longer than 450 um get ``sg13g2_buf_16`` repeaters. Each gate's subtree has its root beside the gate, which stands at the middle of its registers. The engines' four clock pins hang on a tree of their own with repeaters every 600 um, and the eight memory clock pins on a tree that pairs the two memories of each column.
 
-The tree keeps the released insertion delay at the top's registers, because chip integration has balanced its clock to it and the port budgets count from it. The targets are ``hutt_bd_lp``'s means above: 3.257 ns (slow) and 1.429 ns (fast) for ``clk_core`` and 1.409 ns and 0.597 ns for ``clk_fabric``. The means at the registers on port paths lie within 0.01 ns of these, so one target serves both. The engines' registers must arrive at the top's mean within 0.10 ns, because the engine budgets count from the engine's mean arrival. The revision's own insertion at its registers is 1.840 ns at slow and 0.821 ns at fast, so the engines' clock pins are aimed at 3.257 - 1.840 = 1.417 ns at slow and 1.429 - 0.821 = 0.608 ns at fast. The soft-buffer memories are clocked 0.05 ns ahead of the registers' mean at slow, so that their read data, which leaves about 2 ns after the clock, gains a little time, while the registers and memory pins together stay within the spread of 0.35 ns.
+The tree keeps the released insertion delay at the top's registers, because chip integration has balanced its clock to it and the port budgets count from it. The targets are ``hutt_bd_lp``'s means above: 3.257 ns (slow) and 1.429 ns (fast) for ``clk_core`` and 1.409 ns and 0.597 ns for ``clk_fabric``. The means at the registers on port paths lie within 0.01 ns of these, so one target serves both. The engines' registers must arrive at the top's mean within 0.10 ns, because the engine budgets count from the engine's mean arrival. The tree is built on the revision's views from before its diode stage, where its own insertion at its registers is 1.840 ns at slow and 0.821 ns at fast, so the engines' clock pins are aimed at 3.257 - 1.840 = 1.417 ns at slow and 1.429 - 0.821 = 0.608 ns at fast. In its final layout, with the diodes, the revision's insertion is 1.843 and 0.823 ns, 0.003 and 0.002 ns later, well within the 0.10 ns. The soft-buffer memories are clocked 0.05 ns ahead of the registers' mean at slow, so that their read data, which leaves about 2 ns after the clock, gains a little time, while the registers and memory pins together stay within the spread of 0.35 ns.
 
 The flow balances the tree on global routes, whose estimates come closer to the extraction than the placement's, in four rounds. Each round delays every subtree of at most 320 registers and each gate to the latest group by delay cells ahead of its entry, ``sg13g2_dlygate4sd3_1`` for coarse steps and ``sg13g2_buf_4`` for fine ones, and chooses the padding of each clock and the engines' branch that brings the means nearest their targets at slow and fast together, the worse corner counted. A delay gate's delay at slow is about 2.2 times its delay at fast and a buffer's about 1.9 times, so the mix of the two sets the two corners apart. The global routes still read the clock later than the extraction, so the targets there are the released means plus what a routed trial measured between the two (``runs/bd2.rst``). Once the base is routed and extracted, a trim stage sets every chain anew from the extraction, with the same aims, and routes the changed nets again.
 
